@@ -96,7 +96,7 @@ Ports
 
 A transfer happens on a rising edge at which valid and ready are both 1.
 Rendition 0 is the 1440p output of stage 1, rendition 1 the 1080p output of
-stage 2 and rendition 2 the 720p output of stage 3. SCAN_CHAINS is 24.
+stage 2 and rendition 2 the 720p output of stage 3. SCAN_CHAINS is 30.
 
 Source stream
 -------------
@@ -132,9 +132,9 @@ Configuration packet
 
 A packet is a run of consecutive beats with src_cfg set, and each beat
 carries one 20-bit word in src_data. It is sent ahead of the frames that it
-applies to. With H_TAPS = 6 taps in the horizontal filter, a packet is exactly
-L = 1 + 3 x (25 + 4 x H_TAPS) = 148 words long: a header word, then one block
-of 49 words for each rendition in order 0, 1, 2. Bits not named below are
+applies to. With H_TAPS = 8 taps in the horizontal filter, a packet is exactly
+L = 1 + 3 x (25 + 4 x H_TAPS) = 172 words long: a header word, then one block
+of 57 words for each rendition in order 0, 1, 2. Bits not named below are
 ignored.
 
 .. list-table::
@@ -180,7 +180,7 @@ ignored.
      - [9:0], [19:10]
      - vertical table, coefficients 2m and 2m + 1
 
-The block of rendition N starts at b = 1 + 49 N. Coefficient number
+The block of rendition N starts at b = 1 + 57 N. Coefficient number
 n of the horizontal table is tap k = n mod H_TAPS of set q = n div H_TAPS
 (q = 0 .. 7), and coefficient n of the vertical table is tap k = n mod 4 of
 set q = n div 4. A coefficient is a signed 10-bit two's-complement number in
@@ -405,8 +405,12 @@ count. A packet that it cuts leaves every rendition disabled. A frame in
 progress at the ingress is ended as if eof had come after the last beat that
 was read, so each enabled rendition still receives a whole frame with its eof,
 with the missing rows replaced as described above. The configuration is kept.
-Beats taken by the port in the last few src_clk cycles before the reset may
-be lost with the FIFO's contents.
+Beats taken by the port from the fall of src_rst_n until src_ready falls
+are lost with the FIFO's contents. After a pulse shorter than about three
+src_clk periods this can include a beat offered just after the pulse has
+ended, because src_ready is a plain register and falls only once the reset
+has come through its synchronizer. A source that must not lose its first beat
+after a reset waits until it has seen src_ready fall and rise again.
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +426,9 @@ be lost with the FIFO's contents.
      - at most eight src_clk edges after src_rst_n rises, when the FIFO has
        room
 
-No transfer completes at a port while it is in reset. A beat offered in the
-first src_clk cycle after src_rst_n rises is taken as soon as src_ready is 1,
-exactly once. In test_mode both resets bypass their synchronizers.
+No transfer completes at a port while it is in reset. After a reset of at
+least three src_clk periods, a beat offered in the first src_clk cycle after
+src_rst_n rises is taken as soon as src_ready is 1, exactly once. In test_mode both resets bypass their synchronizers.
 
 Line-buffer port order
 ----------------------

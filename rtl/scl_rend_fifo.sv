@@ -1,0 +1,68 @@
+// Elastic FIFO of one rendition, with a fill threshold for the ready network
+
+module scl_rend_fifo #(
+  parameter int WIDTH = 14,
+  parameter int DEPTH = 32,
+  parameter int THRESHOLD = 4
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             write,
+  input  logic [WIDTH-1:0] write_data,
+  input  logic             read,
+  output logic [WIDTH-1:0] head_data,
+  output logic             not_empty,
+  output logic             at_threshold
+);
+
+  localparam int ADDRESS_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]        storage [DEPTH];
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic [COUNT_BITS-1:0]   count;
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      storage[write_address] <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_address <= '0;
+    end else if (write) begin
+      write_address <= (write_address == ADDRESS_BITS'(DEPTH - 1)) ? '0 : write_address + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_address <= '0;
+    end else if (read) begin
+      read_address <= (read_address == ADDRESS_BITS'(DEPTH - 1)) ? '0 : read_address + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= '0;
+    end else if (write & ~read) begin
+      count <= count + 1'b1;
+    end else if (read & ~write) begin
+      count <= count - 1'b1;
+    end
+  end
+
+  assign head_data = storage[read_address];
+  assign not_empty = count != '0;
+  assign at_threshold = count >= COUNT_BITS'(THRESHOLD);
+
+`ifndef SYNTHESIS
+  no_overflow : assert property (@(posedge clk) disable iff (rst)
+    (write & ~read) |-> (count != COUNT_BITS'(DEPTH)))
+    else $error("rendition FIFO written while full");
+`endif
+
+endmodule

@@ -1,0 +1,83 @@
+# Tool commands for the top-level Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+TCLSH ?= tclsh
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Liberty of the slow corner, as tools/tech.tcl lists it
+LIBERTY_SS := $(shell echo 'source tools/tech.tcl; puts [concat [tech_liberty SS] [list $$tech_liberty_macro]]' | $(TCLSH))
+
+# synthesis
+$(NETLIST): tools/synth.tcl tools/tech.tcl $(SDC_FUNC) $(RTL)
+	mkdir -p $(SYN_DIR)
+	$(GATESYN) tools/synth.tcl $(SYN_DIR) 2> $(SYN_DIR)/$(DESIGN).log || (tail -n 20 $(SYN_DIR)/$(DESIGN).log; exit 1)
+	grep -h "FLOW-04[0-6]\|PROOF-001" $(SYN_DIR)/$(DESIGN).log
+	$(PYTHON) tools/cell_mix.py $@ > $(SYN_DIR)/$(DESIGN).mix.txt || (cat $(SYN_DIR)/$(DESIGN).mix.txt; exit 1)
+	cat $(SYN_DIR)/$(DESIGN).mix.txt
+
+# one module alone, for its size: make units
+$(SYN_DIR)/units/%.v: tools/synth.tcl tools/tech.tcl $(RTL)
+	mkdir -p $(SYN_DIR)/units/$*
+	$(GATESYN) tools/synth.tcl $(SYN_DIR)/units/$* $(UNIT_$*) 2> $(SYN_DIR)/units/$*.log \
+	    || (tail -n 20 $(SYN_DIR)/units/$*.log; exit 1)
+	cp $(SYN_DIR)/units/$*/$(word 1,$(UNIT_$*)).v $@
+	grep -h "FLOW-040" $(SYN_DIR)/units/$*.log
+	$(PYTHON) tools/cell_mix.py $@ > $(SYN_DIR)/units/$*.mix.txt
+
+# simulation: every run of the bench, with the first clock's period last
+# A run passes when the simulator exits 0 and its last line is BENCH PASS.
+BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+$(SIM_DIR)/pass: tb/bench.f design.json $(RTL) $(wildcard tb/*.sv tb/*.v)
+	mkdir -p $(SIM_DIR)
+	rm -f $@
+	$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
+	test -s $(SIM_DIR)/runs.txt
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',_'); \
+	    $(POPPY) sim -f tb/bench.f --top $(BENCH_TOP) $$plusargs +period_ns=$(PERIOD_NS) \
+	        < /dev/null > $(SIM_DIR)/$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	        echo "pass $$plusargs"; \
+	    else \
+	        echo "FAIL $$plusargs (exit $$status, $(SIM_DIR)/$$name.log)"; exit 1; \
+	    fi; \
+	done < $(SIM_DIR)/runs.txt
+	touch $@
+
+# equivalence
+# The reference is the RTL without scan_out, which only the layout drives.
+# eqcheck refuses paths through a symbolic link and inputs in its own folder,
+# so it runs in the real build folder, and every path in the job is below it.
+$(EQ_DIR)/reference.v: $(RTL) tools/tech.tcl
+	mkdir -p $(@D)
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(LIBERTY_SS)) --findings $@.findings \
+	    --remove-port scan_out -o $@ $(RTL) 2> $(EQ_DIR)/reference.log
+
+$(EQ_DIR)/%/pass: $(EQ_DIR)/reference.v tools/eqcheck.yaml tools/drop_ports.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(PYTHON) tools/drop_ports.py $(EQ_NETLIST_$*) $(@D)/netlist.v $(DESIGN) scan_out
+	here=$(patsubst $(BUILD)/%,%,$(@D)); \
+	liberty=$$(printf "'%s', " $(LIBERTY_SS)); \
+	golden_x=free; \
+	grep -q "^\(x\|undriven\|full_case\|parallel_case\) " $(EQ_DIR)/reference.v.findings && golden_x=dont_care; \
+	sed -e "s|@NAME@|$*|" -e "s|@DESIGN@|$(DESIGN)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e "s|@REFERENCE@|$(patsubst $(BUILD)/%,%,$(EQ_DIR))/reference.v|g" \
+	    -e "s|@NETLIST@|$$here/netlist.v|" -e "s|@FOLDER@|$$here|g" \
+	    -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@HINTS@|$(patsubst $(BUILD)/%,%,$(SYN_DIR))/stages|" \
+	    tools/eqcheck.yaml > $(@D)/job.yaml; \
+	cd $$(realpath $(BUILD)) && $(EQCHECK) --config $$here/job.yaml > $$here/eqcheck.out 2>&1; \
+	status=$$?; grep -h "Verdict" $$here/eqcheck.out; exit $$status
+	touch $@
+
+# layout: each stage is a script of the router's Tcl shell
+$(PNR_DIR)/%.odb: flow/%.tcl
+	mkdir -p $(PNR_DIR)
+	$(LAYPNR) -exit -no_init -threads $(THREADS) -log $(PNR_DIR)/$*.log flow/$*.tcl
+	test -f $@

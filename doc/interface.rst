@@ -95,6 +95,9 @@ Ports
      - scan chain outputs (0 in the RTL, driven after scan insertion)
 
 A transfer happens on a rising edge at which valid and ready are both 1.
+Once a rendition port raises valid, it holds valid, data and flags until the
+transfer, unless the core enters reset. The source is expected to do the
+same, but the block does not depend on it.
 Rendition 0 is the 1440p output of stage 1, rendition 1 the 1080p output of
 stage 2 and rendition 2 the 720p output of stage 3. SCAN_CHAINS is 30.
 
@@ -213,9 +216,9 @@ output position of a row lies inside the input row, for luma and for chroma:
 h_phase + (n_out - 1) x h_step < n_in x 65536, where n_out and n_in count
 samples on luma rows and Cb/Cr pairs on chroma rows. The outputs below are
 specified for valid configurations. With any other configuration the sample
-values and row lengths at the ports are not specified, but every frame still
-ends, no line buffer is addressed outside its range, and the block goes on
-working once a valid packet arrives.
+values, row lengths and flags at the ports are not specified, but the frame
+barrier still falls after every frame, no line buffer is addressed outside its
+range, and the block goes on working once a valid packet arrives.
 
 Packet commit rule
 ~~~~~~~~~~~~~~~~~~
@@ -233,6 +236,11 @@ The parser counts the words of a packet from 0.
 - A beat without src_cfg, src_rst_n and rst_n each set the count back to 0.
   A packet that was cut or short therefore leaves every rendition disabled and
   the configuration incomplete.
+
+Two packets with no other beat between them count as one long packet, so they
+leave every rendition disabled. After rst_n in the middle of a packet, the
+words that are still to come count from 0 as a packet of their own, which is
+short and commits nothing.
 
 While the configuration is incomplete, every beat without src_cfg is read and
 dropped, so whole frames are discarded and nothing reaches the stages. A
@@ -378,7 +386,9 @@ is a stall, and so is a rendition FIFO filled to its threshold. A stall at any
 rendition port stops the reading of the ingress FIFO within four clk cycles:
 if rendN_valid is 1 and rendN_ready is 0 at a rising edge E, no beat is read
 from the ingress FIFO at edges E + 4 onwards for as long as the stall lasts.
-A stall also pauses the stages' bottom-edge flushes. A port with ready 0 and
+A stall also pauses the stages' bottom-edge flushes. The ingress FIFO holds
+16 beats, so once reads have stopped, src_ready falls after at most 16 more
+beats. A port with ready 0 and
 nothing to send is not a stall, so an encoder may wait for valid before it
 raises ready.
 
@@ -405,8 +415,8 @@ count. A packet that it cuts leaves every rendition disabled. A frame in
 progress at the ingress is ended as if eof had come after the last beat that
 was read, so each enabled rendition still receives a whole frame with its eof,
 with the missing rows replaced as described above. The configuration is kept.
-Beats taken by the port from the fall of src_rst_n until src_ready falls
-are lost with the FIFO's contents. After a pulse shorter than about three
+The beats in the FIFO and those taken by the port from the fall of src_rst_n
+until src_ready falls are lost, at most 24 beats in all. After a pulse shorter than about three
 src_clk periods this can include a beat offered just after the pulse has
 ended, because src_ready is a plain register and falls only once the reset
 has come through its synchronizer. A source that must not lose its first beat

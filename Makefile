@@ -1,0 +1,85 @@
+# jimma_scl: synthesis, simulation, equivalence, layout and sign-off
+# The tools' own commands are in tools/tools.mk.
+
+DESIGN := jimma_scl
+BUILD := build
+SYN_DIR := $(BUILD)/syn
+SIM_DIR := $(BUILD)/sim
+EQ_DIR := $(BUILD)/eq
+PNR_DIR := $(BUILD)/pnr
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+NETLIST := $(SYN_DIR)/$(DESIGN).v
+PERIOD_NS := 1.111
+THREADS ?= 4
+
+# What the layout scripts read
+export SYNTH_NETLIST := $(NETLIST)
+export RESULTS_DIR := $(PNR_DIR)
+export SDC_FUNC SDC_SHIFT
+
+.PHONY: all synth units sim equiv equiv-place equiv-final
+.PHONY: floorplan place cts route final early signoff clean
+all: final
+
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# synthesis
+synth: $(NETLIST)
+
+# Each unit alone, for its cell count against the plan's estimate
+UNITS := stage1 stage2 stage3 ingress rate
+UNIT_stage1 := scl_stage STAGE=0 MACROS=5 MAX_WIDTH=2560
+UNIT_stage2 := scl_stage STAGE=1 MACROS=4 MAX_WIDTH=1920
+UNIT_stage3 := scl_stage STAGE=2 MACROS=3 MAX_WIDTH=1280
+UNIT_ingress := scl_ingress
+UNIT_rate := scl_rate
+units: $(foreach unit,$(UNITS),$(SYN_DIR)/units/$(unit).v)
+
+# simulation of every bench run
+sim: $(SIM_DIR)/pass
+
+# equivalence with the RTL: synthesized, placed and final netlists
+EQ_NETLIST_synth := $(NETLIST)
+EQ_NETLIST_place := $(PNR_DIR)/place.v
+EQ_NETLIST_final := $(PNR_DIR)/final.v
+$(EQ_DIR)/synth/pass: $(NETLIST)
+$(EQ_DIR)/place/pass: $(PNR_DIR)/place.odb
+$(EQ_DIR)/final/pass: $(PNR_DIR)/final.odb
+equiv: $(EQ_DIR)/synth/pass
+equiv-place: $(EQ_DIR)/place/pass
+equiv-final: $(EQ_DIR)/final/pass
+
+# layout stages, flow/STAGE.tcl each
+# A stage reads the database of the one before from RESULTS_DIR and saves its
+# own there as STAGE.odb, so make restarts from the first stage whose script
+# or input changed. A change to a shared script in flow/ starts again from
+# the floorplan. place and final also write their netlist (place.v,
+# final.v) for the equivalence check.
+STAGES := floorplan place cts route final
+FLOW_HELPERS := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+$(PNR_DIR)/floorplan.odb: $(NETLIST) $(SDC_FUNC) $(SDC_SHIFT) tools/tech.tcl $(FLOW_HELPERS)
+$(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb
+$(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb
+$(PNR_DIR)/final.odb: $(PNR_DIR)/route.odb
+
+floorplan: $(PNR_DIR)/floorplan.odb
+place: $(PNR_DIR)/place.odb
+cts: $(PNR_DIR)/cts.odb
+route: $(PNR_DIR)/route.odb
+final: $(PNR_DIR)/final.odb
+
+# sign-off
+early: $(NETLIST)
+	signoff run signoff/$(DESIGN).toml --early $(NETLIST)
+
+signoff: $(NETLIST) $(PNR_DIR)/final.odb
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(SYN_DIR) $(SIM_DIR) $(EQ_DIR) $(PNR_DIR)

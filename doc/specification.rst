@@ -1,0 +1,175 @@
+jimma_scl specification
+=======================
+
+jimma_scl is the video scaler of one 2160p60 input channel of the live
+transcoder. It reads a 4:2:0 stream from the decoder once and makes three
+renditions, 1440p, 1080p and 720p, with three scaler stages in cascade: each
+stage reads the previous stage's output. It is hardened flat on ASAP7 with
+LVT and RVT cells only (no SLVT mask), at 900 MHz, with twelve
+fakeram_256x128 macros as line buffers. What is seen at the ports is in
+:doc:`interface`. This page gives the structure, the clocking and the
+floorplan, and derives the main sizes and margins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - clk
+     - 1.111 ns (900 MHz)
+     - everything behind the ingress FIFO's read port
+   * - src_clk
+     - 2.222 ns (450 MHz), asynchronous to clk
+     - the source port and the write side of the ingress FIFO
+
+There are two modes. In ``func`` the clocks run at their rates, with scan_en
+and test_mode at 0. In ``shift`` both clock ports run at 10 ns (100 MHz),
+scan_en and test_mode are 1, and the scan chains shift. Every chain stays
+inside one clock domain, so no lockup latch is needed.
+
+Each clock has its own active-low reset port, rst_n for clk and src_rst_n for
+src_clk. A reset is asserted asynchronously into a two-flop synchronizer
+(DFFASRHQNx1, the only flops with an asynchronous clear) and released
+synchronously. Two ordinary flops follow that synchronizer, and only their
+output drives the synchronous resets, the read gating and the clock-gate
+enables. A reset that falls just before an edge can therefore never reach
+some bits of a register and miss others. In test_mode both synchronizers are
+bypassed, so the resets come straight from the pins.
+
+The write side of the ingress FIFO belongs to src_rst_n. Its reset reaches the
+read side through a synchronizer, and the write pointer is cleared one src_clk
+cycle after the write side enters reset. The read side is thus in reset
+before it can see the cleared pointer, and it leaves reset only after the
+cleared pointer has come through. No reset path reaches a port without a
+register in between.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Contents
+     - Macros
+   * - Ingress
+     - u_ingress
+     - async FIFO of 16 x 25 bits, serializer, line normalizer, configuration
+       parser and bus, frame barrier, the last two ready-network registers
+     - none
+   * - Stage 1
+     - u_stage1
+     - horizontal filter, vertical filter, line buffer, 3840 to 2560 wide
+     - 5
+   * - Stage 2
+     - u_stage2
+     - the same, 2560 to 1920 wide
+     - 4
+   * - Stage 3
+     - u_stage3
+     - the same, 1920 to 1280 wide
+     - 3
+   * - Rate matcher
+     - u_rate
+     - three rendition FIFOs, the port registers and the first two
+       ready-network registers
+     - none
+
+The stage is one module, scl_stage, with its macro count and maximum output
+width as parameters. Kit cells are only instantiated inside wrappers:
+scl_sram (fakeram_256x128), scl_clock_gate (ICGx1), scl_sync (two-flop
+synchronizer) and scl_reset_sync.
+
+Stage pipeline
+--------------
+
+Inside the core the stream is one sample per cycle, flagged with end of row
+and chroma. The stages never stall inside a frame.
+
+The horizontal filter keeps H_TAPS samples per component (Y, Cb and Cr). A
+phase accumulator with a 16-bit fraction steps once per output position, and
+on a chroma row once per Cb/Cr pair. Its top four fraction bits pick one of 16
+phases, which are stored as eight mirror-symmetric sets. The selected set is
+registered before the multipliers, the products stay in carry-save form
+until the adder tree, and the adder tree does the one carry-propagate add,
+so the coefficient mux, the multipliers, the adder tree and the round/clamp
+each have their own register stage. H_TAPS is the sizing parameter, planned
+at 6 and allowed from 4 to 8.
+
+The vertical filter has 4 taps and the same 16-phase, 8-set table. Its line
+buffer stores, for each group of four output columns, the three earlier rows
+in one 120-bit word. For each group the filter reads one word, computes up to
+four outputs with the current row, and writes the word back shifted by one
+row. That is one read and one write every four samples, which a single-port
+macro can serve. The port order is fixed (see :doc:`interface`): a write has
+priority, the next group's word is read ahead into a two-entry buffer, and a
+write that meets a read waits at most two cycles in a write register. Luma and
+chroma groups have their own address ranges. A bank mux selects the read bus
+of the addressed macro and is registered before the filter. The macros' chip
+enable is held low in test_mode.
+
+.. list-table:: Line-buffer words (2 x W_out / 4)
+   :header-rows: 1
+
+   * - Stage
+     - Maximum output width
+     - Words needed
+     - Macros
+     - Words available
+   * - 1
+     - 2560
+     - 1280
+     - 5
+     - 1280
+   * - 2
+     - 1920
+     - 960
+     - 4
+     - 1024
+   * - 3
+     - 1280
+     - 640
+     - 3
+     - 768
+
+At the top of a frame the word read for row 0 is replaced by three copies of
+the current row, so the previous frame's words are never read. At the bottom
+each stage runs a flush from its line buffer after its last input row.
+
+Ingress, configuration and the frame barrier
+--------------------------------------------
+
+The ingress FIFO crosses from src_clk to clk with Gray-coded pointers. The
+core reads at most one beat every two cycles and the serializer issues one
+sample a cycle, which matches the two-sample source at 450 MHz. The line
+normalizer gives stage 1 exactly src_width samples per line and leaves at
+least sixteen idle cycles after each line, which covers the horizontal filter's
+right-edge tail. Every stage keeps that gap between its own output rows.
+
+Configuration packets are written straight into the stages' registers over a
+pipelined configuration bus. The frame barrier makes this safe: after a frame
+ends, the ingress reads nothing until all three stages report that their
+flush has finished, and only then reads the next packet or frame. There is one
+copy of every table and no shadow set. The barrier acts on the read decision
+itself and not through the ready network.
+
+Rate matching and the ready network
+-----------------------------------
+
+The ingress FIFO's read enable is the only point of backpressure. It is held
+by stall, the OR of a stall at any rendition port (valid high and ready low,
+registered at the port) and any rendition FIFO at or above its threshold.
+stall also pauses the stages' flush sequencers. The ready network is four
+registers deep from the rendN_ready pins to the read enable: the port
+register at the east edge, a register at mid-die, the OR register beside the
+ingress and the read-enable register. A stall therefore stops the reads within
+four clk cycles, which an RTL assertion checks.
+
+Each rendition FIFO must absorb everything in flight when stall rises. Its
+depth is the latency from an ingress FIFO read to that FIFO's write, plus the
+four ready-network cycles, plus two.

@@ -52,21 +52,22 @@ Test vectors
    * - NAME.plan.hex
      - beat count, watchdog limit in clk cycles, figure flag, the encoder mode
        of each rendition, then events (source reset, core reset, encoder stall)
+       of four words each
    * - NAME.rendN.hex
      - the expected stream of rendition N: a header per frame with its number
        of candidates, the candidate frames (each ends at its eof sample),
        segment marks at each core reset, and an end mark
 
 The vectors are made again with ``python3 tests/cases/make_cases.py``, which
-takes about 10 s, and together they take 9.4 MB. Every run uses small frames
+takes about 13 s, and together they take 9.6 MB. Every run uses small frames
 except the workload and the full-width run.
 
 Test plan
 ---------
 
-A run is selected with ``+test=NAME`` and ``+seed=N``. The seed only changes
-the random encoder behaviour, since the expected streams do not depend on
-timing.
+A run is selected with ``+test=NAME`` and ``+seed=N`` (1 when not given). The
+seed changes the random encoder behaviour and the phase of src_clk against
+clk. The expected streams do not depend on either.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +93,7 @@ timing.
    * - test=stalls +seed=1, +seed=2
      - Random encoder ready on rend0 and rend2, an encoder on rend1 that
        raises ready only after valid, planned long stalls, random src_valid
-       gaps, and a second packet with odd ratios and phases. Checks that the
-       source port takes no more than 64 beats during one rendition stall.
+       gaps, and a second packet with odd ratios and phases.
      - R1, R2, R7
      -
    * - test=config
@@ -114,14 +114,20 @@ timing.
      - rst_n alone in mid-traffic and in mid-frame output, a frame with no
        packet after it (no output), then a packet and a frame that must match.
        A second rst_n pulse is shorter than two src_clk periods, and the next
-       packet starts in the first src_clk cycle after its release.
+       packet starts in the first src_clk cycle after its release. A third
+       falls in mid-packet, once the port has taken 80 words, so the words on
+       either side form short packets and the next frame gives no output.
      - R8
      - S1, S2
-   * - test=src_reset
-     - src_rst_n alone in mid-frame (a long pulse with the next beat offered
-       while in reset, and a pulse shorter than two src_clk periods) and in
-       mid-packet, each followed by a beat in the first cycle after release.
-       After the mid-packet reset a frame with no packet must give no output.
+   * - test=src_reset, +seed=1, +seed=2
+     - src_rst_n alone, four times in mid-frame and once in mid-packet. After
+       a pulse of 40 ns (next frame offered while in reset) and one of 7 ns
+       (next frame offered in the first cycle after release), the next frame
+       must arrive whole. After each of two pulses of 3.3 ns, the source
+       either waits until src_ready has fallen and risen, or goes on with the
+       rest of the cut frame from the first cycle after release and holds
+       only the next frame back. After the mid-packet reset a frame with no
+       packet must give no output. The seeds set different clock phases.
      - R4, R8
      - S1
    * - test=malformed
@@ -131,9 +137,9 @@ timing.
      - R3
      -
    * - test=packets
-     - Short, long and cut packets and a partial packet inside a frame, each
-       followed by a frame that must give no output, then a good packet and a
-       frame that must match. The good packet carries random sof, eol, eof and
+     - Short, long and cut packets, a partial packet inside a frame and two
+       whole packets back to back, each followed by a frame that must give no
+       output, then a good packet and a frame that must match. The good packet carries random sof, eol, eof and
        chroma flags, which must be ignored.
      - R4
      -
@@ -149,8 +155,9 @@ plays the encoder:
 
 - every transfer against the expected stream, data and the four flags, in
   order, with no missing or extra sample;
-- valid and the sample held from a cycle with valid 1 and ready 0 until the
-  transfer, outside a reset;
+- valid, data and flags held from an edge with valid 1 and ready 0 until the
+  transfer, except from the first edge that sees rst_n low until the port
+  leaves reset;
 - no valid, data or flag unknown while valid is 1 (in a four-state simulator);
 - no transfer from the fifth clk edge after rst_n falls, and valid 0 from the
   sixth edge while rst_n is low.
@@ -158,6 +165,11 @@ plays the encoder:
 At the source port the bench checks that no beat is taken from the fifth
 src_clk edge after src_rst_n falls while it is low, that src_ready is 0 from
 the sixth, and that src_ready is back by the ninth edge after the release.
+While any rendition port stalls, counted from the fifth clk edge of the stall,
+the source port may take at most 16 beats, which the ingress FIFO holds once
+its reads have stopped. A source reset starts the count again, because it
+empties the FIFO.
+
 A run ends when the source has sent every beat and every stream is complete,
 followed by 2,000 clk cycles in which no further sample may appear. A
 watchdog, set by the generator from the run's length, fails a run that stops.
@@ -170,16 +182,81 @@ fixes:
   the next segment, whose first frame follows the next complete packet.
 - A source reset may lose up to 24 of the last beats taken. The generator
   makes one candidate frame for each possible loss, and the frame must match
-  one of them exactly, including its eof.
+  one of them exactly, including its eof. The generator also checks that a
+  loss of 25 or 26 beats gives a frame that matches no candidate at some
+  rendition, so the bound can fail.
+- After a pulse shorter than three src_clk periods, a beat offered at once
+  may be lost. The bench source then offers the beats that must arrive only
+  after it has seen src_ready fall and rise. In the one case that offers the
+  rest of the cut frame at once, those beats are dropped by the idle ingress
+  whether they are lost or not, so only the port rules and the frames around
+  them are checked there.
+- After a longer pulse, the beat offered in the first cycle after the release
+  is the sof of a frame that must arrive whole, so a lost or repeated beat
+  fails the frame.
+
+Runs
+----
+
+The eleven runs below are those of the sign-off bench check, which builds the
+bench in Verilator and requires BENCH PASS as the last line of each run.
+Verilator prints its own summary after that line, and the check does not read
+it. The times were taken in Verilator on one thread, with the build (about
+20 s) not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - clk cycles
+     - Time (s)
+   * - +test=workload
+     - 796,059
+     - 19.7
+   * - +test=fullwidth
+     - 171,176
+     - 5.8
+   * - +test=stalls +seed=1
+     - 37,481
+     - 1.1
+   * - +test=stalls +seed=2
+     - 37,295
+     - 1.0
+   * - +test=config
+     - 32,962
+     - 1.0
+   * - +test=disable
+     - 59,618
+     - 1.7
+   * - +test=core_reset
+     - 18,482
+     - 0.7
+   * - +test=src_reset
+     - 22,615
+     - 1.0
+   * - +test=src_reset +seed=2
+     - 22,602
+     - 0.7
+   * - +test=malformed
+     - 19,555
+     - 0.6
+   * - +test=packets
+     - 28,497
+     - 1.0
+
+Together they take about 34 s. The workload run prints
+FIGURE source_samples_per_cycle 0.9797.
 
 What is not checked
 -------------------
 
 - The four-cycle bound between a port stall and the last FIFO read is not
-  visible at the ports. The RTL asserts it, and the bench only bounds the
-  beats taken during a stall (64).
+  visible at the ports. The RTL asserts it, and the bench checks only its
+  effect on the source port (16 beats).
 - Output under an invalid configuration is not specified, and no run uses
-  one.
+  one, so the barrier and recovery after such a packet are unchecked.
+- The block does not depend on the source holding valid until a transfer,
+  and the bench source always holds it.
 - src_ready after a core reset is not checked beyond the normal flow, since
   it falls only by backpressure.
 - The clocks run at one ratio (src_clk at twice the clk period plus 2 ps, so

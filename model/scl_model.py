@@ -4,7 +4,7 @@ import copy
 
 import numpy as np
 
-H_TAPS = 6
+H_TAPS = 8
 V_TAPS = 4
 PHASES = 16
 BLOCK_WORDS = 9 + 4 * H_TAPS + 16

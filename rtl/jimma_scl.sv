@@ -291,7 +291,6 @@ module jimma_scl #(
     .stall_mid    (stall_mid)
   );
 
-`ifndef SYNTHESIS
   // A stall seen at a port at edge E stops the ingress reads from edge E + 4.
   logic       port_stall_seen;
   logic [3:0] port_stall_history;
@@ -306,9 +305,8 @@ module jimma_scl #(
     end
   end
 
-  stall_bound : assert property (@(posedge clk) disable iff (rst)
+  stall_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     port_stall_history[3] |-> ~fifo_read)
     else $error("ingress FIFO read more than four cycles after a rendition port stall");
-`endif
 
 endmodule

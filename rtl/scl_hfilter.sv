@@ -2,6 +2,8 @@
 // Y, Cb and Cr each shift into their own delay line of H_TAPS samples. The first sample of a row fills its line,
 // and after the row's last sample we shift in copies of it until the row's outputs are done. A position
 // accumulator holds the centre of the next output, which fires on the shift that brings in its last sample.
+// The luma line is HALF + 1 samples longer than its window, so a luma row leaves as late after its input as a
+// chroma row does, and the idle gap between input rows carries over to the output.
 // The window and the phase-selected coefficient set are registered, the products are kept in carry-save form,
 // one carry-propagate add sums them with the rounding constant, and the clamp has its own stage.
 module scl_hfilter #(
@@ -34,12 +36,15 @@ module scl_hfilter #(
   localparam int ACC_W = 20 + $clog2(H_TAPS);
   localparam int POS_W = 31;
   localparam int COLUMN_W = 16;
-  localparam int REPLICA_W = $clog2(H_TAPS + 1);
+  localparam int LUMA_DELAY = HALF + 1;
+  localparam int LUMA_LENGTH = H_TAPS + LUMA_DELAY;
+  localparam int REPLICA_W = $clog2(LUMA_LENGTH + 1);
 
-  // Column numbers count from -HALF, so the window filled by a row's first sample can never match a position.
-  localparam logic [COLUMN_W-1:0] COLUMN_START_LUMA = COLUMN_W'(1 - HALF);
+  // Column numbers start below zero, so the window filled by a row's first sample can never match a position.
+  localparam logic [COLUMN_W-1:0] COLUMN_START_LUMA = COLUMN_W'(1 - HALF - LUMA_DELAY);
   localparam logic [COLUMN_W-1:0] COLUMN_START_CHROMA = COLUMN_W'(-HALF);
-  localparam logic [REPLICA_W-1:0] REPLICA_FULL = REPLICA_W'(H_TAPS);
+  localparam logic [REPLICA_W-1:0] REPLICAS_LUMA = REPLICA_W'(LUMA_LENGTH);
+  localparam logic [REPLICA_W-1:0] REPLICAS_CHROMA = REPLICA_W'(H_TAPS);
 
   localparam logic [1:0] SELECT_Y = 2'd0;
   localparam logic [1:0] SELECT_CB = 2'd1;
@@ -83,14 +88,14 @@ module scl_hfilter #(
   logic                  cr_first;
   logic [11:0]           sample_count;
   logic [COLUMN_W-1:0]   column;
-  logic [REPLICA_W-1:0]  replica_count;
+  logic [REPLICA_W-1:0]  replicas_left;
   logic [POS_W-1:0]      position;
   logic [11:0]           remaining;
   logic                  cr_pending;
   logic                  cr_eol;
   logic                  frame_pending;
 
-  logic [9:0] y_line  [H_TAPS];
+  logic [9:0] y_line  [LUMA_LENGTH];
   logic [9:0] cb_line [H_TAPS];
   logic [9:0] cr_line [H_TAPS];
 
@@ -139,7 +144,7 @@ module scl_hfilter #(
     end
 
     pair_done = shift & ~new_row & (~chroma_row | next_cr);
-    saturated = replica_count == REPLICA_FULL;
+    saturated = replicas_left == '0;
     fire = pair_done & outputs_left & (saturated | (column == COLUMN_W'(position[POS_W-1:16])));
     abandon = new_row & active & outputs_left;
 
@@ -183,7 +188,7 @@ module scl_hfilter #(
       cr_first <= 1'b0;
       sample_count <= '0;
       column <= '0;
-      replica_count <= '0;
+      replicas_left <= '0;
       position <= '0;
       remaining <= '0;
       cr_pending <= 1'b0;
@@ -203,7 +208,7 @@ module scl_hfilter #(
         cr_first <= sample_chroma;
         sample_count <= count_after;
         column <= sample_chroma ? COLUMN_START_CHROMA : COLUMN_START_LUMA;
-        replica_count <= '0;
+        replicas_left <= sample_chroma ? REPLICAS_CHROMA : REPLICAS_LUMA;
         position <= POS_W'(sample_chroma ? h_phase_chroma : h_phase_luma);
       end else begin
         if (shift & chroma_row) begin
@@ -219,7 +224,7 @@ module scl_hfilter #(
           column <= column + COLUMN_W'(1);
         end
         if (tail_shift & pair_done & ~saturated) begin
-          replica_count <= replica_count + REPLICA_W'(1);
+          replicas_left <= replicas_left - REPLICA_W'(1);
         end
         if (fire) begin
           position <= position + POS_W'(h_step);
@@ -234,12 +239,12 @@ module scl_hfilter #(
 
   always_ff @(posedge clk) begin
     if (new_row & ~sample_chroma) begin
-      for (int k = 0; k < H_TAPS; k++) begin
+      for (int k = 0; k < LUMA_LENGTH; k++) begin
         y_line[k] <= sample_data;
       end
     end else if (shift & ~new_row & ~chroma_row) begin
       y_line[0] <= shift_data;
-      for (int k = 1; k < H_TAPS; k++) begin
+      for (int k = 1; k < LUMA_LENGTH; k++) begin
         y_line[k] <= y_line[k-1];
       end
     end
@@ -334,7 +339,7 @@ module scl_hfilter #(
       case (pick_select)
         SELECT_CB: line_tap[k] = cb_line[k];
         SELECT_CR: line_tap[k] = cr_line[k];
-        default:   line_tap[k] = y_line[k];
+        default:   line_tap[k] = y_line[LUMA_DELAY+k];
       endcase
     end
   end

@@ -224,11 +224,9 @@ module scl_ingress #(
     .st_frame_end (st_frame_end)
   );
 
-`ifndef SYNTHESIS
   // the barrier holds the configuration bus and stage 1 quiet
-  barrier_quiet : assert property (@(posedge clk) disable iff (rst)
+  barrier_quiet : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (state == BARRIER) |-> (~cfg_write & ~st_valid))
     else $error("configuration write or stage 1 sample while the frame barrier is set");
-`endif
 
 endmodule

@@ -124,12 +124,10 @@ module scl_linebuf #(
     end
   end
 
-  // pragma translate_off
   for (genvar m = 0; m < MACROS; m++) begin : g_one_access
-    one_access_per_macro: assert property (@(posedge clk) disable iff (rst) !(read_ce[m] && write_ce[m]))
+    one_access_per_macro: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_ce[m] && write_ce[m]))
       else $error("line-buffer macro %0d has a read and a write in one cycle", m);
   end
-  // pragma translate_on
 
   // macro port registers
   logic [MACROS-1:0] port_ce;

@@ -1,18 +1,19 @@
 // Rate matcher: one elastic FIFO and port per rendition, and the mid-die stall register
 //
 // A FIFO must absorb every sample that is already on its way when it reaches
-// its threshold. LATENCY counts the edges from the ingress FIFO read of a beat
-// to the write of its first sample here. The reads stop 4 edges after the
-// port stall register sees the threshold, and the last beat brings one more
-// sample, so a FIFO takes at most LATENCY + 5 writes above its threshold. We
-// set THRESHOLD = DEPTH - (LATENCY + 6), which must be at least 1.
+// its threshold. The reads stop 4 edges after the port stall register sees the
+// threshold, and the last beat brings one more sample, so a FIFO takes at most
+// LATENCY + 5 writes above its threshold. We set THRESHOLD = DEPTH - (LATENCY + 6),
+// which must be at least 1. LATENCY is measured in the top-level simulation with
+// the ingress reads held off, as the most edges from the last read to a write
+// here. It includes the outputs that a filter makes after a row's last sample.
 
 module scl_rate #(
-  parameter int LATENCY0 = 22,
-  parameter int LATENCY1 = 39,
-  parameter int LATENCY2 = 57,
-  parameter int DEPTH0 = 32,
-  parameter int DEPTH1 = 64,
+  parameter int LATENCY0 = 37,
+  parameter int LATENCY1 = 62,
+  parameter int LATENCY2 = 86,
+  parameter int DEPTH0 = 48,
+  parameter int DEPTH1 = 72,
   parameter int DEPTH2 = 96
 ) (
   input  logic       clk,

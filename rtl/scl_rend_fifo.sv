@@ -55,14 +55,14 @@ module scl_rend_fifo #(
     end
   end
 
-  assign head_data = storage[read_address];
+  // Codes past the last entry read 0, which keeps the read mux defined when
+  // DEPTH is not a power of two.
+  assign head_data = (read_address <= ADDRESS_BITS'(DEPTH - 1)) ? storage[read_address] : '0;
   assign not_empty = count != '0;
   assign at_threshold = count >= COUNT_BITS'(THRESHOLD);
 
-`ifndef SYNTHESIS
-  no_overflow : assert property (@(posedge clk) disable iff (rst)
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (write & ~read) |-> (count != COUNT_BITS'(DEPTH)))
     else $error("rendition FIFO written while full");
-`endif
 
 endmodule

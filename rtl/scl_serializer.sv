@@ -4,7 +4,7 @@
 // leaves with exactly width samples: the samples after the width-th are
 // dropped up to the end of the input line, and a short line is padded with
 // its last sample (luma) or its last Cb, Cr pair (chroma). After the last
-// sample of a line we keep st_valid low for at least 8 cycles, and a frame
+// sample of a line we keep st_valid low for at least 16 cycles, and a frame
 // close request ends the open line, waits for its gap and sends st_frame_end.
 
 module scl_serializer (
@@ -27,8 +27,8 @@ module scl_serializer (
   output logic        st_frame_end
 );
 
-  // a new line is taken when the counter is 0, which leaves 8 idle cycles
-  localparam logic [3:0] GAP_LOAD = 4'd7;
+  // a new line is taken when the counter is 0, which leaves 16 idle cycles
+  localparam logic [3:0] GAP_LOAD = 4'd15;
 
   logic        beat_valid;
   logic        beat_phase;

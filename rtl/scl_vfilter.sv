@@ -42,6 +42,7 @@ module scl_vfilter #(
 );
 
   localparam int DELAY = 6;
+  localparam int SPACING = 8;
 
   // flush sequencer
   typedef enum logic [1:0] {
@@ -59,6 +60,7 @@ module scl_vfilter #(
 
   // input column
   logic [11:0] column;
+  logic [11:0] last_column;
   logic        in_valid;
   logic        in_chroma;
   logic        in_eol;
@@ -73,8 +75,6 @@ module scl_vfilter #(
   assign in_eol      = in_virtual ? (column == last_column) : hf_eol;
   assign in_first    = (column == 12'd0);
   assign row_start   = in_valid && in_first;
-
-  logic [11:0] last_column;
 
   always_ff @(posedge clk) begin
     last_column <= out_width - 12'd1;
@@ -481,11 +481,54 @@ module scl_vfilter #(
     end
   end
 
+  // row spacing
+  //
+  // A held row-end sample is released two cycles after the next row starts
+  // here, so results pass SPACING more registers to reach the output 17 cycles
+  // after it. Rows arrive 16 idle cycles apart, and that gap is kept as well.
+  logic       late_valid  [SPACING];
+  logic [9:0] late_data   [SPACING];
+  logic       late_eol    [SPACING];
+  logic       late_chroma [SPACING];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < SPACING; k++) begin
+        late_valid[k] <= 1'b0;
+      end
+    end else begin
+      late_valid[0] <= result_valid;
+      for (int k = 1; k < SPACING; k++) begin
+        late_valid[k] <= late_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_data[0]   <= result;
+    late_eol[0]    <= result_eol;
+    late_chroma[0] <= result_chroma;
+    for (int k = 1; k < SPACING; k++) begin
+      late_data[k]   <= late_data[k-1];
+      late_eol[k]    <= late_eol[k-1];
+      late_chroma[k] <= late_chroma[k-1];
+    end
+  end
+
+  logic       ready_valid;
+  logic [9:0] ready_data;
+  logic       ready_eol;
+  logic       ready_chroma;
+
+  assign ready_valid  = late_valid[SPACING-1];
+  assign ready_data   = late_data[SPACING-1];
+  assign ready_eol    = late_eol[SPACING-1];
+  assign ready_chroma = late_chroma[SPACING-1];
+
   // output rows and frame flags
   //
   // Only the last sample of a row can end a frame, so it is held until another
-  // emitting row has started or the frame is over. The next row starts at least
-  // nine cycles before its first sample is ready, so the row gap is kept.
+  // emitting row has started or the frame is over.
   logic [1:0] rows_open;
   logic       another_row;
   logic       send;
@@ -499,11 +542,11 @@ module scl_vfilter #(
   logic       rows_open_down;
 
   assign another_row    = (rows_open >= 2'd2);
-  assign send           = result_valid && (!result_eol || another_row);
-  assign hold           = result_valid && result_eol && !another_row;
+  assign send           = ready_valid && (!ready_eol || another_row);
+  assign hold           = ready_valid && ready_eol && !another_row;
   assign release_held   = held && (another_row || finish);
   assign rows_open_up   = row_start && in_emit;
-  assign rows_open_down = (send && result_eol) || release_held;
+  assign rows_open_down = (send && ready_eol) || release_held;
 
   always_ff @(posedge clk) begin
     if (rst || finish) begin
@@ -527,8 +570,8 @@ module scl_vfilter #(
 
   always_ff @(posedge clk) begin
     if (hold) begin
-      held_data   <= result;
-      held_chroma <= result_chroma;
+      held_data   <= ready_data;
+      held_chroma <= ready_chroma;
     end
   end
 
@@ -556,10 +599,10 @@ module scl_vfilter #(
       out_eof    <= !another_row;
       out_chroma <= held_chroma;
     end else begin
-      out_data   <= result;
-      out_eol    <= result_eol;
+      out_data   <= ready_data;
+      out_eol    <= ready_eol;
       out_eof    <= 1'b0;
-      out_chroma <= result_chroma;
+      out_chroma <= ready_chroma;
     end
   end
 
@@ -600,10 +643,11 @@ module scl_vfilter #(
             flush_wait  <= 4'd15;
           end
         end
+        // flush rows keep the same 16 idle cycles as input rows
         ROW: begin
           if (flush_issue && in_eol) begin
             flush_state <= GAP;
-            flush_wait  <= 4'd10;
+            flush_wait  <= 4'd15;
           end
         end
         default: begin
@@ -630,11 +674,9 @@ module scl_vfilter #(
     end
   end
 
-  // pragma translate_off
-  word_in_time: assert property (@(posedge clk) disable iff (rst) (meet_valid && !meet_top) |-> word_valid)
+  word_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) (meet_valid && !meet_top) |-> word_valid)
     else $error("line-buffer word missing when its group reached the filter");
-  one_output: assert property (@(posedge clk) disable iff (rst) !(send && release_held))
+  one_output: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(send && release_held))
     else $error("held sample and a new sample leave in one cycle");
-  // pragma translate_on
 
 endmodule

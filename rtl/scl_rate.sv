@@ -4,17 +4,17 @@
 // its threshold. The reads stop 4 edges after the port stall register sees the
 // threshold, and the last beat brings one more sample, so a FIFO takes at most
 // LATENCY + 5 writes above its threshold. We set THRESHOLD = DEPTH - (LATENCY + 6),
-// which must be at least 1. LATENCY is measured in the top-level simulation with
-// the ingress reads held off, as the most edges from the last read to a write
-// here. It includes the outputs that a filter makes after a row's last sample.
+// which must be at least 1. LATENCY is the most edges from an ingress read to a
+// write here, taken from the stage depths (25 edges behind the sample that
+// completes a column, and up to 34 behind a row's last sample), plus 2.
 
 module scl_rate #(
-  parameter int LATENCY0 = 37,
-  parameter int LATENCY1 = 62,
-  parameter int LATENCY2 = 86,
-  parameter int DEPTH0 = 48,
-  parameter int DEPTH1 = 72,
-  parameter int DEPTH2 = 96
+  parameter int LATENCY0 = 40,
+  parameter int LATENCY1 = 74,
+  parameter int LATENCY2 = 108,
+  parameter int DEPTH0 = 54,
+  parameter int DEPTH1 = 88,
+  parameter int DEPTH2 = 122
 ) (
   input  logic       clk,
   input  logic       rst,

@@ -21,7 +21,7 @@ export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth units sim equiv equiv-place equiv-final
-.PHONY: floorplan place cts route final early signoff clean
+.PHONY: floorplan place cts route final early signoff clean ci check-place check-final
 all: final
 
 .DELETE_ON_ERROR:
@@ -74,9 +74,29 @@ cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
 final: $(PNR_DIR)/final.odb
 
+# the project's own checks on the placed and the final layout
+CHECK_VT_FILES = $(NETLIST) $(PNR_DIR)/place.def $(wildcard $(PNR_DIR)/final.def)
+check-place: $(PNR_DIR)/place.odb
+	$(PYTHON) scripts/check_vt.py $(CHECK_VT_FILES)
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def
+
+check-final: $(PNR_DIR)/final.odb
+	$(PYTHON) scripts/check_vt.py $(NETLIST) $(PNR_DIR)/place.def $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/final.def
+
 # sign-off
-early: $(NETLIST)
-	signoff run signoff/$(DESIGN).toml --early $(NETLIST)
+early: $(PNR_DIR)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/place.def
+
+# Continuous integration: function and bench with mutants, the flow through
+# placement, equivalence of the placed netlist, the early sign-off check and
+# the floorplan and threshold-voltage checks.
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) place
+	$(MAKE) equiv-place
+	$(MAKE) early
+	$(MAKE) check-place
 
 signoff: $(NETLIST) $(PNR_DIR)/final.odb
 	signoff run signoff/$(DESIGN).toml

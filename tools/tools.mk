@@ -81,3 +81,57 @@ $(PNR_DIR)/%.odb: flow/%.tcl
 	mkdir -p $(PNR_DIR)
 	$(LAYPNR) -exit -no_init -threads $(THREADS) -log $(PNR_DIR)/$*.log flow/$*.tcl
 	test -f $@
+
+# scan shift simulation of the placed or final netlist, or NETLIST=FILE
+# The kit models RVT cells only, so the LVT cells are simulated by a renamed
+# copy of the same models in the build folder. NETLIST can name any netlist,
+# so the run is never taken as up to date.
+SCAN_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/place.v))
+SCAN_SOURCE_CHAINS ?= 1
+CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+.PHONY: $(SIM_DIR)/scan/pass
+
+$(SIM_DIR)/scan/cells_lvt.v: $(CELL_MODELS)
+	mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+$(SIM_DIR)/scan/pass: $(SIM_DIR)/scan/cells_lvt.v tests/scan/scan_shift.f tests/scan/scan_shift_tb.sv tb/fakeram_256x128.sv
+	rm -f $@
+	test -f $(SCAN_NETLIST) || (echo "FAIL: no netlist $(SCAN_NETLIST)"; exit 1)
+	chains=$$(sed -n 's/^ *input *\[\([0-9]*\):0\] *scan_in *;.*/\1/p' $(SCAN_NETLIST)); \
+	test -n "$$chains" || (echo "FAIL: no scan_in bus in $(SCAN_NETLIST)"; exit 1); \
+	flops=$$(grep -c '^ *SDFH' $(SCAN_NETLIST)); \
+	echo "scan shift of $(SCAN_NETLIST), $$((chains + 1)) chains, $$flops scan flops"; \
+	$(POPPY) sim -nospecify -f tests/scan/scan_shift.f -v $(SIM_DIR)/scan/cells_lvt.v $(SCAN_NETLIST) \
+	    --top scan_shift_tb +define+SCAN_CHAINS=$$((chains + 1)) +define+SOURCE_CHAINS=$(SCAN_SOURCE_CHAINS) \
+	    +define+SCAN_FLOPS=$$flops \
+	    < /dev/null > $(SIM_DIR)/scan/scan.log 2>&1; \
+	status=$$?; \
+	grep -h "^chain\|^ERROR\|chains\|^SCAN" $(SIM_DIR)/scan/scan.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SIM_DIR)/scan/scan.log)" != "SCAN PASS" ]; then \
+	    echo "FAIL: scan shift (exit $$status, $(SIM_DIR)/scan/scan.log)"; exit 1; \
+	fi
+	touch $@
+
+# four-state reset simulation of the RTL, with both resets and with each alone
+# A lone reset leaves the other domain at its unknown start, so the design's
+# own assertions are off in those two runs.
+RESET_RUNS := both core source
+RESET_LONE_OPTIONS := --no-assert
+
+$(SIM_DIR)/reset/pass: tb/bench.f $(RTL) tb/fakeram_256x128.sv tests/reset/reset_x_tb.sv
+	mkdir -p $(@D)
+	rm -f $@
+	for run in $(RESET_RUNS); do \
+	    options=; \
+	    [ $$run = both ] || options="$(RESET_LONE_OPTIONS)"; \
+	    $(POPPY) sim -f tb/bench.f tests/reset/reset_x_tb.sv --top reset_x_tb +reset=$$run $$options \
+	        < /dev/null > $(@D)/$$run.log 2>&1; \
+	    status=$$?; \
+	    grep -h "^reset " $(@D)/$$run.log; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(@D)/$$run.log)" != "RESET PASS" ]; then \
+	        echo "FAIL: reset $$run (exit $$status, $(@D)/$$run.log)"; exit 1; \
+	    fi; \
+	done
+	touch $@

@@ -20,7 +20,7 @@ export SYNTH_NETLIST := $(NETLIST)
 export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth units sim equiv equiv-place equiv-final
+.PHONY: all synth units sim scan-sim reset-sim equiv equiv-place equiv-final
 .PHONY: floorplan place cts route final early signoff clean ci check-place check-final
 all: final
 
@@ -42,6 +42,8 @@ units: $(foreach unit,$(UNITS),$(SYN_DIR)/units/$(unit).v)
 
 # simulation of every bench run
 sim: $(SIM_DIR)/pass
+scan-sim: $(SIM_DIR)/scan/pass
+reset-sim: $(SIM_DIR)/reset/pass
 
 # equivalence with the RTL: synthesized, placed and final netlists
 EQ_NETLIST_synth := $(NETLIST)
@@ -97,9 +99,15 @@ ci:
 	$(MAKE) equiv-place
 	$(MAKE) early
 	$(MAKE) check-place
+	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/place.v
+	$(MAKE) reset-sim
 
+# The whole sign-off run, then the project's own checks of what it leaves out
 signoff: $(NETLIST) $(PNR_DIR)/final.odb
 	signoff run signoff/$(DESIGN).toml
+	$(MAKE) check-final
+	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) reset-sim
 
 clean:
 	rm -rf $(SYN_DIR) $(SIM_DIR) $(EQ_DIR) $(PNR_DIR)

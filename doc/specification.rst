@@ -173,3 +173,102 @@ four clk cycles, which an RTL assertion checks.
 Each rendition FIFO must absorb everything in flight when stall rises. Its
 depth is the latency from an ingress FIFO read to that FIFO's write, plus the
 four ready-network cycles, plus two.
+
+The latency is counted in cycles from an ingress FIFO read to a write of any
+sample of that beat into rendition FIFO N, or of a sample that the beat
+releases. It was measured by stopping the reads at random points in every
+bench run, and derived from the pipeline: three cycles from the read to the
+beat's last sample into stage 1, at most 34 cycles per stage from a row's last
+sample to its last output, and one cycle into the rate matcher. The larger
+figure plus two is used. A FIFO takes at most LATENCY + 5 writes after its
+threshold is crossed (four ready-network cycles and the second sample of the
+last beat), so its threshold is DEPTH - (LATENCY + 6).
+
+.. list-table:: Rendition FIFOs (14 bits: sample, sof, eol, eof, chroma)
+   :header-rows: 1
+
+   * - Rendition
+     - Measured
+     - Derived
+     - LATENCY
+     - DEPTH
+     - Threshold
+   * - 0
+     - 37
+     - 38
+     - 40
+     - 54
+     - 8
+   * - 1
+     - 62
+     - 72
+     - 74
+     - 88
+     - 8
+   * - 2
+     - 87
+     - 106
+     - 108
+     - 122
+     - 8
+
+The bound counts samples, and every sample in flight sits in one pipeline
+register, so the held row-end samples that a frame end releases while stall
+is high are inside it too. The most writes seen after a forced stall over all
+bench runs were 30, 39 and 35.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) with 5% OCV, one pipeline stage of
+logic has about 820 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - clk period
+     - 1,111
+   * - setup uncertainty
+     - -33
+   * - RVT scan flop: clock to QN (about 100) and setup (about 30)
+     - -130
+   * - clock skew at the leaves
+     - -30
+   * - late derate, 5% of about 800 ps of data path
+     - -40
+   * - derate on the non-common clock path (5% of about 300 ps insertion,
+       both sides)
+     - -30
+   * - wire allowance after placement
+     - -28
+   * - left for logic
+     - 820
+
+A 10 x 10 product with its carry-propagate add takes about 800 ps at SS with
+LVT cells, so each product is kept in carry-save form and the one
+carry-propagate add of each filter sits in the adder-tree stage. The
+coefficient mux, the multipliers, the adder tree and the round/clamp each
+have their own register stage. Macro read data (218 ps clock to output,
+derated 10% because the macro has a typical view only) reaches a register
+right after the bank mux. Crossings between clk and src_clk are bounded by
+set_max_delay of 1.0 ns with no hold check, and there are no multicycle or
+false paths inside one clock.
+
+Scan and threshold voltage
+--------------------------
+
+Full scan is inserted after synthesis. The flops are swapped for SDFHx1 after
+the floorplan, and the chains are stitched by location after the first global
+placement. The chain count is the flop count of the first 8-tap synthesis
+(13,094) over 450, rounded up: 30 chains. Chain 29, the last, holds the
+src_clk flops alone. The four DFFASRHQNx1 flops of the reset synchronizers
+have no scan twin and stay out of the chains, and no chain ends on a
+synchronizer's first stage. The clock gates are ICGx1 with SE on scan_en, and
+scan_en has its own buffer tree.
+
+One technology file builds every cell list (synthesis, placement, clock tree,
+hold and ECO) from LVT and RVT libraries, and no SLVT library is read. Flops,
+clock gates and ties are RVT, and RVT is named first so that it is the
+default. Only the critical datapath takes LVT.

@@ -132,7 +132,6 @@ module jimma_scl #(
     .src_cfg      (src_cfg),
     .clk          (clk),
     .rst          (rst),
-    .test_mode    (test_mode),
     .cfg_write    (cfg_write),
     .cfg_stage    (cfg_stage),
     .cfg_index    (cfg_index),

@@ -19,7 +19,6 @@ module scl_async_fifo #(
 
   // read side
   input  logic             clk,
-  input  logic             test_mode,
   output logic             read_reset,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
@@ -103,7 +102,9 @@ module scl_async_fifo #(
     .q   (src_rst_clk)
   );
 
-  assign source_reset = test_mode ? src_rst : src_rst_clk;
+  // In test mode the synchronizer flops are scan flops, so the read side's
+  // reset is controlled through the chain and needs no bypass.
+  assign source_reset = src_rst_clk;
 
   always_ff @(posedge clk) begin
     reset_hold <= {reset_hold[HOLD_CYCLES-2:0], source_reset};

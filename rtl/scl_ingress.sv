@@ -25,7 +25,6 @@ module scl_ingress #(
 
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
 
   // configuration bus
   output logic        cfg_write,
@@ -93,7 +92,6 @@ module scl_ingress #(
     .write_ready (src_ready),
     .write_data  ({src_cfg, src_chroma, src_eof, src_eol, src_sof, src_data}),
     .clk         (clk),
-    .test_mode   (test_mode),
     .read_reset  (read_reset),
     .head_valid  (head_valid),
     .head_data   (head),

@@ -41,6 +41,24 @@ module scl_reset_sync (
     fourth <= third;
   end
 
-  assign rst = test_mode ? ~arst_n : fourth;
+  // test bypass
+  // The pin's path is built from kit gates of its own, so that with test_mode
+  // held at 0 the gate's output is a constant and the pin reaches no register
+  // but the two asynchronous stages.
+  logic pin_reset;
+  logic bypass_reset;
+
+  INVx1_ASAP7_75t_R u_pin_invert (
+    .A (arst_n),
+    .Y (pin_reset)
+  );
+
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (test_mode),
+    .B (pin_reset),
+    .Y (bypass_reset)
+  );
+
+  assign rst = bypass_reset | (fourth & ~test_mode);
 
 endmodule

@@ -29,3 +29,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_first", "u_core_reset.u_second"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously into its synchronizer only"
+
+[[crossing]]
+scheme = "reset"
+from = ["src_rst_n"]
+to = ["u_src_reset.u_first", "u_src_reset.u_second"]
+modes = ["func"]
+reason = "source reset pin, asserted asynchronously into its synchronizer only"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_fifo.read_gray", "u_ingress.u_fifo.write_gray"]
+reason = "Gray-coded pointers of the ingress FIFO, one bit changes per step"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_src_reset.fourth"]
+reason = "the write side's reset reaches the read side through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo.storage"]
+reason = "FIFO words are read only below the synchronized write pointer, after they were written"

@@ -18,5 +18,7 @@ rtl/scl_rate.sv
 rtl/jimma_scl.sv
 tb/fakeram_256x128.sv
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 tb/scl_rendition_check.sv
 tb/jimma_scl_tb.sv

@@ -218,7 +218,8 @@ foreach {bit chain} $plan {
 
     set out_port [$block findBTerm "scan_out\[$bit\]"]
     set out_driver [driver_of [$out_port getNet]]
-    if {$out_driver ne "NULL" && [string match BUF* [[[$out_driver getInst] getMaster] getName]]} {
+    # The port keeps the buffer that synthesis put in front of it (BUF or HB).
+    if {$out_driver ne "NULL" && [regexp {^(BUF|HB)} [[[$out_driver getInst] getMaster] getName]]} {
         [[$out_driver getInst] findITerm A] connect $previous
     } else {
         $out_port disconnect

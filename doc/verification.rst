@@ -59,7 +59,7 @@ Test vectors
        segment marks at each core reset, and an end mark
 
 The vectors are made again with ``python3 tests/cases/make_cases.py``, which
-takes about 13 s, and together they take 9.6 MB. Every run uses small frames
+takes about 10 s, and together they take 9.7 MB. Every run uses small frames
 except the workload and the full-width run.
 
 Test plan
@@ -134,6 +134,8 @@ clk. The expected streams do not depend on either.
      - Long, short, extra and missing lines, a luma-only frame, junk beats
        between frames, sof without eof, a chroma flag that changes inside a
        line, eof in mid-line, a frame of one beat, and a packet inside a frame.
+       A last frame of 2048 chroma lines and no luma is scaled to 2047, 1025
+       and 2 chroma rows, so the chroma row positions of stage 2 pass 2047.
      - R3
      -
    * - test=packets
@@ -212,40 +214,97 @@ it. The times were taken in Verilator on one thread, with the build (about
      - Time (s)
    * - +test=workload
      - 796,059
-     - 19.7
+     - 19.2
    * - +test=fullwidth
      - 171,176
-     - 5.8
+     - 5.1
    * - +test=stalls +seed=1
-     - 37,481
+     - 35,333
      - 1.1
    * - +test=stalls +seed=2
-     - 37,295
-     - 1.0
+     - 35,135
+     - 0.9
    * - +test=config
      - 32,962
-     - 1.0
+     - 1.1
    * - +test=disable
-     - 59,618
-     - 1.7
+     - 59,599
+     - 1.3
    * - +test=core_reset
-     - 18,482
-     - 0.7
+     - 18,351
+     - 0.6
    * - +test=src_reset
-     - 22,615
+     - 22,510
      - 1.0
    * - +test=src_reset +seed=2
-     - 22,602
-     - 0.7
+     - 22,474
+     - 0.8
    * - +test=malformed
-     - 19,555
-     - 0.6
+     - 69,250
+     - 2.1
    * - +test=packets
-     - 28,497
-     - 1.0
+     - 27,289
+     - 0.8
 
 Together they take about 34 s. The workload run prints
 FIGURE source_samples_per_cycle 0.9797.
+
+Mutant survivors
+----------------
+
+The sign-off mutant check on the RTL of commit 2f129e2 passed its bars with
+six survivors. Each was followed to the ports. One is now caught. The other
+five change nothing that the specification fixes at the ports, or nothing
+that a two-state simulation can show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 4
+     - Stage 2, chroma plane: bit 11 of i + 2 in the row-ready test stuck
+       at 0.
+     - Caught by test=malformed. Its chroma-only frame gives stage 2 2047
+       chroma rows, scaled by 2, so the mutant completes chroma row 1023
+       (i = 2046) one input row early and rend1 differs at sample 4092 of
+       the frame.
+   * - 23
+     - Stage 1, horizontal filter: the fill of a new luma row writes entry 8
+       of the delay line twice and leaves entry 12 (the oldest tap) stale.
+     - Not observable. Entry 12 is read before the row's first shift only by
+       the closing output of a row cut short by the next row. Lines reach
+       stage 1 16 idle cycles apart, which is longer than the tail of any
+       row whose output positions lie inside it, so that branch needs an
+       invalid configuration, whose output is unspecified. Coverage lists
+       it as never reached.
+   * - 28
+     - Stage 1, vertical filter: the count of flush rows never reaches 2,
+       so flush rows are never forced.
+     - Timing only. Each missing row is still completed once enough virtual
+       rows have passed, and every virtual row is a copy of the last row, so
+       data and order are unchanged. The flush takes longer (69,485 against
+       69,272 clk cycles in test=malformed), which the specification does
+       not bound.
+   * - 29
+     - Stage 2, vertical filter: bit 7 of the middle-tap offset stuck at 1,
+       so the select lies outside the 120-bit word.
+     - Verilator cuts the index to the 7 bits that the word needs, reads the
+       right lane and cannot show it. In a four-state simulator the tap is
+       unknown, and test=config fails on a mutated copy of the RTL at the
+       first rend1 sample (sample or flags unknown while valid).
+   * - 97
+     - Stage 1, line-buffer bank mux: the compare for macro 0 stuck at 1.
+     - Not observable. It changes only the hold branch, taken for a returned
+       macro number of 5 to 7, and a read address never exceeds 1279
+       (macro 4).
+   * - 109
+     - Stage 1, horizontal filter: hf_chroma no longer cleared while
+       hf_valid is 0.
+     - Not observable. The vertical filter, the next stage and the rendition
+       FIFOs use the chroma flag only together with a valid sample.
 
 What is not checked
 -------------------

@@ -496,6 +496,12 @@ def case_malformed():
     sizes = [(28, 10, 0x16000), (20, 8, 0x14000), (12, 4, 0x18000)]
     packet_for(case, width, cascade(width, sizes, (1, 0, 1)))
     case.frame(picture(rng, width, 16))
+
+    # A chroma-only frame of 2048 lines. Stage 2 gets 2047 chroma rows and
+    # scales them by 2, so its last chroma rows sit at positions past 2047.
+    sizes = [(4, 4094, 0x10000), (4, 2050, 0x20000), (4, 4, 0x3FFFF)]
+    packet_for(case, 8, cascade(8, sizes))
+    case.frame([(1, [int(v) for v in rng.integers(0, 1024, 8)]) for _ in range(2048)])
     return case
 
 

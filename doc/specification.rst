@@ -272,3 +272,76 @@ One technology file builds every cell list (synthesis, placement, clock tree,
 hold and ECO) from LVT and RVT libraries, and no SLVT library is read. Flops,
 clock gates and ties are RVT, and RVT is named first so that it is the
 default. Only the critical datapath takes LVT.
+
+Floorplan
+---------
+
+The core is sized from the first placed netlist at 52% starting utilization,
+counting standard cells (after the scan swap) and macros over the core area.
+With 8,720 um2 of cells and 16,854 um2 of macros that is 49,180 um2, which a
+2:1 outline gives as about 314 x 157 um. The die width is then rounded up to a
+whole number of M7 reservation periods (below) and the core keeps a 2.16 um
+margin on every side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Die
+     - 319.488 x 159.744 um (51,036 um2)
+   * - Core
+     - 315.144 x 155.250 um at (2.16, 2.16), 48,926 um2
+   * - Utilization at the floorplan
+     - 52.27%
+   * - Macro row
+     - 282.64 um wide, tops flush with the core top, 84 um high
+   * - Channels
+     - six of 12.0 um, one per face-to-face pair, 2.0 um between pairs
+   * - Ingress column
+     - 32.5 um at the west end of the row
+   * - Logic band
+     - 71.3 um high below the row, the full core width
+
+The twelve macros stand in one row along the north edge, grouped by stage in
+data-flow order from west to east: stage 1's five, stage 2's four, stage 3's
+three, each stage in bank order. They form face-to-face pairs, the west macro
+of a pair in R180 and the east one in MX, so both pin edges face the pair's
+channel and the clock, address and control pins sit at the lower end, next to
+the logic band. Read data comes out at the far end of the channel, 47 to 84 um
+up, which costs about 50 ps on paths with over 500 ps to spare. A pair may
+hold macros of two stages (stage 1's fifth and stage 2's first, for example),
+since the counts are odd.
+
+The logic band runs west to east in data-flow order: the ingress in the free
+column beside the source pins, then stage 1, stage 2 and stage 3 under their
+own macros, and the rate matcher at the east end beside the rendition pins.
+
+Pins follow the pin order script: the source port on the west edge, the
+rendition ports on the east edge with rend0 northmost, and clk, rst_n, the
+test and scan ports on the south edge, clk near the middle. src_clk and
+src_rst_n sit at the west end of the south edge, next to the source pins.
+
+Routing and the power grid
+--------------------------
+
+Signals route on M1 to M7. A third of the M7 tracks is kept free over the
+whole block for the top's own nets: the middle 16 of every 48 tracks, 104
+stripes of 0.992 um at a 3.072 um period, 1,664 of 4,992 tracks. Each stripe
+is an M7 routing blockage, and no shape of the block, power included, lies on
+one. The LEF abstract is written from the real shapes, so the stripes show
+open to the top.
+
+The grid has M1 and M2 followpin rails, M5 straps (0.216 um, VDD and VSS
+alternating every 5.4 um) and M6 straps (0.288 um, alternating every 2.7 um),
+M8 straps of 1.6 um over each M6 strap of the same net, and M9 straps of
+1.6 um alternating every 10.8 um, which are the supply pins. M6 and M8 both
+run east-west, so each M8 strap joins the M6 strap below it through short M7
+straps placed only between the reserved stripes, 2,709 of them. The macros get
+their own M5 grid joined to their M4 supply pins. Vias between M6 and M7 use a
+0.078 um cut pitch and between M8 and M9 0.114 um, as the kit's spacing rules
+need.
+
+Static IR drop is held to 2.5% per rail at the power corner, with 2.0 mW added
+for each SRAM. The block takes the whole 2.5% from its M9 pins down; the drop
+of the chip grid above the block adds to it and must be budgeted by the top.

@@ -306,6 +306,23 @@ that a two-state simulation can show.
      - Not observable. The vertical filter, the next stage and the rendition
        FIFOs use the chroma flag only together with a valid sample.
 
+Scan and reset checks
+---------------------
+
+Two short benches of our own cover what the sign-off command does not.
+``tests/scan/scan_shift_tb.sv`` runs a netlist in shift mode (test_mode and
+scan_en at 1, both clocks at 100 MHz), pushes a walking one, a walking zero
+and a pseudo-random run through every chain, and finds each chain's length as
+the one delay at which scan_out repeats scan_in. It fails on a broken chain,
+an unknown bit, a chain on the wrong clock, a chain over 500 flops, or chain
+lengths that do not add up to the netlist's scan flops. On the placed netlist
+of commit d42eb63 it found 29 clk chains of 464 or 465 flops and one src_clk
+chain of 424. ``tests/reset/reset_x_tb.sv`` runs the RTL in four states, holds
+each reset alone and both together, and fails if src_ready or any rendition
+output is unknown after the release. Both were seen to fail on broken copies:
+a cut, a joined and a shortened chain, and a register with its reset removed
+in each domain.
+
 What is not checked
 -------------------
 

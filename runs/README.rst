@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS 0.63 V 100 C with
+5% OCV and the uncertainty, in ps; hold at FF. Area is standard-cell area
+without macros, in um2. A record of each run is in the file named in the
+first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - r01_first_synthesis
+     - 842658b
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 6,697
+   * - r02_first_bench
+     - 06d4f09
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r03_first_placement
+     - 6bd91bb
+     - placement
+     - +75.0
+     - 0
+     - \-
+     - 0 (trial)
+     - \-
+     - 8,855
+   * - r04_crossings
+     - 0825e8e
+     - placement
+     - +35.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 9,210

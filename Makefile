@@ -21,7 +21,7 @@ export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth units sim scan-sim reset-sim equiv equiv-place equiv-final
-.PHONY: floorplan place cts route final early signoff clean ci check-place check-final
+.PHONY: floorplan place cts route final early signoff clean ci check-place check-final pictures
 all: final
 
 .DELETE_ON_ERROR:
@@ -61,20 +61,28 @@ equiv-final: $(EQ_DIR)/final/pass
 # own there as STAGE.odb, so make restarts from the first stage whose script
 # or input changed. A change to a shared script in flow/ starts again from
 # the floorplan. place and final also write their netlist (place.v,
-# final.v) for the equivalence check.
+# final.v) for the equivalence check. final also writes the GDS, the LEF
+# abstract, and Liberty and SPEF for each corner, each corner's in a session
+# of flow/views.tcl.
 STAGES := floorplan place cts route final
-FLOW_HELPERS := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+FLOW_VIEWS := flow/views.tcl
+FLOW_HELPERS := $(filter-out $(STAGES:%=flow/%.tcl) $(FLOW_VIEWS),$(wildcard flow/*.tcl))
 $(PNR_DIR)/floorplan.odb: $(NETLIST) $(SDC_FUNC) $(SDC_SHIFT) tools/tech.tcl $(FLOW_HELPERS)
 $(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb
 $(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb
-$(PNR_DIR)/final.odb: $(PNR_DIR)/route.odb
+$(PNR_DIR)/final.odb: $(PNR_DIR)/route.odb $(FLOW_VIEWS)
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
 final: $(PNR_DIR)/final.odb
+
+# pictures of the placed and the routed layout for the README
+pictures: $(PNR_DIR)/place.odb $(PNR_DIR)/final.odb
+	PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(PNR_DIR)/picture_place.log 2>&1
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(PNR_DIR)/picture_final.log 2>&1
 
 # the project's own checks on the placed and the final layout
 CHECK_VT_FILES = $(NETLIST) $(PNR_DIR)/place.def $(wildcard $(PNR_DIR)/final.def)

@@ -40,7 +40,7 @@ if {[llength $macros] != 12} {
 # outline
 # The die is a 2:1 rectangle whose width is a whole number of M7 reservation
 # periods, so the stripes below take exactly a third of the tracks. The core
-# keeps the same margin on every side.
+# keeps the same margin on every side but the top (see below).
 set utilization 0.52
 set margin 2.16
 set m7 [[ord::get_db_tech] findLayer M7]
@@ -50,10 +50,33 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {$margin + sqrt($margin * $margin + 2.0 * $core_target)}]
 set die_width [expr {round(($core_width + 2 * $margin) / $m7_period) * $m7_period}]
 set die_height [expr {$die_width / 2.0}]
-initialize_floorplan -site $tech_site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-source $tech_platform/openRoad/make_tracks.tcl
+
+# The macros stand flush with the core's top edge, and their pins, which are
+# too small for the router to reach off track, must then lie on M4 tracks.
+# Turned R180 or MX, a pin lies as far below the core's top as it lies above
+# the macro's own bottom. The core's top comes down a row at a time until the
+# pins are on track.
+set macro_master [[lindex $macros 0] getMaster]
+set pin_box [[$macro_master findMTerm clk] getBBox]
+set pin_below_top [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set m4 [[ord::get_db_tech] findLayer M4]
+set core_top [expr {$die_height - $margin}]
+for {set rows_down 0} {1} {incr rows_down} {
+    initialize_floorplan -site $tech_site \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $margin $margin [expr {$die_width - $margin}] $core_top]
+    source $tech_platform/openRoad/make_tracks.tcl
+    set pin_y [expr {[[$block getCoreArea] yMax] - $pin_below_top}]
+    if {$pin_y in [[$block findTrackGrid $m4] getGridY]} {
+        break
+    }
+    if {$rows_down == 8} {
+        error "no core height puts the macro pins on M4 tracks"
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core_top [expr {double([[$block getCoreArea] yMax] - $row_height) / $dbu}]
+}
+puts "floorplan: core top $rows_down rows down for the macro pins"
 
 set core [$block getCoreArea]
 set core_llx [expr {[$core xMin] / double($dbu)}]

@@ -74,7 +74,9 @@ estimate_parasitics -placement
 proc add_clock_buffer {name master input x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    # The net takes its own name, since a netlist reader refuses a cell and a
+    # net of the same name.
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output

@@ -50,6 +50,34 @@ $(SIM_DIR)/pass: tb/bench.f design.json $(RTL) $(wildcard tb/*.sv tb/*.v)
 	done < $(SIM_DIR)/runs.txt
 	touch $@
 
+# one 3840 x 2160 frame in Verilator, outside CI: make long-sim
+# The case is too large for the repository, so it is made in the build folder.
+VERILATOR ?= verilator
+LONG_CASE := $(LONG_DIR)/frame2160.plan.hex
+LONG_BENCH := $(LONG_DIR)/obj/long_bench
+.PHONY: $(LONG_DIR)/pass
+
+$(LONG_CASE): tests/cases/make_cases.py $(wildcard model/*.py)
+	$(PYTHON) tests/cases/make_cases.py --long $(LONG_DIR) frame2160
+
+$(LONG_BENCH): tb/bench.f $(RTL) $(wildcard tb/*.sv tb/*.v)
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -O3 -j 4 --top-module $(BENCH_TOP) --Mdir $(@D) -o $(@F) \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	    -f tb/bench.f > $(LONG_DIR)/build.log 2>&1 || (tail -n 20 $(LONG_DIR)/build.log; exit 1)
+
+$(LONG_DIR)/pass: $(LONG_CASE) $(LONG_BENCH)
+	rm -f $@
+	/usr/bin/time -f "run time %e s" -o $(LONG_DIR)/frame2160.time \
+	    $(LONG_BENCH) +test=frame2160 +cases=$(LONG_DIR) +period_ns=$(PERIOD_NS) +verilator+quiet \
+	    < /dev/null > $(LONG_DIR)/frame2160.log 2>&1; \
+	status=$$?; \
+	grep -h "^FIGURE\|^BENCH" $(LONG_DIR)/frame2160.log; cat $(LONG_DIR)/frame2160.time; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(LONG_DIR)/frame2160.log)" != "BENCH PASS" ]; then \
+	    echo "FAIL: frame2160 (exit $$status, $(LONG_DIR)/frame2160.log)"; exit 1; \
+	fi
+	touch $@
+
 # equivalence
 # The reference is the RTL without scan_out, which only the layout drives.
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,

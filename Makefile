@@ -5,6 +5,7 @@ DESIGN := jimma_scl
 BUILD := build
 SYN_DIR := $(BUILD)/syn
 SIM_DIR := $(BUILD)/sim
+LONG_DIR := $(BUILD)/long
 EQ_DIR := $(BUILD)/eq
 PNR_DIR := $(BUILD)/pnr
 
@@ -20,7 +21,7 @@ export SYNTH_NETLIST := $(NETLIST)
 export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth units sim scan-sim reset-sim equiv equiv-place equiv-final
+.PHONY: all synth units sim scan-sim reset-sim long-sim equiv equiv-place equiv-final
 .PHONY: floorplan place cts route final early signoff clean ci check-place check-final pictures
 all: final
 
@@ -44,6 +45,7 @@ units: $(foreach unit,$(UNITS),$(SYN_DIR)/units/$(unit).v)
 sim: $(SIM_DIR)/pass
 scan-sim: $(SIM_DIR)/scan/pass
 reset-sim: $(SIM_DIR)/reset/pass
+long-sim: $(LONG_DIR)/pass
 
 # equivalence with the RTL: synthesized, placed and final netlists
 EQ_NETLIST_synth := $(NETLIST)

@@ -62,12 +62,17 @@ The vectors are made again with ``python3 tests/cases/make_cases.py``, which
 takes about 10 s, and together they take 9.7 MB. Every run uses small frames
 except the workload and the full-width run.
 
+``python3 tests/cases/make_cases.py --long DIR`` writes the full-size frame
+described below into DIR instead. Its files take 116 MB, so they are made in the
+build folder and never committed.
+
 Test plan
 ---------
 
 A run is selected with ``+test=NAME`` and ``+seed=N`` (1 when not given). The
 seed changes the random encoder behaviour and the phase of src_clk against
-clk. The expected streams do not depend on either.
+clk. The expected streams do not depend on either. The bench reads the files
+of the run from ``tests/cases`` unless ``+cases=DIR`` names another folder.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +253,43 @@ it. The times were taken in Verilator on one thread, with the build (about
 
 Together they take about 34 s. The workload run prints
 FIGURE source_samples_per_cycle 0.9797.
+
+Full-size frame
+---------------
+
+One 3840 x 2160 frame is run outside CI with ``make long-sim``. The target
+writes the case into ``build/long/``, builds the same bench in Verilator there
+and runs it with ``+test=frame2160 +cases=build/long``. As in the workload run,
+every rendition is enabled, every encoder is always ready and the source runs
+at full rate. The stages scale the frame to 2560 x 1440, 1920 x 1080 and
+1280 x 720, with steps of 1.5, 4/3 and 1.5 and centred phases. The frame has
+6,220,800 source beats, and the three expected streams hold 5.5, 3.1 and 1.4
+million samples. Its watchdog allows one clk cycle per source sample and per
+expected sample (about 22.5 million cycles, 1.8 times the run), where the
+other runs allow four.
+
+The run below was made on commit 6e8b346. Times are from a shared machine, on
+which the workload run took 30 s instead of 19.2 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - source_samples_per_cycle
+     - clk cycles
+     - Time (s)
+   * - +test=workload (960 x 540)
+     - 0.9797
+     - 796,059
+     - 19.2
+   * - +test=frame2160 (3840 x 2160)
+     - 0.9949
+     - 12,507,582
+     - 433
+
+Both figures come to about 20 clk cycles per source line beyond one cycle per
+sample, so the longer lines of the full-size frame account for the higher
+figure. Making the case takes about a minute and the build about 30 s.
 
 Mutant survivors
 ----------------

@@ -240,24 +240,30 @@ def scale_frame(rows, settings):
 
 def frame_samples(rows):
     """Pack a stage's rows into port samples with their flags."""
-    words = []
-    for number, (chroma, row) in enumerate(rows):
-        last_row = number == len(rows) - 1
-        for c, value in enumerate(row):
-            last = c == len(row) - 1
-            words.append(pack_sample(value, int(number == 0 and c == 0), int(last),
-                                     int(last and last_row), chroma))
-    return words
+    lengths = np.array([len(row) for _, row in rows], dtype=np.int64)
+    if not lengths.sum():
+        return []
+    words = np.concatenate([np.asarray(row, dtype=np.int64) for _, row in rows])
+    chroma = np.array([c for c, _ in rows], dtype=np.int64)
+    words |= np.repeat(chroma, lengths) * CHROMA
+    ends = np.cumsum(lengths)[lengths > 0] - 1
+    words[ends] |= EOL
+    if lengths[0]:
+        words[0] |= SOF
+    if lengths[-1]:
+        words[ends[-1]] |= EOF
+    return words.tolist()
 
 
 def normalize_line(samples, chroma, width):
+    samples = np.asarray(samples, dtype=np.int64)
     if len(samples) >= width:
-        return np.array(samples[:width], dtype=np.int64)
+        return samples[:width].copy()
     if chroma:
-        pad = samples[-2:] * ((width - len(samples)) // 2)
+        pad = np.tile(samples[-2:], (width - len(samples)) // 2)
     else:
-        pad = samples[-1:] * (width - len(samples))
-    return np.array(samples + pad, dtype=np.int64)
+        pad = np.repeat(samples[-1:], width - len(samples))
+    return np.concatenate([samples, pad])
 
 
 # Block
@@ -319,6 +325,37 @@ class ScalerModel:
             self.end_line()
         if beat.eof:
             self.end_frame()
+
+    def frame(self, words):
+        """Take the beat words of one whole frame at once.
+
+        This gives the same result as beat() for each word, and is much faster
+        for large frames. Words that do not form exactly one frame, started
+        while idle with a complete packet, go through beat() one by one.
+        """
+        words = np.asarray(words, dtype=np.int64)
+        sof = words >> 20 & 1
+        eol = words >> 21 & 1
+        eof = words >> 22 & 1
+        whole = (len(words) > 0 and not self.in_frame and self.config.complete
+                 and not (words >> 24 & 1).any() and sof[0] and not sof[1:].any()
+                 and eof[-1] and not eof[:-1].any())
+        if not whole:
+            for word in words:
+                self.beat(Beat.from_word(int(word)))
+            return
+        self.count = 0
+        self.start_frame()
+        width = adjusted_src_width(self.config)
+        ends = np.flatnonzero(eol | eof) + 1
+        starts = np.concatenate([[0], ends[:-1]])
+        data = words & 0xFFFFF
+        samples = np.stack([data & 0x3FF, data >> 10], axis=1).reshape(-1)
+        for start, end in zip(starts, ends):
+            chroma = int(words[start] >> 23 & 1)
+            line = samples[2 * start:2 * end]
+            self.lines.append((chroma, normalize_line(line, chroma, width)))
+        self.end_frame()
 
     def start_frame(self):
         self.in_frame = True
@@ -418,3 +455,22 @@ def frame_beats(lines):
                               eof=int(number == len(lines) - 1 and b == count - 1),
                               chroma=chroma))
     return beats
+
+
+def frame_words(lines):
+    """Beat words of frame_beats(lines), built with numpy."""
+    words = []
+    for number, (chroma, samples) in enumerate(lines):
+        samples = np.asarray(samples, dtype=np.int64)
+        count = len(samples) // 2
+        if not count:
+            continue
+        line = (samples[0:2 * count:2] | samples[1:2 * count:2] << 10) & 0xFFFFF
+        line |= chroma << 23
+        if number == 0:
+            line[0] |= 1 << 20
+        line[-1] |= 1 << 21
+        if number == len(lines) - 1:
+            line[-1] |= 1 << 22
+        words.append(line)
+    return np.concatenate(words) if words else np.zeros(0, dtype=np.int64)

@@ -3,7 +3,7 @@
 // Self-checking top-level testbench of jimma_scl
 module jimma_scl_tb;
 
-  localparam int MAX_BEATS = 1 << 19;
+  localparam int MAX_BEATS = 1 << 23;
   localparam int MAX_EVENTS = 32;
   localparam int SCAN_CHAINS = 30;
   localparam int FIFO_BEATS = 16;
@@ -18,6 +18,7 @@ module jimma_scl_tb;
   localparam int OFFER_AT_RELEASE = 2;
 
   string test;
+  string cases;
   int seed;
   real period_ns;
   real half_ns;
@@ -252,8 +253,9 @@ module jimma_scl_tb;
     frame_last_cycle = 0;
     for (int a = 0; a < 256; a++) plan[a] = '0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    $readmemh($sformatf("tests/cases/%s.plan.hex", test), plan);
-    $readmemh($sformatf("tests/cases/%s.src.hex", test), beats);
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    $readmemh($sformatf("%s/%s.plan.hex", cases, test), plan);
+    $readmemh($sformatf("%s/%s.src.hex", cases, test), beats);
     beat_total = int'(plan[0]);
     watchdog_cycles = int'(plan[1]);
     measure = plan[2][0];

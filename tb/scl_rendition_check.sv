@@ -3,7 +3,7 @@
 // Encoder model and scoreboard for one rendition port
 module scl_rendition_check #(
   parameter int INDEX = 0,
-  parameter int DEPTH = 1 << 19
+  parameter int DEPTH = 1 << 23
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -58,6 +58,7 @@ module scl_rendition_check #(
   logic rst_seen;
 
   string test;
+  string cases;
   string path;
 
   function automatic int kind(input int address);
@@ -171,13 +172,14 @@ module scl_rendition_check #(
     position = 0;
     frame_end = 0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed * 7 + INDEX));
     for (int a = 0; a < DEPTH; a++) expected[a] = 20'h30000;
-    path = $sformatf("tests/cases/%s.rend%0d.hex", test, INDEX);
+    path = $sformatf("%s/%s.rend%0d.hex", cases, test, INDEX);
     $readmemh(path, expected);
     for (int a = 0; a < 256; a++) plan[a] = '0;
-    $readmemh($sformatf("tests/cases/%s.plan.hex", test), plan);
+    $readmemh($sformatf("%s/%s.plan.hex", cases, test), plan);
     mode = int'(plan[3 + INDEX][3:0]);
     percent = int'(plan[3 + INDEX][15:8]);
     events = int'(plan[6]);

@@ -42,8 +42,9 @@ SRC_PERIOD_PS = 2222
 
 
 class Case:
-    def __init__(self, name, encoders=((ALWAYS, 100),) * 3, figure=False):
+    def __init__(self, name, encoders=((ALWAYS, 100),) * 3, figure=False, slack=4):
         self.name = name
+        self.slack = slack
         self.encoders = encoders
         self.figure = figure
         self.model = model.ScalerModel()
@@ -75,6 +76,13 @@ class Case:
 
     def frame(self, lines, gaps=None):
         self.feed(model.frame_beats(lines), gaps)
+
+    def whole_frame(self, lines):
+        """A frame at full source rate, through the model's fast path."""
+        words = model.frame_words(lines)
+        self.beats.extend(words.tolist())
+        self.model.frame(words)
+        self.collect()
 
     def src_reset_in_frame(self, lines, cut, pulse_ps, flags, rest=0):
         """Send a frame up to beat cut, then reset the source port.
@@ -150,7 +158,7 @@ class Case:
     # output
 
     def write(self, folder):
-        watchdog = 4 * 2 * len(self.beats) + 4 * sum(len(e) for e in self.expect) \
+        watchdog = self.slack * (2 * len(self.beats) + sum(len(e) for e in self.expect)) \
             + self.stall_cycles + 20000 * (1 + len(self.events))
         plan = [len(self.beats), watchdog, int(self.figure)]
         plan += [mode | percent << 8 for mode, percent in self.encoders]
@@ -534,17 +542,48 @@ def case_packets():
     return case
 
 
+def case_frame2160():
+    """One 3840 x 2160 frame, every rendition on, for the figure at full size."""
+    rng = np.random.default_rng(91)
+    case = Case("frame2160", figure=True, slack=1)
+    width, rows = 3840, 2160
+    packet_for(case, width, cascade(width, [(2560, 1440, 0x18000), (1920, 1080, 0x15555),
+                                            (1280, 720, 0x18000)]))
+    x = np.arange(width)
+    lines = []
+    for pair in range(rows // 2):
+        for y in (2 * pair, 2 * pair + 1):
+            base = (x * 3 + y * 5 + ((x >> 4) ^ (y >> 4)) * 37) % 1024
+            lines.append((0, np.clip(base + rng.integers(-40, 41, width), 0, 1023)))
+        base = (x * 11 + pair * 7 + 512) % 1024
+        lines.append((1, np.clip(base + rng.integers(-40, 41, width), 0, 1023)))
+    case.whole_frame(lines)
+    return case
+
+
 CASES = [case_workload, case_fullwidth, case_stalls, case_config, case_disable,
          case_core_reset, case_src_reset, case_malformed, case_packets]
+
+# too large for the repository, written only with --long DIR
+LONG_CASES = [case_frame2160]
 
 
 def main():
     names = sys.argv[1:]
-    for make in CASES:
+    folder = HERE
+    cases = CASES
+    if names[:1] == ["--long"]:
+        if len(names) < 2:
+            sys.exit("usage: make_cases.py --long DIR [NAME ...]")
+        folder = names[1]
+        names = names[2:]
+        cases = LONG_CASES
+        os.makedirs(folder, exist_ok=True)
+    for make in cases:
         if names and make.__name__[5:] not in names:
             continue
         case = make()
-        case.write(HERE)
+        case.write(folder)
         sizes = [len(e) for e in case.expect]
         print(f"{case.name}: {len(case.beats)} beats, expected {sizes}, {len(case.events)} events")
 

@@ -59,3 +59,11 @@ reason = "the write side's reset reaches the read side through a two-flop synchr
 scheme = "qualified"
 from = ["u_ingress.u_fifo.storage"]
 reason = "FIFO words are read only below the synchronized write pointer, after they were written"
+
+# Synthesis keeps every register, but it re-encodes the carry rows of the
+# horizontal filter's carry-save products, whose low bits never carry; only
+# the sum of the two rows is used. eqcheck proves the synthesized and the
+# final netlists equal to the RTL with registers unpaired.
+[[retimed]]
+registers = ["u_stage*.u_hfilter.product_carry"]
+reason = "synthesis re-encodes the carry rows of the carry-save products; eqcheck proves the netlist equal to the RTL"

@@ -281,7 +281,9 @@ counting standard cells (after the scan swap) and macros over the core area.
 With 8,720 um2 of cells and 16,854 um2 of macros that is 49,180 um2, which a
 2:1 outline gives as about 314 x 157 um. The die width is then rounded up to a
 whole number of M7 reservation periods (below) and the core keeps a 2.16 um
-margin on every side:
+margin on every side, except that its top edge is lowered by whole rows
+until the pins of the flush macros lie on M4 tracks, which the router needs
+to reach them (three rows here):
 
 .. list-table::
    :header-rows: 1
@@ -291,9 +293,9 @@ margin on every side:
    * - Die
      - 319.488 x 159.744 um (51,036 um2)
    * - Core
-     - 315.144 x 155.250 um at (2.16, 2.16), 48,926 um2
+     - 315.144 x 154.44 um at (2.16, 2.16), 48,671 um2
    * - Utilization at the floorplan
-     - 52.27%
+     - 52.52%
    * - Macro row
      - 282.64 um wide, tops flush with the core top, 84 um high
    * - Channels
@@ -301,7 +303,8 @@ margin on every side:
    * - Ingress column
      - 32.5 um at the west end of the row
    * - Logic band
-     - 71.3 um high below the row, the full core width
+     - about 68 um high below the row and its 2 um halo, the full core
+       width
 
 The twelve macros stand in one row along the north edge, grouped by stage in
 data-flow order from west to east: stage 1's five, stage 2's four, stage 3's

@@ -54,3 +54,21 @@ first column.
      - \-
      - \-
      - 9,210
+   * - r05_first_signoff
+     - 209ebd5
+     - sign-off
+     - +60.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,393
+   * - r06_second_signoff
+     - 6e8b346
+     - sign-off
+     - +60.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,393

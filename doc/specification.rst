@@ -278,7 +278,7 @@ Floorplan
 
 The core is sized from the first placed netlist at 52% starting utilization,
 counting standard cells (after the scan swap) and macros over the core area.
-With 8,720 um2 of cells and 16,854 um2 of macros that is 49,180 um2, which a
+With 8,710 um2 of cells and 16,854 um2 of macros that is 49,120 um2, which a
 2:1 outline gives as about 314 x 157 um. The die width is then rounded up to a
 whole number of M7 reservation periods (below) and the core keeps a 2.16 um
 margin on every side, except that its top edge is lowered by whole rows

@@ -22,7 +22,7 @@ export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth units sim scan-sim reset-sim long-sim equiv equiv-place equiv-final
-.PHONY: floorplan place cts route final early signoff clean ci check-place check-final pictures
+.PHONY: floorplan place cts route final early signoff clean ci ci-function ci-scan check-place check-final pictures
 all: final
 
 .DELETE_ON_ERROR:
@@ -103,14 +103,26 @@ early: $(PNR_DIR)/place.odb
 # Continuous integration: function and bench with mutants, the flow through
 # placement, equivalence of the placed netlist, the early sign-off check and
 # the floorplan and threshold-voltage checks.
+# Every step runs, and the last line counts the steps that passed and failed.
+CI_STEPS := ci-function place equiv-place early check-place ci-scan reset-sim
 ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "FAILED: $$step"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) place
-	$(MAKE) equiv-place
-	$(MAKE) early
-	$(MAKE) check-place
+
+ci-scan:
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/place.v
-	$(MAKE) reset-sim
 
 # The whole sign-off run, then the project's own checks of what it leaves out
 signoff: $(NETLIST) $(PNR_DIR)/final.odb

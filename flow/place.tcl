@@ -30,6 +30,7 @@ repair_timing -setup
 detailed_placement
 check_placement
 global_connect
+source $root/flow/check_placed.tcl
 
 # timing at the slow corner
 estimate_parasitics -placement

@@ -90,22 +90,24 @@ First review
      - A budget of about 820 ps with each term written down; products in
        carry-save form and one carry-propagate add in the adder tree stage.
      - placed timing at SS with scan flops, clock gates, OCV and
-       uncertainty (runs/)
+       uncertainty (+75 ps, run 3); sign-off setup at SS (+60.8 ps, run 8)
    * - R10
      - Power joins between M6 and M8 put M7 shapes across the tracks kept for
        the top.
      - medium
      - Reserved stripes carry no block shape. M8 straps lie over pairs of M6
        straps and join them through M7 only in the unreserved two thirds.
-     - the floorplan check (no shape on a reserved M7 stripe)
+     - the floorplan check (no shape on a reserved M7 stripe: 0 of 14,152
+       M7 shapes on the final layout); the abstract shows the stripes open
    * - R11
      - The macros' early clock lead shrank at the fast corner, below their
        50 ps hold time.
      - low
      - Macros flipped so that clock and control pins face the logic band;
        lead of at least 45 ps at FF, checked at both corners.
-     - sign-off hold at FF on the macro inputs (open until the clock tree is
-       built)
+     - the clock tree stage, which measures the lead at SS and FF and stops
+       below 45 ps at FF (59 ps or more at FF, 126 ps or more at SS); sign-off
+       hold at FF (+7.5 ps, run 8)
    * - R12
      - Rendition rows are not in the source's Y, Y, C order, so an encoder
        built for that order pairs them wrongly.

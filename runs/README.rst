@@ -72,3 +72,21 @@ first column.
      - 0
      - 0
      - 9,393
+   * - r07_own_checks
+     - 745a924
+     - checks on bad inputs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r08_signoff_pass
+     - 0c2a307
+     - sign-off, PASS
+     - +60.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,393

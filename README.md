@@ -8,7 +8,7 @@ filters, 16 phases in 8 mirror pairs). It is hardened flat on ASAP7 with LVT
 and RVT cells only, at 900 MHz, with twelve fakeram_256x128 macros as line
 buffers.
 
-![placed block](runs/jimma_scl_placed.png)
+![routed block](runs/jimma_scl_routed.png)
 
 The specification is in [doc/](doc/): [specification](doc/specification.rst)
 (structure, clocking, floorplan, budgets), [interface](doc/interface.rst)

@@ -73,7 +73,7 @@ first column.
      - 0
      - 9,393
    * - r07_own_checks
-     - 745a924
+     - 5e2c5a1
      - checks on bad inputs
      - \-
      - \-
@@ -82,7 +82,7 @@ first column.
      - \-
      - \-
    * - r08_signoff_pass
-     - 0c2a307
+     - b2fa1b4
      - sign-off, PASS
      - +60.8
      - 0

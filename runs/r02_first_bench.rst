@@ -33,7 +33,7 @@ includes.
    * - 
      - Before
      - After
-   * - Bench runs passing (poppy and Verilator)
+   * - Bench runs passing (four-state simulator and Verilator)
      - 0 of 10
      - 11 of 11
    * - source_samples_per_cycle (960 x 540 frame)

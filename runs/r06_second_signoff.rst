@@ -16,7 +16,7 @@ The registers are the carry rows of the horizontal filter's carry-save
 products, 168 in each stage, and the scaled results that the adder tree
 computes from them, 15 in each stage. The carry row of a carry-save product
 is not unique: only the sum of the two rows is used, and synthesis re-encodes
-the rows. The same netlists pass the equivalence proof (eqcheck, with
+the rows. The same netlists pass the equivalence proof (the equivalence checker, with
 registers unpaired, and the sign-off equiv check between the synthesized and
 the final netlist), so the carry rows are listed as re-encoded registers in
 the sign-off configuration, and what they feed rests on the check's random

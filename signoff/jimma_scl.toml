@@ -62,8 +62,8 @@ reason = "FIFO words are read only below the synchronized write pointer, after t
 
 # Synthesis keeps every register, but it re-encodes the carry rows of the
 # horizontal filter's carry-save products, whose low bits never carry; only
-# the sum of the two rows is used. eqcheck proves the synthesized and the
+# the sum of the two rows is used. The equivalence checker proves the synthesized and the
 # final netlists equal to the RTL with registers unpaired.
 [[retimed]]
 registers = ["u_stage*.u_hfilter.product_carry"]
-reason = "synthesis re-encodes the carry rows of the carry-save products; eqcheck proves the netlist equal to the RTL"
+reason = "synthesis re-encodes the carry rows of the carry-save products; the equivalence checker proves the netlist equal to the RTL"

@@ -18,7 +18,7 @@ The specification is in [doc/](doc/): [specification](doc/specification.rst)
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit 0c2a307 on the layout
+Figures come from the whole sign-off run of commit b2fa1b4 on the layout
 that the flow of that commit builds (run 8 in [runs/](runs/README.rst)), and
 from the project's own checks on the same layout, unless the row says
 otherwise. Timing is at SS 0.63 V 100 C with 5% OCV and

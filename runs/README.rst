@@ -90,3 +90,12 @@ first column.
      - 0
      - 0
      - 9,393
+   * - r09_clean_signoff
+     - c763662
+     - clean rebuild and sign-off, PASS
+     - +60.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,393

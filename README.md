@@ -45,10 +45,11 @@ the uncertainty, hold also at FF, on extracted parasitics, in both modes.
 
 ## Status
 
-jimma_scl is signed off: run 8, the whole sign-off run in both modes at
-every corner, gave SIGNOFF PASS (28 checks passed, the rest not applicable),
-and the project's own checks passed on the same layout. No item is
-pending.
+jimma_scl is signed off: `make signoff` from a clean checkout of commit
+c763662 (run 9) rebuilt everything to GDS, and the whole sign-off run in both
+modes at every corner gave SIGNOFF PASS (29 checks passed, the rest not
+applicable); the project's own checks passed after it. Its layout is
+identical to run 8's, whose figures the table gives. No item is pending.
 
 RTL freeze was declared at commit 0825e8e: the RTL has not changed since,
 and any change from here on needs a reason from a report, a review or a

@@ -72,3 +72,9 @@ macro_mw.fakeram_256x128 = 2.0
 [[goal]]
 figure = "bench_source_samples_per_cycle"
 min = 0.9
+
+# outline at RTL freeze: 52% starting utilization of the frozen netlist's
+# cells and macros gives a 2:1 die of 319.488 x 159.744 um
+[[goal]]
+figure = "die_area_um2"
+max = 51040

@@ -67,3 +67,16 @@ reason = "FIFO words are read only below the synchronized write pointer, after t
 [[retimed]]
 registers = ["u_stage*.u_hfilter.product_carry"]
 reason = "synthesis re-encodes the carry rows of the carry-save products; the equivalence checker proves the netlist equal to the RTL"
+
+# hand-off views
+[[rebuilt]]
+committed = "views/jimma_scl.lef"
+built = "build/handoff/jimma_scl.lef"
+
+[[rebuilt]]
+committed = "views/jimma_scl_*.lib"
+built = "build/handoff/jimma_scl_*.lib"
+
+[[rebuilt]]
+committed = "views/jimma_scl_pins.csv"
+built = "build/handoff/jimma_scl_pins.csv"

@@ -57,15 +57,17 @@ module scl_cfg_parser #(
 
   // position within the packet
   always_ff @(posedge clk) begin
-    if (header_word) begin
-      block <= '0;
-      index <= '0;
-    end else if (packet_word) begin
-      if (index == 7'(BLOCK - 1)) begin
-        block <= block + 1'b1;
+    if (word_valid) begin
+      if (count == 8'd0) begin
+        block <= '0;
         index <= '0;
-      end else begin
-        index <= index + 1'b1;
+      end else if (count < 8'(LENGTH)) begin
+        if (index == 7'(BLOCK - 1)) begin
+          block <= block + 1'b1;
+          index <= '0;
+        end else begin
+          index <= index + 1'b1;
+        end
       end
     end
   end

@@ -238,11 +238,13 @@ module scl_hfilter #(
   // Delay lines
 
   always_ff @(posedge clk) begin
-    if (new_row & ~sample_chroma) begin
-      for (int k = 0; k < LUMA_LENGTH; k++) begin
-        y_line[k] <= sample_data;
+    if (new_row) begin
+      if (~sample_chroma) begin
+        for (int k = 0; k < LUMA_LENGTH; k++) begin
+          y_line[k] <= sample_data;
+        end
       end
-    end else if (shift & ~new_row & ~chroma_row) begin
+    end else if (shift & ~chroma_row) begin
       y_line[0] <= shift_data;
       for (int k = 1; k < LUMA_LENGTH; k++) begin
         y_line[k] <= y_line[k-1];
@@ -251,11 +253,13 @@ module scl_hfilter #(
   end
 
   always_ff @(posedge clk) begin
-    if (new_row & sample_chroma) begin
-      for (int k = 0; k < H_TAPS; k++) begin
-        cb_line[k] <= sample_data;
+    if (new_row) begin
+      if (sample_chroma) begin
+        for (int k = 0; k < H_TAPS; k++) begin
+          cb_line[k] <= sample_data;
+        end
       end
-    end else if (shift & ~new_row & chroma_row & ~next_cr) begin
+    end else if (shift & chroma_row & ~next_cr) begin
       cb_line[0] <= shift_data;
       for (int k = 1; k < H_TAPS; k++) begin
         cb_line[k] <= cb_line[k-1];

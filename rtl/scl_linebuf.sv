@@ -213,10 +213,12 @@ module scl_linebuf #(
   always_ff @(posedge clk) begin
     if (rst || read_open) begin
       buffer_count <= 2'd0;
-    end else if (bank_valid && !pop && buffer_count != 2'd2) begin
-      buffer_count <= buffer_count + 2'd1;
-    end else if (pop && !bank_valid) begin
-      buffer_count <= buffer_count - 2'd1;
+    end else if (bank_valid != pop) begin
+      if (pop) begin
+        buffer_count <= buffer_count - 2'd1;
+      end else if (buffer_count != 2'd2) begin
+        buffer_count <= buffer_count + 2'd1;
+      end
     end
   end
 

@@ -48,16 +48,30 @@ module scl_rend_fifo #(
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
-    end else if (write & ~read) begin
-      count <= count + 1'b1;
-    end else if (read & ~write) begin
-      count <= count - 1'b1;
+    end else if (write != read) begin
+      if (write) begin
+        count <= count + 1'b1;
+      end else begin
+        count <= count - 1'b1;
+      end
     end
   end
 
-  // Codes past the last entry read 0, which keeps the read mux defined when
-  // DEPTH is not a power of two.
-  assign head_data = (read_address <= ADDRESS_BITS'(DEPTH - 1)) ? storage[read_address] : '0;
+  // The read mux covers every address code, and codes past the last entry
+  // read 0, so no read passes the end of storage when DEPTH is not a power
+  // of two.
+  logic [WIDTH-1:0] read_word [2**ADDRESS_BITS];
+
+  for (genvar entry = 0; entry < 2**ADDRESS_BITS; entry++) begin : g_read_word
+    if (entry < DEPTH) begin : g_entry
+      assign read_word[entry] = storage[entry];
+    end else begin : g_past_end
+      assign read_word[entry] = '0;
+    end
+  end
+
+  assign head_data = read_word[read_address];
+
   assign not_empty = count != '0;
   assign at_threshold = count >= COUNT_BITS'(THRESHOLD);
 

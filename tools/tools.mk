@@ -163,3 +163,18 @@ $(SIM_DIR)/reset/pass: tb/bench.f $(RTL) tb/fakeram_256x128.sv tests/reset/reset
 	    fi; \
 	done
 	touch $@
+
+# port timing of the final layout and of its timing model, a session each
+$(BUILD)/handoff/timing/flat_%.csv: flow/port_timing.tcl $(SDC_FUNC) $(PNR_DIR)/final.odb
+	mkdir -p $(@D)
+	PORT_VIEW=flat PORT_CORNER=$* PORT_OUTPUT=$@ \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(@:.csv=.log) flow/port_timing.tcl > /dev/null \
+	    || (tail -n 20 $(@:.csv=.log); exit 1)
+	test -f $@
+
+$(BUILD)/handoff/timing/model_%.csv: flow/port_timing.tcl $(SDC_FUNC) $(PNR_DIR)/final.odb $(BUILD)/handoff/$(DESIGN)_%.lib
+	mkdir -p $(@D)
+	PORT_VIEW=model PORT_CORNER=$* PORT_LIBERTY=$(BUILD)/handoff/$(DESIGN)_$*.lib PORT_OUTPUT=$@ \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(@:.csv=.log) flow/port_timing.tcl > /dev/null \
+	    || (tail -n 20 $(@:.csv=.log); exit 1)
+	test -f $@

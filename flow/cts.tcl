@@ -66,6 +66,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 
+# scan chains by clock leaf
+source $root/flow/scan_reorder.tcl
+
 # early macro branches
 # The macros get a small tree of their own from the root buffer's net: one
 # buffer for each third of the row, and one for each macro at the mouth of its

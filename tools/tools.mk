@@ -94,7 +94,8 @@ $(EQ_DIR)/%/pass: $(EQ_DIR)/reference.v tools/eqcheck.yaml tools/drop_ports.py
 	here=$(patsubst $(BUILD)/%,%,$(@D)); \
 	liberty=$$(printf "'%s', " $(LIBERTY_SS)); \
 	golden_x=free; \
-	grep -q "^\(x\|undriven\|full_case\|parallel_case\) " $(EQ_DIR)/reference.v.findings && golden_x=dont_care; \
+	grep "^\(x\|undriven\|full_case\|parallel_case\) " $(EQ_DIR)/reference.v.findings && golden_x=dont_care; \
+	echo "golden_x: $$golden_x"; \
 	sed -e "s|@NAME@|$*|" -e "s|@DESIGN@|$(DESIGN)|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e "s|@REFERENCE@|$(patsubst $(BUILD)/%,%,$(EQ_DIR))/reference.v|g" \
 	    -e "s|@NETLIST@|$$here/netlist.v|" -e "s|@FOLDER@|$$here|g" \

@@ -61,9 +61,10 @@ clock_tree_synthesis -buf_list $tech_cts_buffers -root_buf $tech_cts_root_buffer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# port budgets against the built tree
+# port budgets against the built tree, in both modes
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+source $root/flow/modes.tcl
+read_modes
 estimate_parasitics -placement
 
 # scan chains by clock leaf
@@ -240,6 +241,9 @@ report_tns -max
 puts "cts: hold at FF"
 report_checks -path_delay min -scenes FF -format slack_only
 report_tns -min
+puts "cts: setup at SS and hold at FF in shift mode"
+report_checks -path_delay max -scenes shift_SS -format slack_only
+report_checks -path_delay min -scenes shift_FF -format slack_only
 puts "cts: $hold_buffers hold buffers, [expr {$after_setup - $before}] cells from setup repair"
 report_design_area
 

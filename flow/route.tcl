@@ -7,7 +7,8 @@ set results $::env(RESULTS_DIR)
 tech_read_liberty
 read_db $results/cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+source $root/flow/modes.tcl
+read_modes
 source $tech_rc
 
 set block [ord::get_db_block]
@@ -78,6 +79,9 @@ report_tns -max
 puts "route: hold at FF on global routes"
 report_checks -path_delay min -scenes FF -format slack_only
 report_tns -min
+puts "route: setup at SS and hold at FF in shift mode"
+report_checks -path_delay max -scenes shift_SS -format slack_only
+report_checks -path_delay min -scenes shift_FF -format slack_only
 
 # Detailed routing starts only with setup nearly met, 20 ps at most short.
 if {[sta::worst_slack_cmd max] < -20e-12} {
@@ -153,4 +157,7 @@ report_tns -max
 puts "route: hold at FF after detailed routing"
 report_checks -path_delay min -scenes FF -format slack_only
 report_tns -min
+puts "route: setup at SS and hold at FF in shift mode"
+report_checks -path_delay max -scenes shift_SS -format slack_only
+report_checks -path_delay min -scenes shift_FF -format slack_only
 report_design_area

@@ -62,10 +62,11 @@ equiv-final: $(EQ_DIR)/final/pass
 # A stage reads the database of the one before from RESULTS_DIR and saves its
 # own there as STAGE.odb, so make restarts from the first stage whose script
 # or input changed. A change to a shared script in flow/ starts again from
-# the floorplan. place and final also write their netlist (place.v,
-# final.v) for the equivalence check. final also writes the GDS, the LEF
-# abstract, and Liberty and SPEF for each corner, each corner's in a session
-# of flow/views.tcl.
+# the floorplan. Scripts that only report on a layout stay in scripts/, so
+# that an edit to them restarts nothing. place and final also write their
+# netlist (place.v, final.v) for the equivalence check. final also writes
+# the GDS, the LEF abstract, and Liberty and SPEF for each corner, each
+# corner's in a session of flow/views.tcl.
 STAGES := floorplan place cts route final
 FLOW_VIEWS := flow/views.tcl
 FLOW_HELPERS := $(filter-out $(STAGES:%=flow/%.tcl) $(FLOW_VIEWS),$(wildcard flow/*.tcl))
@@ -139,22 +140,30 @@ clean:
 # final layout, each under a first line that names the target, as views/ keeps
 # them. The router's own first line is dropped. handoff adds the merged GDS,
 # the netlist with scan, the parasitics, the constraints by mode and the
-# timing models checked against the flat layout (model-check).
+# timing models checked against the flat layout (model-check). Each mode's
+# constraints are handed on twice: as committed, and as resolved on the final
+# layout (MODE_resolved.sdc), which needs no sign-off helper to read.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 VIEWS := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) \
     $(HANDOFF_DIR)/$(DESIGN)_pins.csv
 HANDOFF := $(VIEWS) $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v \
     $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
-    $(HANDOFF_DIR)/constraints/func.sdc $(HANDOFF_DIR)/constraints/shift.sdc \
+    $(HANDOFF_MODES:%=$(HANDOFF_DIR)/constraints/%.sdc) \
+    $(HANDOFF_MODES:%=$(HANDOFF_DIR)/constraints/%_resolved.sdc) \
     $(HANDOFF_DIR)/timing/model_check.rst
 MODEL_CHECK := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/timing/flat_$(corner).csv \
     $(HANDOFF_DIR)/timing/model_$(corner).csv)
-.PHONY: views handoff model-check
+.PHONY: views handoff model-check clean-handoff
 
 views: $(VIEWS)
 handoff: $(HANDOFF)
 model-check: $(HANDOFF_DIR)/timing/model_check.rst
+
+clean: clean-handoff
+clean-handoff:
+	rm -rf $(HANDOFF_DIR)
 
 # sign-off compares views/ with these
 signoff: views

@@ -67,7 +67,7 @@ def main():
     # the commit, and any local change to what the figures depend on
     commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"],
                             capture_output=True, text=True).stdout.strip() or "unknown"
-    changed = subprocess.run(["git", "status", "--porcelain", "--", "flow/port_timing.tcl",
+    changed = subprocess.run(["git", "status", "--porcelain", "--", "scripts/port_timing.tcl",
                               "flow/views.tcl", "flow/final.tcl", "scripts/model_table.py",
                               os.environ.get("SDC_FUNC", "constraints/func.sdc")],
                              capture_output=True, text=True).stdout.split()[1::2]

@@ -166,16 +166,24 @@ $(SIM_DIR)/reset/pass: tb/bench.f $(RTL) tb/fakeram_256x128.sv tests/reset/reset
 	touch $@
 
 # port timing of the final layout and of its timing model, a session each
-$(BUILD)/handoff/timing/flat_%.csv: flow/port_timing.tcl $(SDC_FUNC) $(PNR_DIR)/final.odb
+$(BUILD)/handoff/timing/flat_%.csv: scripts/port_timing.tcl $(SDC_FUNC) $(PNR_DIR)/final.odb
 	mkdir -p $(@D)
 	PORT_VIEW=flat PORT_CORNER=$* PORT_OUTPUT=$@ \
-	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(@:.csv=.log) flow/port_timing.tcl > /dev/null \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(@:.csv=.log) scripts/port_timing.tcl > /dev/null \
 	    || (tail -n 20 $(@:.csv=.log); exit 1)
 	test -f $@
 
-$(BUILD)/handoff/timing/model_%.csv: flow/port_timing.tcl $(SDC_FUNC) $(PNR_DIR)/final.odb $(BUILD)/handoff/$(DESIGN)_%.lib
+$(BUILD)/handoff/timing/model_%.csv: scripts/port_timing.tcl $(SDC_FUNC) $(PNR_DIR)/final.odb $(BUILD)/handoff/$(DESIGN)_%.lib
 	mkdir -p $(@D)
 	PORT_VIEW=model PORT_CORNER=$* PORT_LIBERTY=$(BUILD)/handoff/$(DESIGN)_$*.lib PORT_OUTPUT=$@ \
-	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(@:.csv=.log) flow/port_timing.tcl > /dev/null \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(@:.csv=.log) scripts/port_timing.tcl > /dev/null \
 	    || (tail -n 20 $(@:.csv=.log); exit 1)
+	test -f $@
+
+# each mode's constraints as resolved on the final layout, a session each
+$(BUILD)/handoff/constraints/%_resolved.sdc: scripts/resolve_sdc.tcl constraints/%.sdc $(PNR_DIR)/final.odb
+	mkdir -p $(@D)
+	RESOLVE_MODE=$* RESOLVE_SDC=constraints/$*.sdc RESOLVE_OUTPUT=$@ \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(@:.sdc=.log) scripts/resolve_sdc.tcl > /dev/null \
+	    || (tail -n 20 $(@:.sdc=.log); exit 1)
 	test -f $@

@@ -1,77 +1,327 @@
 Integration notes
 =================
 
-jimma_scl is hardened flat and handed to the chip as one macro. The
-transcoder places four copies, one per 2160p60 input channel. These notes say
-what the top must provide and what it can rely on.
+jimma_scl is hardened flat and handed to the chip as one hard macro of
+319.488 x 159.744 um. The transcoder places four copies, one for each
+2160p60 input channel. Each copy reads its channel's stream from the decoder
+on the source port and feeds the channel's three encoders (1440p, 1080p and
+720p) on the rendition ports. No signal runs between the copies, so the top
+makes the same connection four times. These notes say what the top must
+provide and what it can rely on. Each figure names the run or the layout that
+it comes from. Run r09 is the clean-checkout sign-off of commit c763662
+(``runs/r09_clean_signoff.rst``).
 
 Views
 -----
 
-``make final`` writes the hand-off views into ``build/pnr/``:
+``make handoff`` builds the hand-off set in ``build/handoff/`` from the final
+layout in ``build/pnr/``:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - File in ``build/handoff/``
    * - Layout, merged with the kit's cells
-     - final.gds
+     - jimma_scl.gds
    * - LEF abstract, from the real shapes
      - jimma_scl.lef
-   * - Liberty timing models, one per corner (SS, TT, FF)
+   * - Liberty timing models of functional mode, one per corner
      - jimma_scl_SS.lib, jimma_scl_TT.lib, jimma_scl_FF.lib
    * - Netlist, with scan
-     - final.v
+     - jimma_scl.v
    * - Parasitics, one per corner
      - jimma_scl_SS.spef, jimma_scl_TT.spef, jimma_scl_FF.spef
-   * - Constraints by mode
+   * - Constraints by mode, as committed
      - constraints/func.sdc, constraints/shift.sdc
-   * - Pin order
-     - flow/pin_order.tcl
+   * - Constraints by mode, as resolved on the final layout
+     - constraints/func_resolved.sdc, constraints/shift_resolved.sdc
+   * - Pin table: name, direction, edge, layer, centre and width of each pin
+     - jimma_scl_pins.csv
+   * - Timing models against the layout (``make model-check``)
+     - timing/model_check.rst
+
+``views/`` keeps committed copies of the LEF abstract, the three Liberty
+models and the pin table, which ``make views`` builds. Sign-off checks that
+the copies match the layout, so they are taken again from ``build/handoff/``
+after every new layout. The pins are placed by ``flow/pin_order.tcl``.
 
 Each timing model is written in a session that has only its own corner
-loaded, from constraints without driving cells, so that the fast model
-carries fast clock-to-output delays.
+loaded, from the functional constraints without driving cells, so that the
+fast model carries fast clock-to-output delays.
+
+The committed constraints take their port budgets from the mean clock arrival
+at the block's registers. They get it from ``at_mean_arrival``, a helper of
+the sign-off command that they source from ``/opt/signoff/sdc.tcl``, which the
+top's integrators won't have. ``scripts/resolve_sdc.tcl`` therefore reads each
+mode's constraints on the final layout at all three corners and writes them
+out as the timer resolved them. There each port delay names the register
+clock pin that it counts from, the one nearest the mean arrival at SS, TT and
+FF together, and the file sources nothing. Sign-off picks that register at
+each corner alone, so a port's slack can differ from sign-off's by a fraction
+of a picosecond. On the layout of commit 8d96c06 the resolved files read back
+in the router without the helper and gave the same worst setup and hold slack
+as the committed ones in both modes at SS and FF. The one difference was
+functional setup at FF, which came out 0.57 ps less on a rendition input.
+
+Four copies in the transcoder
+-----------------------------
+
+The four copies can share clk and the test controls. src_clk belongs to the
+decoder side and may be one clock for all four or one per channel, since every
+copy treats it as asynchronous to clk. The port budgets count from the mean
+clock arrival at the block's registers, so the top's clock tree must reach a
+copy's clock pin earlier than the encoder or decoder registers that talk to
+it, by the copy's insertion delay. The copies have the same layout and so the
+same insertion delays, and the top balances them as four equal sinks.
+
+.. list-table:: Insertion delay from the clock pin, in ps (Layout column of the model tables below, commit 8d96c06)
+   :header-rows: 1
+
+   * - Corner
+     - clk, earliest
+     - clk, latest
+     - src_clk, earliest
+     - src_clk, latest
+   * - SS, 0.63 V, 100 C
+     - 205.9
+     - 368.7
+     - 143.8
+     - 155.8
+   * - TT, 0.7 V, 25 C
+     - 143.4
+     - 257.5
+     - 102.2
+     - 110.4
+   * - FF, 0.77 V, 0 C
+     - 108.7
+     - 195.2
+     - 78.7
+     - 84.9
+
+The earliest clk pins are the macros', whose branch leads the registers on
+purpose. Most registers sit near the latest figure: in run r09 the mean
+arrival at the registers was 348 ps for clk and 152 ps for src_clk at SS, and
+185 ps and 84 ps at FF. The large hold times at the inputs in the model
+tables come from this insertion delay.
+
+Placement on the top's grid
+---------------------------
+
+The block's track grid is the kit's, counted from the lower-left corner of its
+die. M7 runs north-south with a pitch of 0.064 um, its first track 0.016 um
+from the west edge, 4,992 tracks in all. The top keeps the middle 16 of every
+48 tracks (``flow/floorplan.tcl``), which makes 104 reserved stripes, each
+from 1.024 um to 2.016 um into its 3.072 um period, counted from the west
+edge. No shape of the block lies on a stripe, and the abstract shows them
+open. The block's own signals use the other two thirds.
+
+The block's tracks, and with them the stripes, lie on the top's tracks when
+its lower-left corner is placed as below. This assumes that the top sets up
+the kit's tracks from its own origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - x of the lower-left corner
+     - y of the lower-left corner
+   * - R0
+     - a multiple of 0.192 um
+     - a multiple of 0.048 um
+   * - MX (mirrored north to south)
+     - a multiple of 0.192 um
+     - 0.024 um plus a multiple of 0.048 um
+   * - MY, R180
+     - not allowed
+     - not allowed
+
+A multiple of the M7 pitch (0.064 um) puts the M7 tracks on the top's. The
+south pins are on M5 tracks (pitch 0.048 um), so x must also be a multiple of
+0.048 um, which makes 0.192 um, or three M7 pitches. The east and west pins
+are on M4 tracks (pitch 0.048 um), which fix y. In MX the pin tracks lie half
+a pitch the other way, hence the 0.024 um. MX also moves the macro row to the
+south and the clock, reset and test pins to the north edge, and rend2 becomes
+the northmost rendition port. MY and R180 put the source port on the east
+edge. They would need x at 0.032 um plus a multiple of 0.064 um for M7 but
+0.024 um plus a multiple of 0.048 um for the M5 pins, and no x is both.
+Copies placed at the same x share their stripe columns, so a top net can run
+straight over all of them.
 
 Pins and routing
 ----------------
 
-The source port is on the west edge, the three rendition ports on the east
-edge in order from the north (rend0, rend1, rend2), and clk, rst_n, the scan
-and test ports on the south edge. src_clk and src_rst_n sit at the west end of
-the south edge. Signal pins are on the layers that the pin order script
-gives, and no block signal uses a layer above M7.
+Every signal pin is 0.024 um wide and lies on a track of its layer. The pin
+table gives each pin's position.
 
-A third of the M7 tracks over the block is kept free for the top's nets: the
-middle 16 tracks of every 48, in stripes 0.992 um wide on a 3.072 um period
-from the die's west edge. The abstract shows them open. M8 and M9 carry the
-block's power; the top connects VDD and VSS to the block's M9 straps, which
-are its supply pins.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4
+     - From the south: src_clk (y = 42.7 um), src_rst_n (43.0 um), src_valid,
+       src_ready, src_sof, src_eol, src_eof, src_chroma, src_cfg, then
+       src_data[0] to src_data[19] (49.5 um)
+   * - East
+     - M4
+     - rend0 northmost, then rend1 and rend2. Each group from the north:
+       rendN_data[9] to rendN_data[0], rendN_chroma, rendN_eof, rendN_eol,
+       rendN_sof, rendN_ready, rendN_valid
+   * - South
+     - M5
+     - test_mode, rst_n, clk and scan_en side by side near the middle. Each
+       scan_in[i] next to its scan_out[i], the chains in order from west to
+       east with chain 29 westmost
+   * - Supply
+     - M9
+     - 14 VDD and 15 VSS straps, 1.6 um wide, alternating every 10.8 um over
+       the full height
+
+No block signal uses a layer above M7. The top's own nets cross the block on
+the reserved M7 stripes only, since M8 and M9 carry the block's power. The top
+connects VDD and VSS to the block's M9 straps, which are its supply pins.
 
 Clocks and resets
 -----------------
 
 clk (900 MHz) and src_clk (450 MHz) are asynchronous to each other, and the
-block has its own synchronizers for every crossing. Each reset is asserted
-asynchronously and released through a synchronizer in the block, so the top
-needs no reset synchronizer of its own, but each reset pin must be glitch
-free. Port budgets count from the mean clock arrival at the block's
-registers: source ports 1,000 ps input and output delay on src_clk,
-rendition ports 500 ps input and 440 ps output delay on clk.
+block has its own synchronizers for every crossing. Port budgets count from
+the mean clock arrival at the block's registers: source ports 1,000 ps input
+and output delay on src_clk, rendition ports 500 ps input and 440 ps output
+delay on clk. Every port is timed with a BUFx2 driver and a 10 fF load.
 
-In test mode (test_mode and scan_en at 1, both clocks at 100 MHz) the reset
-synchronizers are bypassed and the macros' chip enables are held low. There
-are 30 scan chains, scan_in[i] to scan_out[i]; chain 29 is on src_clk and all
-others on clk.
+Both resets are active low. Each is asserted asynchronously and released
+through a synchronizer in the block, so the top needs no reset synchronizer
+of its own, but each reset pin must be glitch free. Every register apart from
+the synchronizers has a synchronous reset or none, so each clock must run
+while its reset is asserted. At power-up both resets are asserted together
+and may be released in either order. After rst_n every rendition stays
+disabled until the decoder has sent a complete configuration packet.
 
-Power
------
+What each reset alone does at the ports, from which clock edge each port
+counts as in reset, and when it takes a transfer again, is specified in the
+section Resets of the interface specification (jimma_scl interface). In short:
 
-Static IR drop inside the block is held to 2.5% of the supply at the power
-corner, measured from the block's M9 pins. The top's own grid drop adds to
-this, so the chip budget must leave room for both. The SRAM power in that
-figure is 2.0 mW per macro.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - At the ports
+   * - rst_n
+     - the stages, rendition FIFOs and ports, and the configuration
+     - no rendition port asserts valid, and a frame in progress ends without
+       its eof. src_ready falls only when the ingress FIFO fills.
+   * - src_rst_n
+     - the ingress FIFO, the source port and the packet parser's word count
+     - src_ready falls, beats in flight are lost, and each enabled rendition
+       still ends its frame with eof. The configuration is kept unless a
+       packet was cut.
+
+Power and IR drop
+-----------------
+
+On the workload (one 960 x 540 frame with all renditions on) at TT, 0.70 V, a
+copy takes 76.0 mW in run r09, about 109 mA from the supply. The twelve SRAM
+macros account for 54.8 mW of it, counting what their Liberty states plus
+the 2.0 mW each that the specification adds, the registers for 12.7 mW, the
+clock tree for 6.3 mW and the other logic for 2.2 mW. The four copies take
+about 304 mW together.
+
+.. list-table:: Static IR drop inside the block, run r09, TT 0.70 V, from the M9 pins
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of the supply
+     - Where
+   * - VDD
+     - 5.18 mV
+     - 0.74%
+     - a stage 3 line-buffer macro at (308.9, 114.7) um
+   * - VSS
+     - 3.35 mV
+     - 0.48%
+     - a stage 1 register at (31.8, 71.3) um
+
+Both the power and the drop are estimates, because the SRAM has a
+typical-only view and its power is what that view states plus 2.0 mW. The
+activity comes from a simulation without cell delays, which leaves glitch
+power out. The drop was taken with ideal supplies on the block's M9 pin
+shapes. The specification holds the block to 2.5% per rail from those pins
+down. The drop of the top's own grid down to the pins adds to the block's, so
+the chip's budget must hold the sum.
+
+Test
+----
+
+In test mode the top drives both clocks at 100 MHz (10 ns), holds test_mode
+and scan_en at 1 and rst_n and src_rst_n released, and shifts the 30 chains
+from scan_in[i] to scan_out[i]. Every chain stays inside one clock domain, so
+the clocks need no relation to each other.
+
+.. list-table:: Scan chains, layout of commit 8d96c06
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 28
+     - clk
+     - 487 or 488 (14,140 in all)
+   * - 29
+     - src_clk
+     - 424
+
+The 14,564 flops shifted end to end in ``make scan-sim`` on the final netlist
+of that layout. The four flops of the reset synchronizers with asynchronous
+clear have no scan twin and are on no chain. The clock gates take scan_en on
+their test enable, so every flop is clocked while shifting. In test_mode both
+resets bypass their synchronizers and act from the pins.
+
+``constraints/shift.sdc`` gives every port, scan ports included, 3,000 ps of
+input and output delay (30% of the shift period) and 0 ps as the minimum,
+from the mean clock arrival at the registers of its clock (src_clk for
+scan_in[29], scan_out[29] and the source ports, clk for the rest). So scan_in
+must settle within 3.0 ns of the clock edge at those registers and hold until
+that edge, and scan_out settles 3.0 ns before the next edge and holds until
+it. In functional mode scan_in and scan_out get 30% of their clock's period,
+and scan_out follows the last flop of its chain, so it toggles in normal
+operation.
+
+test_mode and scan_en are held constant in both modes by case analysis, so no
+path from them is timed. They must settle before the next clock edge. On the
+layout of commit 8d96c06, at SS, scan_en reaches its last scan flop or clock
+gate 0.78 ns after the pin and test_mode its last register 0.94 ns after it,
+so changing them a whole shift period before the next edge is safe.
+
+test_mode holds the chip enable of every line-buffer macro low
+(``rtl/scl_sram.sv``, used by ``rtl/scl_linebuf.sv``), so in test mode the
+macros are neither read nor written, and their read data must be taken as
+unknown, as the simulation model makes it. The macros are on no chain and
+scan does not test them. The block has no memory test of its own.
+
+Not checked
+-----------
+
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and found no short or open, but extracted no device.
+- The kit has no antenna rules, so antennas were not checked.
+- The DRC deck ran on a sample of 103 of the die's 512 windows in run r09.
+  Its 45,528 markers lie in 16 rules that stock blocks break too, and were not
+  judged.
+- The SRAM has a typical-only Liberty view. Its delays get 10% of derate
+  either way at every corner, and the power and IR drop above rest on it.
+- The kit has no layout of fakeram_256x128, so its cell is empty in
+  jimma_scl.gds. DRC and LVS took each macro as its LEF pins. The chip needs
+  the real SRAM layout in its place.
+- The Liberty models are of functional mode only, and the model check compares
+  them with the layout in functional mode only. Shift timing at the top needs
+  the netlist, the parasitics and the shift constraints.
+- Capture, with test_mode at 1 and scan_en at 0, is not a timed mode.
 
 Timing models against the layout
 --------------------------------
@@ -96,11 +346,6 @@ and hold times already hold the block's own. The top must therefore time the
 block's instance with its 5% derate, like any other cell. Without it the
 latest clock to output comes out 5% short and the earliest 5% long (419.8 ps
 against 440.3 ps for src_ready at SS).
-
-The hold times at the inputs are large because the clk tree inside the block
-is up to 370 ps long at SS (the latest insertion delay). The top's clock tree
-must allow for the insertion delay, so that the block's clock pin is reached
-that much before the top's own registers, as the port budgets assume.
 
 After a new layout the tables below are made again with ``make model-check``
 (``build/handoff/timing/model_check.rst``) and replace these.

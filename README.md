@@ -100,6 +100,9 @@ OpenROAD (pictures), the ASAP7 platform of OpenROAD-flow-scripts in
 | `make place`, `make cts`, `make route`, `make final` | layout stages, each saving a database in `build/pnr/` |
 | `make signoff` | everything to GDS from a clean checkout, then the whole sign-off run and the project's own checks |
 | `make sim`, `make scan-sim`, `make reset-sim` | bench runs, scan shift through every chain, four-state reset check |
+| `make views` | the LEF abstract, Liberty models and pin table of the final layout in `build/handoff/`, which `views/` keeps committed |
+| `make handoff` | the whole hand-off set in `build/handoff/`: the views, merged GDS, netlist, parasitics, each mode's constraints as committed and as resolved on the layout, and the model check |
+| `make model-check` | each Liberty model timed against the flat layout at its corner |
 
 `.ci/run` installs what it needs and calls `make ci`. `build/` is where
 everything is built; it may be a link to a cache folder.

@@ -365,6 +365,117 @@ output is unknown after the release. Both were seen to fail on broken copies:
 a cut, a joined and a shortened chain, and a register with its reset removed
 in each domain.
 
+Equivalence
+-----------
+
+Every netlist of the flow is proven equal to the RTL by the equivalence
+checker: the synthesized one by ``make equiv``, the placed one by
+``make equiv-place`` in CI and the final one by ``make equiv-final``
+(``tools/README.rst`` has the commands). The reference is a flat word-level
+copy of the RTL written by synthesis, and both sides lose scan_out, which only
+the layout drives. scan_en is held at 0 and both clocks are declared.
+Registers need not pair one to one, so the proof holds at the outputs and the
+macro pins, for every input sequence.
+
+The reference also lists what the RTL leaves unknown. While it listed an x,
+the proof let that x stand for any value, so the netlist could have differed
+from the RTL wherever one reached. The RTL now makes no x, and the proof is
+exact. Two sources were removed by commit 7d27b49 (line numbers are those
+before it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Finding
+     - Source
+     - Change
+   * - x MemRead
+     - ``scl_rend_fifo.sv`` line 60. The rendition FIFOs hold 54, 88 and
+       122 entries behind a 6- or 7-bit read address, and a read past the
+       end was x until the guard behind it gave 0.
+     - The read goes through a mux over every address code, with 0 past the
+       last entry.
+   * - x Const
+     - Registers loaded in an if/else-if chain whose conditions exclude each
+       other: the luma and Cb delay lines (``scl_hfilter.sv`` lines 241 and
+       254), the read-ahead word count (``scl_linebuf.sv`` line 216), the
+       FIFO fill count (``scl_rend_fifo.sv`` line 51) and the position in a
+       packet (``scl_cfg_parser.sv`` line 60). The reference builds such a
+       chain as a parallel mux whose x default the enable never selects.
+     - Nested tests whose conditions overlap, with the same next state.
+
+Neither x could reach a register, so function is unchanged. The netlist that
+synthesis had built from the earlier RTL is proven equal to the new RTL with
+no x allowed, and the eleven bench runs give the same streams, figures and
+cycle counts as before. A new chain with exclusive conditions, or a new array
+whose size is not a power of two, brings the finding back. ``make equiv``
+then prints it and proves with x as a don't-care, which is weaker, so such
+code should be written like the five registers above. Cell counts below
+include the twelve macros, which the sign-off count leaves out (51,447 for the
+signed-off netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Against the new RTL, no x allowed
+   * - Synthesis of the earlier RTL
+     - 51,459
+     - equal
+   * - Synthesis of the new RTL
+     - 50,988
+     - equal, in 27 s
+
+The sign-off RTL check does its own proof of the final netlist against the
+RTL and leaves the compare points that it cannot close to 64 random runs of
+20,000 cycles. On the signed-off layout (runs 8 and 9) it left 168 of 45,370
+points open: 120 carry-row bits of the horizontal products
+(``u_stage*.u_hfilter.product_carry``, which synthesis re-encodes and the
+configuration lists as retimed), the 42 bits of the vertical filter's ``sum``
+register, and 6 bits of its split products (``product_low``,
+``product_high``). Every register is already kept
+by name and polarity, so the open points are arithmetic that the check cannot
+follow, not registers that it cannot pair. The vertical sum adds eight
+products and the rounding constant, which synthesis builds as one adder tree
+of its own. The horizontal sum, which the RTL writes as a carry-save tree
+followed by one add, is proven.
+
+We tried one change: the vertical sum written like the horizontal one, with
+``scl_csa_tree`` over nine rows and a single add. It was judged on unplaced
+netlists of synthesis, each through a copy of the sign-off configuration that
+names it, with the check alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Open points
+     - sum
+     - Products
+     - Carry rows
+   * - After commit 7d27b49
+     - 50,988
+     - 219
+     - 42
+     - 57
+     - 120
+   * - Carry-save vertical sum
+     - 51,238
+     - 155
+     - 0
+     - 35
+     - 120
+
+The check then proves every ``sum`` bit, and the netlist is proven equal to
+the committed RTL. The product bits stay open, and their count moves from
+one synthesis to the next (6 on the signed-off layout), so the check still
+rests on random cycles. Since the change costs 250 cells, needs another RTL
+change under freeze and another layout, and does not make the check a full
+proof, it was not taken.
+
 What is not checked
 -------------------
 

@@ -311,8 +311,12 @@ def check_chains(layout, directions, report):
                 return instance, pin
         return None
 
+    def clock_pin(instance):
+        pins = directions.get(master[instance], {})
+        return next((pin for pin in ("CLK", "clk") if pin in pins), None)
+
     def clock_root(instance):
-        net = net_of_pin.get((instance, "CLK"))
+        net = net_of_pin.get((instance, clock_pin(instance)))
         for _ in range(200):
             if net is None:
                 return None
@@ -347,19 +351,24 @@ def check_chains(layout, directions, report):
                     queue.append(output_net(instance))
         return found, ports
 
-    def data_source(instance):
-        net = net_of_pin.get((instance, "D"))
-        for _ in range(50):
-            source = driver(net) if net else None
+    def source_clocks(instance):
+        """Clocks of the registers and macros whose outputs reach the D pin
+        through logic alone."""
+        clocks, queue, seen = set(), [net_of_pin.get((instance, "D"))], set()
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            source = driver(net)
             if source is None:
-                return None
-            if "CLK" in directions.get(master[source[0]], {}):
-                return source[0]
-            if not is_buffer(source[0]):
-                return None
-            pin = next(p for p, d in directions[master[source[0]]].items() if d == "INPUT")
-            net = net_of_pin.get((source[0], pin))
-        return None
+                continue
+            if clock_pin(source[0]):
+                clocks.add(clock_root(source[0]))
+                continue
+            queue.extend(net_of_pin.get((source[0], pin))
+                         for pin, direction in directions[master[source[0]]].items() if direction == "INPUT")
+        return clocks
 
     scan_in = sorted((port for port in net_of_port if port.startswith("scan_in[")), key=lambda p: int(p[8:-1]))
     scan_out = {port for port in net_of_port if port.startswith("scan_out[")}
@@ -395,9 +404,13 @@ def check_chains(layout, directions, report):
             problems.append("chain %s spans clocks %s" % (bit, sorted(str(d) for d in domains)))
         if len(flops) > MAX_CHAIN:
             problems.append("chain %s holds %d flops" % (bit, len(flops)))
+        # A first stage is fed from other clocks alone. Registers of the
+        # FIFO's read side also see the write side's words, but always
+        # together with their own clock's read pointer.
         if flops:
-            last_source = data_source(flops[-1])
-            if last_source and clock_root(last_source) != clock_root(flops[-1]):
+            own = clock_root(flops[-1])
+            sources = source_clocks(flops[-1])
+            if own not in sources and sources - {own, None}:
                 problems.append("chain %s ends on the synchronizer first stage %s" % (bit, flops[-1]))
     missing = scan_flops - chained
     if missing:

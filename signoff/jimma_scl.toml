@@ -80,3 +80,45 @@ built = "build/handoff/jimma_scl_*.lib"
 [[rebuilt]]
 committed = "views/jimma_scl_pins.csv"
 built = "build/handoff/jimma_scl_pins.csv"
+
+# project faults
+[[fault]]
+name = "ready_network_extra_register"
+patch = "tests/faults/ready_network_extra_register.patch"
+fails = "bench:run/test=stalls,seed=1"
+
+[[fault]]
+name = "barrier_never_falls"
+patch = "tests/faults/barrier_never_falls.patch"
+fails = "bench:run/test=config"
+
+# The crossing search reads only the netlist, so the faulty RTL is
+# synthesized and written as an unplaced DEF in place of the final layout.
+# Without scan chains the shift mode has crossings of its own, so only the
+# functional mode's item is judged.
+[[fault]]
+name = "reset_sync_without_ordinary_flops"
+patch = "tests/faults/reset_sync_without_ordinary_flops.patch"
+build = "make synth && openroad -no_splash -no_init -threads 4 -exit tests/faults/netlist_def.tcl"
+fails = "crossings:unlisted/func"
+
+[[fault]]
+name = "scan_chain_ends_on_pointer_synchronizer"
+build = "python3 tests/faults/scan_chain_fault.py pointer-sync-end build/pnr/final.def"
+command = "python3 scripts/check_floorplan.py build/pnr/floorplan.def build/pnr/final.def"
+says = "ends on the synchronizer first stage u_ingress.u_fifo.u_"
+needs = ["build/pnr/floorplan.def", "build/pnr/final.def"]
+
+[[fault]]
+name = "scan_chain_ends_on_reset_synchronizer"
+build = "python3 tests/faults/scan_chain_fault.py reset-sync-end build/pnr/final.def"
+command = "python3 scripts/check_floorplan.py build/pnr/floorplan.def build/pnr/final.def"
+says = "ends on the synchronizer first stage u_ingress.u_fifo.u_reset_sync.first"
+needs = ["build/pnr/floorplan.def", "build/pnr/final.def"]
+
+[[fault]]
+name = "scan_chain_across_two_clocks"
+build = "python3 tests/faults/scan_chain_fault.py two-clocks build/pnr/final.def"
+command = "python3 scripts/check_floorplan.py build/pnr/floorplan.def build/pnr/final.def"
+says = "spans clocks ['clk', 'src_clk']"
+needs = ["build/pnr/floorplan.def", "build/pnr/final.def"]

@@ -82,10 +82,22 @@ cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
 final: $(PNR_DIR)/final.odb
 
-# pictures of the placed and the routed layout for the README
+# pictures of the placed and the routed layout for the README, the final
+# cells by unit, and the global-route congestion of the final placement
+# OpenROAD can't read the router's database, so it routes the final DEF
+# again for the congestion map, and the router's own report marks its edges.
+PICTURE_DIR := $(BUILD)/pictures
+
 pictures: $(PNR_DIR)/place.odb $(PNR_DIR)/final.odb
 	PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(PNR_DIR)/picture_place.log 2>&1
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(PNR_DIR)/picture_final.log 2>&1
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/layout_maps.py units $(PNR_DIR)/final.def runs/jimma_scl_units.png
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_GRID=$(PICTURE_DIR)/congestion_grid.txt \
+	    openroad -exit -no_init -threads $(THREADS) scripts/congestion_grid.tcl > $(PICTURE_DIR)/congestion_grid.log 2>&1 \
+	    || (tail -n 20 $(PICTURE_DIR)/congestion_grid.log; exit 1)
+	$(PYTHON) scripts/layout_maps.py congestion $(PNR_DIR)/final.def $(PICTURE_DIR)/congestion_grid.txt \
+	    $(PNR_DIR)/congestion_repair.rpt runs/jimma_scl_congestion.png
 
 # the project's own checks on the placed and the final layout
 CHECK_VT_FILES = $(NETLIST) $(PNR_DIR)/place.def $(wildcard $(PNR_DIR)/final.def)

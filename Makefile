@@ -111,28 +111,31 @@ check-final: $(PNR_DIR)/final.odb
 
 # sign-off
 early: $(PNR_DIR)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/place.def
+	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/place.def -j $(THREADS)
 
-# Continuous integration: function and bench with mutants, the flow through
-# placement, equivalence of the placed netlist, the early sign-off check and
-# the floorplan and threshold-voltage checks.
-# Every step runs, and the last line counts the steps that passed and failed.
+# Continuous integration: function and bench with coverage and mutants, the
+# flow through placement, equivalence of the placed netlist, the early
+# sign-off check, and the floorplan, threshold-voltage, scan and reset checks.
+# Every step runs and prints its time, and the last line counts the steps that
+# passed and failed.
 CI_STEPS := ci-function place equiv-place early check-place ci-scan reset-sim
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
+	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); echo "FAILED: $$step"; \
 	    fi; \
+	    echo "== $$step took $$(($$(date +%s) - start)) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 ci-scan:
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/place.v

@@ -95,7 +95,7 @@ OpenROAD (pictures), the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off function and bench checks with mutants, the flow through placement, equivalence of the placed netlist, the early sign-off check, the floorplan, Vt, scan shift and reset checks |
+| `make ci` | the test command: sign-off function and bench checks with coverage and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off check, the floorplan, Vt, scan shift and reset checks |
 | `make synth` | flat synthesis at SS into `build/syn/` |
 | `make place`, `make cts`, `make route`, `make final` | layout stages, each saving a database in `build/pnr/` |
 | `make signoff` | everything to GDS from a clean checkout, then the whole sign-off run and the project's own checks |
@@ -104,8 +104,11 @@ OpenROAD (pictures), the ASAP7 platform of OpenROAD-flow-scripts in
 | `make handoff` | the whole hand-off set in `build/handoff/`: the views, merged GDS, netlist, parasitics, each mode's constraints as committed and as resolved on the layout, and the model check |
 | `make model-check` | each Liberty model timed against the flat layout at its corner |
 
-`.ci/run` installs what it needs and calls `make ci`. `build/` is where
-everything is built; it may be a link to a cache folder.
+`.ci/run` installs from Debian the commands that CI runs and the machine
+lacks, and calls `make ci`. Note that the sign-off coverage check fails with
+Debian 13's Verilator 5.032, whose coverage data it cannot read, so CI needs
+the image's newer Verilator (5.046). `build/` is where everything is built;
+it may be a link to a cache folder.
 
 ## Repository
 

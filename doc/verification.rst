@@ -490,3 +490,99 @@ What is not checked
   it falls only by backpressure.
 - The clocks run at one ratio (src_clk at twice the clk period plus 2 ps, so
   the phase drifts). The scan ports are held at 0.
+
+Project faults
+--------------
+
+Six faults of the design's own are planted by the sign-off faults check, each
+in a copy of the project, and each must fail a check or a test that passes on
+the clean copy. The patches and scripts are in ``tests/faults/``, and the
+entries are at the end of ``signoff/jimma_scl.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Fault
+     - What it plants
+     - What catches it
+   * - ready_network_extra_register
+     - A fifth register in the ready network, between the port stall
+       registers and the mid-die register (``rtl/scl_rate.sv``).
+     - bench, test=stalls +seed=1: the RTL assertion stall_bound, "ingress
+       FIFO read more than four cycles after a rendition port stall". It
+       fires in 8 of the 11 runs.
+   * - barrier_never_falls
+     - The ingress stays in its barrier state after all three stages have
+       reported their flush (``rtl/scl_ingress.sv``).
+     - bench, test=config: watchdog after 178,401 cycles, at beat 1,244 of
+       10,536. Every run with a second frame stops this way. The workload
+       run has one frame and passes.
+   * - reset_sync_without_ordinary_flops
+     - Both reset synchronizers lose their two ordinary flops, so rst comes
+       straight from the asynchronously cleared stage
+       (``rtl/scl_reset_sync.sv``).
+     - crossings, unlisted/func: u_src_reset.u_second (src_clk) to
+       u_ingress.u_fifo.u_reset_sync.first (clk) has no entry. The entry
+       from u_src_reset.fourth also matches nothing.
+   * - scan_chain_ends_on_pointer_synchronizer
+     - In the final DEF, a first stage of a Gray pointer synchronizer is
+       moved from the middle of its chain to its end.
+     - ``scripts/check_floorplan.py``: "chain 5 ends on the synchronizer first
+       stage u_ingress.u_fifo.u_write_pointer_sync.first[2]".
+   * - scan_chain_ends_on_reset_synchronizer
+     - As above, with the first stage of the ingress FIFO's read-side reset
+       synchronizer.
+     - ``scripts/check_floorplan.py``: "chain 6 ends on the synchronizer first
+       stage u_ingress.u_fifo.u_reset_sync.first".
+   * - scan_chain_across_two_clocks
+     - In the final DEF, one clk flop is taken out of chain 0 and put into the
+       src_clk chain.
+     - ``scripts/check_floorplan.py``: "chain 29 spans clocks ['clk',
+       'src_clk']".
+
+The crossing search reads only the netlist, so the reset fault needs no
+layout. Its build synthesizes the faulty RTL (about 20 s) and writes the
+netlist as an unplaced DEF in place of the final one
+(``tests/faults/netlist_def.tcl``). Such a netlist has no scan chains, so the
+shift mode has 4,580 unlisted crossings of its own, on the clean RTL too, and
+the entry judges the functional mode's item alone. On the clean synthesized
+netlist every functional item passes. Note that the search sees the fault
+only where the source reset crosses into the clk domain. The core reset's
+synchronizer drives registers of its own clock, so taking its ordinary flops
+away makes no crossing there. All 11 bench runs pass with the fault, because
+a simulation without delays can't show the race that those flops prevent.
+
+The scan faults come from ``tests/faults/scan_chain_fault.py``, which moves
+three pin connections in the NETS section of the DEF. Every scan flop stays
+in a chain, and every chain stays under 500 flops, so only the intended rule
+fails.
+
+The check's rule for a chain's last flop used to follow its D pin through
+buffers and inverters only, and passed a chain that ends on the reset
+synchronizer, whose input comes through the reset bypass gate. It now takes
+a flop as a first stage when every register in the logic cone of its D pin
+is of another clock. On the final layout that marks exactly the eleven first
+stages: five bits of each Gray pointer and the reset.
+
+The record run was ``signoff run signoff/jimma_scl.toml --only faults --out
+build/h_faults/so`` on 2026-12-20, at commit ad619f2 with the layout then in
+``build/pnr``. It printed PASS for the faults check, 6 of 6 items, in 246 s.
+
+A FIFO threshold one entry too high has no entry, because no run can catch
+it. The threshold leaves one spare entry beyond the in-flight bound, and
+LATENCY has two edges of margin, so even the worst case can't overflow the
+FIFO then. The runs come nowhere near that case either. We ran them in
+Verilator on edited copies of the RTL, which were not kept. With a fill
+counter added, the fullest FIFOs held 27 of 54 entries (rend0, test=disable),
+25 of 88 (rend1, test=disable) and 20 of 122 (rend2, test=stalls +seed=2).
+With every threshold raised to its FIFO's depth, all 11 runs still passed,
+so no run depends on the threshold. A
+run that does would fill a FIFO through its threshold alone: a rendition at a
+step of 1.0, and an encoder whose ready follows a fixed pattern, so that its
+port seldom shows valid without ready.
+
+The four-cycle bound rests on the RTL assertion alone. With assertions off,
+the extra register above passes all 11 runs, and the bench's own count of
+beats taken during a stall reaches 15 of its 16 with and without it, because
+the ingress FIFO fills before the extra read matters.

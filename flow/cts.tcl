@@ -36,6 +36,34 @@ set_dont_touch [get_cells $port_buffers]
 detailed_placement
 puts "cts: [llength $port_buffers] input ports each drive one kept buffer"
 
+# test control trees
+# Both modes hold scan_en and test_mode constant, so timing repair sees no
+# slew on their nets and may shrink or remove the buffers that placement
+# built for them. The trees are kept as placed.
+set control_buffers {}
+foreach port {scan_en test_mode} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+                continue
+            }
+            lappend control_buffers [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+set_dont_touch [get_cells $control_buffers]
+puts "cts: [llength $control_buffers] buffers of scan_en and test_mode kept"
+
 # line-buffer macros off the clock
 # Left on the net, the macros would get a tree of their own that the builder
 # balances against nothing. Their clock pins are taken off here and get a

@@ -187,3 +187,9 @@ $(BUILD)/handoff/constraints/%_resolved.sdc: scripts/resolve_sdc.tcl constraints
 	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(@:.sdc=.log) scripts/resolve_sdc.tcl > /dev/null \
 	    || (tail -n 20 $(@:.sdc=.log); exit 1)
 	test -f $@
+
+# unplaced DEF of the synthesized netlist in place of the final layout, for
+# the project faults that need no layout
+.PHONY: netlist-def
+netlist-def: $(NETLIST)
+	$(LAYPNR) -exit -no_init -threads $(THREADS) tests/faults/netlist_def.tcl

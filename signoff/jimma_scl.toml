@@ -99,7 +99,7 @@ fails = "bench:run/test=config"
 [[fault]]
 name = "reset_sync_without_ordinary_flops"
 patch = "tests/faults/reset_sync_without_ordinary_flops.patch"
-build = "make synth && openroad -no_splash -no_init -threads 4 -exit tests/faults/netlist_def.tcl"
+build = "make synth netlist-def"
 fails = "crossings:unlisted/func"
 
 [[fault]]

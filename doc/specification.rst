@@ -256,6 +256,49 @@ right after the bank mux. Crossings between clk and src_clk are bounded by
 set_max_delay of 1.0 ns with no hold check, and there are no multicycle or
 false paths inside one clock.
 
+The macros' clock branch leads the register tree. The lead is set at FF,
+where the fakeram needs 50 ps of hold on every input, with a floor of 45 ps
+there; it then comes out at about twice that at SS. A lead moves setup slack
+from the inputs (address, write data, write and chip enable) to the read
+data, picosecond for picosecond. On the final layout both sides keep many
+times the block's worst slack, so the lead stays as built. The worst slack
+over the twelve macros, from the router's timing of the layout of commit
+a70b44a with the functional constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+   * - Macro lead over the register mean (west and middle groups, east group)
+     - 132, 185
+     - 70, 91
+   * - Setup, address into the macros
+     - 560.8
+     - 797.5
+   * - Setup, write data
+     - 248.0
+     - 662.1
+   * - Setup, write enable / chip enable
+     - 599.3 / 588.0
+     - 817.2 / 817.0
+   * - Setup, read data out of the macros
+     - 471.7
+     - 662.3
+   * - Hold, inputs of the macros (worst pin group)
+     - 175.2
+     - 58.9
+   * - Hold, read data
+     - 33.8
+     - 110.0
+
+The write data of stage 1's fifth macro is the tightest macro path (248 ps).
+Taking the lead back to the planned 90 ps at SS would give it about 40 ps
+more and take the same from the read side, whose worst is 472 ps, and the
+inputs' hold slack at FF would fall by about 25 ps. Neither side limits the
+block, so nothing is gained by moving it.
+
 Scan and threshold voltage
 --------------------------
 
@@ -263,7 +306,23 @@ Full scan is inserted after synthesis. The flops are swapped for SDFHx1 after
 the floorplan, and the chains are stitched by location after the first global
 placement. The chain count is the flop count of the first 8-tap synthesis
 (13,094) over 450, rounded up: 30 chains. Chain 29, the last, holds the
-src_clk flops alone. The four DFFASRHQNx1 flops of the reset synchronizers
+src_clk flops alone. Once the register trees are built, each chain is put
+in runs of one clock net (a leaf buffer's or a clock gate's) along its old
+path, and keeps its flops and its last flop. A shift hop inside a run sees
+no skew, so only the hops between runs can need a hold buffer. Stitched by
+location alone, 1,866 of the block's 1,942 hold buffers sat on scan inputs,
+where a hop ran from an early leaf to a late one (24 to 34 ps of skew at FF).
+
+Hold is repaired at FF with 8 ps in hand, at the tree and again on the
+global routes. The margin covers two differences that the block's own
+timing does not see. The sign-off extraction reads hold about 1 ps worse than
+the router's (7.5 against 8.5 ps on the layout of run 9), and a copy timed
+inside the transcoder can see its clock pin with the top's slew and a few
+picoseconds more on-chip variation than the block alone. Most of the
+padding lands on scan hops between runs and on short paths near 8 ps, about
+570 buffers at the route stage.
+
+The four DFFASRHQNx1 flops of the reset synchronizers
 have no scan twin and stay out of the chains, and no chain ends on a
 synchronizer's first stage. The clock gates are ICGx1 with SE on scan_en, and
 scan_en has its own buffer tree.
@@ -323,7 +382,7 @@ own macros, and the rate matcher at the east end beside the rendition pins.
 Pins follow the pin order script: the source port on the west edge, the
 rendition ports on the east edge with rend0 northmost, and clk, rst_n, the
 test and scan ports on the south edge, clk near the middle. src_clk and
-src_rst_n sit at the west end of the south edge, next to the source pins.
+src_rst_n sit on the west edge with the source pins.
 
 Routing and the power grid
 --------------------------

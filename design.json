@@ -68,7 +68,8 @@
    "+test=src_reset",
    "+test=src_reset +seed=2",
    "+test=malformed",
-   "+test=packets"
+   "+test=packets",
+   "+test=fill"
   ]
  },
  "spec": "doc/interface.rst",

@@ -106,24 +106,32 @@ module jimma_scl_tb;
   int eof_count [3];
   logic [2:0] rend_done;
   logic [2:0] rend_failed;
+  int highest_fill [3];
 
-  scl_rendition_check #(.INDEX(0)) u_check0 (
+  // Highest fill of each rendition FIFO, THRESHOLD + LATENCY + 5 of the
+  // specification: 8 + 40 + 5, 8 + 74 + 5 and 8 + 108 + 5, one below each
+  // depth of 54, 88 and 122.
+  localparam int FILL_BOUND0 = 53;
+  localparam int FILL_BOUND1 = 87;
+  localparam int FILL_BOUND2 = 121;
+
+  scl_rendition_check #(.INDEX(0), .FILL_BOUND(FILL_BOUND0)) u_check0 (
     .clk(clk), .rst_n(rst_n), .started(started), .valid(rend0_valid), .ready(rend0_ready),
     .data(rend0_data), .sof(rend0_sof), .eol(rend0_eol), .eof(rend0_eof), .chroma(rend0_chroma),
     .segment_count(segment_count[0]), .eof_count(eof_count[0]), .done(rend_done[0]),
-    .failed(rend_failed[0]));
+    .failed(rend_failed[0]), .highest_fill(highest_fill[0]));
 
-  scl_rendition_check #(.INDEX(1)) u_check1 (
+  scl_rendition_check #(.INDEX(1), .FILL_BOUND(FILL_BOUND1)) u_check1 (
     .clk(clk), .rst_n(rst_n), .started(started), .valid(rend1_valid), .ready(rend1_ready),
     .data(rend1_data), .sof(rend1_sof), .eol(rend1_eol), .eof(rend1_eof), .chroma(rend1_chroma),
     .segment_count(segment_count[1]), .eof_count(eof_count[1]), .done(rend_done[1]),
-    .failed(rend_failed[1]));
+    .failed(rend_failed[1]), .highest_fill(highest_fill[1]));
 
-  scl_rendition_check #(.INDEX(2)) u_check2 (
+  scl_rendition_check #(.INDEX(2), .FILL_BOUND(FILL_BOUND2)) u_check2 (
     .clk(clk), .rst_n(rst_n), .started(started), .valid(rend2_valid), .ready(rend2_ready),
     .data(rend2_data), .sof(rend2_sof), .eol(rend2_eol), .eof(rend2_eof), .chroma(rend2_chroma),
     .segment_count(segment_count[2]), .eof_count(eof_count[2]), .done(rend_done[2]),
-    .failed(rend_failed[2]));
+    .failed(rend_failed[2]), .highest_fill(highest_fill[2]));
 
   // Stimulus files
 
@@ -497,6 +505,9 @@ module jimma_scl_tb;
       else if (figure < 0.9) fail($sformatf("source samples per cycle %0.4f below 0.9", figure));
     end
     $display("FIGURE cycles %0d", clk_cycle);
+    for (int n = 0; n < 3; n++) begin
+      if (highest_fill[n] >= 0) $display("FIGURE rend%0d_fifo_fill %0d", n, highest_fill[n]);
+    end
     if (!failed && rend_failed == 3'b000) $display("BENCH PASS");
     running = 1'b0;
   end

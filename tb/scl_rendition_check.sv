@@ -3,7 +3,8 @@
 // Encoder model and scoreboard for one rendition port
 module scl_rendition_check #(
   parameter int INDEX = 0,
-  parameter int DEPTH = 1 << 23
+  parameter int DEPTH = 1 << 23,
+  parameter int FILL_BOUND = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +19,8 @@ module scl_rendition_check #(
   output int          segment_count,
   output int          eof_count,
   output logic        done,
-  output logic        failed
+  output logic        failed,
+  output int          highest_fill
 );
 
   localparam int SAMPLE = 0;
@@ -27,6 +29,11 @@ module scl_rendition_check #(
   localparam int STREAM_END = 3;
   localparam int MAX_CANDIDATES = 32;
   localparam int MAX_STALLS = 16;
+
+  // plan events
+  localparam int STALL = 3;
+  localparam int PACE = 4;
+  localparam int HOLD = 5;
 
   logic [19:0] expected [DEPTH];
   logic [31:0] plan [256];
@@ -39,6 +46,15 @@ module scl_rendition_check #(
   int stall_total;
   int stall_next;
   int stall_left;
+  int pace_trigger [MAX_STALLS];
+  int pace_length [MAX_STALLS];
+  int pace_total;
+  int pace_next;
+  int pace_left;
+  bit stall_is_hold [MAX_STALLS];
+  bit holding;
+  bit draining;
+  int burst;
 
   // scoreboard state
   int pointer;
@@ -167,6 +183,13 @@ module scl_rendition_check #(
     stall_total = 0;
     stall_next = 0;
     stall_left = 0;
+    pace_total = 0;
+    pace_next = 0;
+    pace_left = 0;
+    holding = 1'b0;
+    draining = 1'b0;
+    burst = 0;
+    highest_fill = -1;
     candidates = 1;
     alive = '0;
     position = 0;
@@ -184,10 +207,17 @@ module scl_rendition_check #(
     percent = int'(plan[3 + INDEX][15:8]);
     events = int'(plan[6]);
     for (int e = 0; e < events; e++) begin
-      if (plan[7 + 4 * e] == 3 && plan[9 + 4 * e] == INDEX && stall_total < MAX_STALLS) begin
+      if (plan[9 + 4 * e] != INDEX) continue;
+      if ((plan[7 + 4 * e] == STALL || plan[7 + 4 * e] == HOLD) && stall_total < MAX_STALLS) begin
         stall_trigger[stall_total] = int'(plan[8 + 4 * e]);
         stall_length[stall_total] = int'(plan[10 + 4 * e]);
+        stall_is_hold[stall_total] = plan[7 + 4 * e] == HOLD;
         stall_total++;
+      end
+      if (plan[7 + 4 * e] == PACE && pace_total < MAX_STALLS) begin
+        pace_trigger[pace_total] = int'(plan[8 + 4 * e]);
+        pace_length[pace_total] = int'(plan[10 + 4 * e]);
+        pace_total++;
       end
     end
   end
@@ -232,14 +262,50 @@ module scl_rendition_check #(
       done = !in_frame && kind(pointer) == STREAM_END;
       rst_seen = rst_n;
 
+      // FIFO fill after a hold
+      // Nothing leaves the FIFO during a hold, so its fill at the release is
+      // the highest of the hold. A sample that arrives during the burst can
+      // only lengthen it, so the count never understates the fill.
+      if (draining && (!rst_n || tracking)) begin
+        draining = 1'b0;
+      end else if (draining && ready) begin
+        if (transfer) begin
+          burst++;
+        end else begin
+          draining = 1'b0;
+          if (burst > 0) begin
+            if (burst - 1 > highest_fill) highest_fill = burst - 1;
+            if (burst - 1 > FILL_BOUND) begin
+              fail($sformatf("FIFO held %0d samples at the release of a hold, above its bound of %0d",
+                             burst - 1, FILL_BOUND));
+            end
+          end
+        end
+      end
+
       // encoder model for the next edge
+      if (pace_left == 0 && pace_next < pace_total && segment_count >= pace_trigger[pace_next]) begin
+        pace_left = pace_length[pace_next];
+        pace_next++;
+      end
+      if (pace_left > 0 && transfer) pace_left--;
       if (stall_left == 0 && stall_next < stall_total && segment_count >= stall_trigger[stall_next]) begin
         stall_left = stall_length[stall_next];
+        holding = stall_is_hold[stall_next];
         stall_next++;
       end
       if (stall_left > 0) begin
         stall_left--;
         ready <= 1'b0;
+        if (stall_left == 0 && holding) begin
+          holding = 1'b0;
+          draining = 1'b1;
+          burst = 0;
+        end
+      end else if (draining) begin
+        ready <= 1'b1;
+      end else if (pace_left > 0) begin
+        ready <= !ready;
       end else begin
         case (mode)
           0: ready <= 1'b1;

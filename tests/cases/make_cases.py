@@ -25,6 +25,8 @@ END = 3
 SRC_RESET = 1
 CORE_RESET = 2
 STALL = 3
+PACE = 4
+HOLD = 5
 
 # encoder modes
 ALWAYS = 0
@@ -153,6 +155,20 @@ class Case:
 
     def stall(self, rendition, trigger, cycles):
         self.events.append((STALL, trigger, rendition, cycles))
+        self.stall_cycles += cycles
+
+    def pace(self, rendition, trigger, samples):
+        """Ready on every second edge for the next samples of a rendition."""
+        self.events.append((PACE, trigger, rendition, samples))
+        self.stall_cycles += 2 * samples
+
+    def hold(self, rendition, trigger, cycles):
+        """Ready low for cycles, then high until the port runs dry.
+
+        The samples of that burst, less the one in the output register, give
+        the FIFO's fill at the release.
+        """
+        self.events.append((HOLD, trigger, rendition, cycles))
         self.stall_cycles += cycles
 
     # output
@@ -542,6 +558,31 @@ def case_packets():
     return case
 
 
+# Samples taken into the frame when the hold begins. Each gave its rendition's
+# highest fill of the offsets tried in the first two output rows.
+FILL_HOLD_AT = (198, 6, 198)
+
+
+def case_fill():
+    """Each rendition in turn paced through its FIFO threshold and held there.
+
+    Every step is 1.0, so samples reach each FIFO at the source rate. A
+    rendition whose encoder takes one sample in two fills its FIFO until the
+    threshold stops the source, and a hold as the fill crosses the threshold
+    lets everything in flight land in the FIFO.
+    """
+    rng = np.random.default_rng(101)
+    case = Case("fill")
+    width, rows = 192, 12
+    packet_for(case, width, cascade(width, [(width, rows, 0x10000)] * 3))
+    for n in range(model.RENDITIONS):
+        start = case.segment_count[n]
+        case.frame(picture(rng, width, rows))
+        case.pace(n, start, case.segment_count[n] - start)
+        case.hold(n, start + FILL_HOLD_AT[n], 400)
+    return case
+
+
 def case_frame2160():
     """One 3840 x 2160 frame, every rendition on, for the figure at full size."""
     rng = np.random.default_rng(91)
@@ -562,7 +603,7 @@ def case_frame2160():
 
 
 CASES = [case_workload, case_fullwidth, case_stalls, case_config, case_disable,
-         case_core_reset, case_src_reset, case_malformed, case_packets]
+         case_core_reset, case_src_reset, case_malformed, case_packets, case_fill]
 
 # too large for the repository, written only with --long DIR
 LONG_CASES = [case_frame2160]

@@ -92,6 +92,11 @@ name = "barrier_never_falls"
 patch = "tests/faults/barrier_never_falls.patch"
 fails = "bench:run/test=config"
 
+[[fault]]
+name = "rendition_threshold_missing"
+patch = "tests/faults/rendition_threshold_missing.patch"
+fails = "bench:run/test=fill"
+
 # The crossing search reads only the netlist, so the faulty RTL is
 # synthesized and written as an unplaced DEF in place of the final layout.
 # Without scan chains the shift mode has crossings of its own, so only the

@@ -150,6 +150,19 @@ of the run from ``tests/cases`` unless ``+cases=DIR`` names another folder.
        chroma flags, which must be ignored.
      - R4
      -
+   * - test=fill
+     - Every step at 1.0, so samples reach each rendition FIFO at the
+       source rate. In each of three frames one encoder takes a sample on
+       every second edge, so its FIFO fills until the threshold stops the
+       source. Near the point where the fill crosses the threshold with the
+       pipeline full, ready is held low for 400 cycles, so everything in
+       flight lands in the FIFO, and then kept high until the port runs
+       dry. That burst, less the sample in the output register, is the
+       FIFO's fill at the release. The run prints
+       FIGURE rendN_fifo_fill and fails above THRESHOLD + LATENCY + 5 of the
+       specification (53, 87 and 121).
+     -
+     -
 
 R9, R10 and R11 are timing and layout findings. They are covered by the
 sign-off runs, not by this bench.
@@ -494,7 +507,7 @@ What is not checked
 Project faults
 --------------
 
-Six faults of the design's own are planted by the sign-off faults check, each
+Seven faults of the design's own are planted by the sign-off faults check, each
 in a copy of the project, and each must fail a check or a test that passes on
 the clean copy. The patches and scripts are in ``tests/faults/``, and the
 entries are at the end of ``signoff/jimma_scl.toml``.
@@ -518,6 +531,12 @@ entries are at the end of ``signoff/jimma_scl.toml``.
      - bench, test=config: watchdog after 178,401 cycles, at beat 1,244 of
        10,536. Every run with a second frame stops this way. The workload
        run has one frame and passes.
+   * - rendition_threshold_missing
+     - Every rendition FIFO's threshold at its depth, so only a port stall
+       stops the source (``rtl/scl_rate.sv``).
+     - bench, test=fill: the RTL assertion no_overflow, "rendition FIFO
+       written while full", on rend0 in the first frame. The other 11 runs
+       pass.
    * - reset_sync_without_ordinary_flops
      - Both reset synchronizers lose their two ordinary flops, so rst comes
        straight from the asynchronously cleared stage
@@ -566,21 +585,54 @@ is of another clock. On the final layout that marks exactly the eleven first
 stages: five bits of each Gray pointer and the reset.
 
 The record run was ``signoff run signoff/jimma_scl.toml --only faults --out
-build/h_faults/so`` on 2026-12-20, at commit ad619f2 with the layout then in
-``build/pnr``. It printed PASS for the faults check, 6 of 6 items, in 246 s.
+build/h_stall/so-faults`` on 2026-12-20, at commit aee6fcf with the fill run
+and its fault added and the layout then in ``build/pnr``. It printed PASS for
+the faults check, 7 of 7 items, in 324 s on a loaded machine.
 
-A FIFO threshold one entry too high has no entry, because no run can catch
-it. The threshold leaves one spare entry beyond the in-flight bound, and
-LATENCY has two edges of margin, so even the worst case can't overflow the
-FIFO then. The runs come nowhere near that case either. We ran them in
-Verilator on edited copies of the RTL, which were not kept. With a fill
-counter added, the fullest FIFOs held 27 of 54 entries (rend0, test=disable),
-25 of 88 (rend1, test=disable) and 20 of 122 (rend2, test=stalls +seed=2).
-With every threshold raised to its FIFO's depth, all 11 runs still passed,
-so no run depends on the threshold. A
-run that does would fill a FIFO through its threshold alone: a rendition at a
-step of 1.0, and an encoder whose ready follows a fixed pattern, so that its
-port seldom shows valid without ready.
+Before test=fill no run depended on the thresholds. With every threshold
+raised to its FIFO's depth all 11 earlier runs still passed, and their
+fullest FIFOs held 27 of 54, 25 of 88 and 20 of 122 entries. In test=fill a
+paced encoder drains one sample in two while samples arrive at the source
+rate, so without a threshold rend0's FIFO overflows within its first output
+row. Through the ports the run reaches the fills below. An edited copy of the
+testbench that read the FIFO counts inside the design saw the same figures as
+the highest of the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rendition
+     - Highest fill
+     - Bound (THRESHOLD + LATENCY + 5)
+     - DEPTH
+   * - 0
+     - 40
+     - 53
+     - 54
+   * - 1
+     - 65
+     - 87
+     - 88
+   * - 2
+     - 90
+     - 121
+     - 122
+
+The hold points were chosen by trying offsets across the first two output
+rows and keeping the one with the highest fill for each rendition. The fills
+stay 13, 22 and 31 below the bound. The bound allows for LATENCY + 5 writes
+above the threshold, with LATENCY taken from a row's last samples behind the
+longest tail of every stage plus two edges, and a steady row at step 1.0 has
+fewer samples in flight than that.
+
+A threshold one entry too high (THRESHOLD + 1 on rend0, the rendition nearest
+its bound) has no entry, because no run catches it. It would overfill only
+if LATENCY + 5 writes came right after the crossing, and the data flow can't
+produce that at the rendition's rate. With the fault, test=fill still passes,
+and rend0's highest fill stays at 40, 13 below the bound. The bench's bound
+check was seen to fail on the clean RTL with rend0's bound set to 39 in an
+edited copy of the testbench ("FIFO held 40 samples at the release of a
+hold, above its bound of 39").
 
 The four-cycle bound rests on the RTL assertion alone. With assertions off,
 the extra register above passes all 11 runs, and the bench's own count of

@@ -15,6 +15,9 @@ SDC_SHIFT := constraints/shift.sdc
 NETLIST := $(SYN_DIR)/$(DESIGN).v
 PERIOD_NS := 1.111
 THREADS ?= 4
+# checks that one sign-off run makes side by side; CI runs alone on its machine
+# and gives them 8
+SIGNOFF_JOBS ?= $(THREADS)
 
 # What the layout scripts read
 export SYNTH_NETLIST := $(NETLIST)
@@ -111,7 +114,7 @@ check-final: $(PNR_DIR)/final.odb
 
 # sign-off
 early: $(PNR_DIR)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/place.def -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/place.def -j $(SIGNOFF_JOBS)
 
 # Continuous integration: function and bench with coverage and mutants, the
 # flow through placement, equivalence of the placed netlist, the early
@@ -135,14 +138,15 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
 ci-scan:
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/place.v
 
 # The whole sign-off run, then the project's own checks of what it leaves out
+# SIGNOFF_ARGS (--record, --release) go to the sign-off run
 signoff: $(NETLIST) $(PNR_DIR)/final.odb
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 	$(MAKE) check-final
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) reset-sim

@@ -51,8 +51,8 @@ Test vectors
        [24:20], and in [31:25] the src_clk cycles of src_valid low before it
    * - NAME.plan.hex
      - beat count, watchdog limit in clk cycles, figure flag, the encoder mode
-       of each rendition, then events (source reset, core reset, encoder stall)
-       of four words each
+       of each rendition, then events (source reset, core reset, encoder stall,
+       encoder pace and hold) of four words each
    * - NAME.rendN.hex
      - the expected stream of rendition N: a header per frame with its number
        of candidates, the candidate frames (each ends at its eof sample),
@@ -218,7 +218,7 @@ fixes:
 Runs
 ----
 
-The eleven runs below are those of the sign-off bench check, which builds the
+The twelve runs below are those of the sign-off bench check, which builds the
 bench in Verilator and requires BENCH PASS as the last line of each run.
 Verilator prints its own summary after that line, and the check does not read
 it. The times were taken in Verilator on one thread, with the build (about
@@ -263,8 +263,13 @@ it. The times were taken in Verilator on one thread, with the build (about
    * - +test=packets
      - 27,289
      - 0.8
+   * - +test=fill
+     - 36,454
+     - 1.0
 
-Together they take about 34 s. The workload run prints
+Together they take about 35 s on an idle machine, against the 40 s that the
+sign-off bench check allows for all runs; under a full load they came to
+39 s. Twelve is the most runs that the check takes. The workload run prints
 FIGURE source_samples_per_cycle 0.9797.
 
 Full-size frame
@@ -420,7 +425,7 @@ before it):
 
 Neither x could reach a register, so function is unchanged. The netlist that
 synthesis had built from the earlier RTL is proven equal to the new RTL with
-no x allowed, and the eleven bench runs give the same streams, figures and
+no x allowed, and the eleven bench runs of that time give the same streams, figures and
 cycle counts as before. A new chain with exclusive conditions, or a new array
 whose size is not a power of two, brings the finding back. ``make equiv``
 then prints it and proves with x as a don't-care, which is weaker, so such

@@ -263,7 +263,7 @@ from the inputs (address, write data, write and chip enable) to the read
 data, picosecond for picosecond. On the final layout both sides keep many
 times the block's worst slack, so the lead stays as built. The worst slack
 over the twelve macros, from the router's timing of the layout of commit
-a70b44a with the functional constraints:
+e749558 with the functional constraints:
 
 .. list-table::
    :header-rows: 1
@@ -275,27 +275,27 @@ a70b44a with the functional constraints:
      - 132, 185
      - 70, 91
    * - Setup, address into the macros
-     - 560.8
-     - 797.5
+     - 556.6
+     - 795.3
    * - Setup, write data
-     - 248.0
-     - 662.1
+     - 274.5
+     - 672.8
    * - Setup, write enable / chip enable
-     - 599.3 / 588.0
-     - 817.2 / 817.0
+     - 600.4 / 585.7
+     - 817.8 / 816.2
    * - Setup, read data out of the macros
-     - 471.7
-     - 662.3
+     - 452.7
+     - 648.8
    * - Hold, inputs of the macros (worst pin group)
-     - 175.2
-     - 58.9
+     - 178.1
+     - 60.3
    * - Hold, read data
-     - 33.8
-     - 110.0
+     - 36.0
+     - 108.8
 
-The write data of stage 1's fifth macro is the tightest macro path (248 ps).
+The write data of stage 1's fifth macro is the tightest macro path (275 ps).
 Taking the lead back to the planned 90 ps at SS would give it about 40 ps
-more and take the same from the read side, whose worst is 472 ps, and the
+more and take the same from the read side, whose worst is 453 ps, and the
 inputs' hold slack at FF would fall by about 25 ps. Neither side limits the
 block, so nothing is gained by moving it.
 

@@ -30,7 +30,7 @@ the uncertainty, hold also at FF, on extracted parasitics, in both modes.
 | Hold | 10 ps uncertainty, SS and FF | +7.5 ps worst slack at FF |
 | Source port budgets (src_clk) | 1,000 ps in, 1,000 ps out | met (sign-off sdc, constrained, slack) |
 | Rendition port budgets (clk) | 500 ps in, 440 ps out | met; port skew 12.1 ps |
-| Stall to last ingress read | within 4 core cycles | RTL assertion, never fired in the 11 bench runs |
+| Stall to last ingress read | within 4 core cycles | RTL assertion, never fired in the 12 bench runs |
 | Throughput, all renditions on | at least 0.9 samples per cycle | 0.9797 (960 x 540 frame, bench); 0.9949 (3840 x 2160 frame, `make long-sim`, commit 6e8b346) |
 | SLVT instances | none in any database | 0 in the synthesized netlist, placed and final DEF |
 | RVT share | at least 30% of cells | 87.3% of 58,678 cells (95.0% after synthesis) |
@@ -60,7 +60,7 @@ utilization gives a die of 319.488 x 159.744 um (51,036 um2) and a core of
 Closed:
 - The specification, the reference model, the full RTL (three stages with
   all twelve macros, ingress, rate matcher) and the self-checking testbench
-  of eleven runs, written from the specification apart from the RTL.
+  of twelve runs, written from the specification apart from the RTL.
 - Constraints for both modes, the flow from synthesis to GDS with the
   designed floorplan, the M7 reservation, the power grid to M9, scan (30
   chains), the macros' early clock branch and the hand-off views (GDS, LEF

@@ -99,3 +99,12 @@ first column.
      - 0
      - 0
      - 9,393
+   * - r10_closure
+     - e749558
+     - rebuild, sign-off without the bench, PASS but goals
+     - +69.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,374

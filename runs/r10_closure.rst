@@ -221,9 +221,9 @@ Congestion
 ----------
 
 Global routing had no overflow against the real capacity. Against the
-capacity cut by 0.25, 108 gcell edges were over before repair and 87 after,
-all horizontal, over and beside stage 1's first macro at the west end of the
-row (runs/jimma_scl_congestion.png). The count moved between 66 and 203 from
+capacity cut by 0.25, 89 gcell edges were over before repair (84 of them
+over the row) and 76 after, all horizontal, over and beside stage 1's first
+macro at the west end of the row (runs/jimma_scl_congestion.png). The count moved between 66 and 203 from
 one rebuild to the next during this work, with small changes of placement.
 The cells of stage 1 fill the west column beside that macro and cross it on
 M6 towards the channel with its pins (runs/jimma_scl_units.png). The same

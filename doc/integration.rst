@@ -8,8 +8,8 @@ on the source port and feeds the channel's three encoders (1440p, 1080p and
 720p) on the rendition ports. No signal runs between the copies, so the top
 makes the same connection four times. These notes say what the top must
 provide and what it can rely on. Each figure names the run or the layout that
-it comes from. Run r09 is the clean-checkout sign-off of commit c763662
-(``runs/r09_clean_signoff.rst``).
+it comes from. Run 10 built the layout that is handed off, with the flow of
+commit e749558 (``runs/r10_closure.rst``).
 
 Views
 -----
@@ -59,10 +59,11 @@ out as the timer resolved them. There each port delay names the register
 clock pin that it counts from, the one nearest the mean arrival at SS, TT and
 FF together, and the file sources nothing. Sign-off picks that register at
 each corner alone, so a port's slack can differ from sign-off's by a fraction
-of a picosecond. On the layout of commit 8d96c06 the resolved files read back
-in the router without the helper and gave the same worst setup and hold slack
-as the committed ones in both modes at SS and FF. The one difference was
-functional setup at FF, which came out 0.57 ps less on a rendition input.
+of a picosecond. On the layout of run 10 the resolved files read back in the
+router without the helper and gave the same worst setup and hold slack as the
+committed ones in both modes at SS. At FF they gave functional setup 0.12 ps
+less on a rendition input and, in both modes, hold 0.04 ps less on a source
+input.
 
 Four copies in the transcoder
 -----------------------------
@@ -75,7 +76,7 @@ copy's clock pin earlier than the encoder or decoder registers that talk to
 it, by the copy's insertion delay. The copies have the same layout and so the
 same insertion delays, and the top balances them as four equal sinks.
 
-.. list-table:: Insertion delay from the clock pin, in ps (Layout column of the model tables below, commit 8d96c06)
+.. list-table:: Insertion delay from the clock pin, in ps (Layout column of the model tables below, run 10)
    :header-rows: 1
 
    * - Corner
@@ -84,25 +85,25 @@ same insertion delays, and the top balances them as four equal sinks.
      - src_clk, earliest
      - src_clk, latest
    * - SS, 0.63 V, 100 C
-     - 205.9
-     - 368.7
-     - 143.8
-     - 155.8
+     - 186.4
+     - 384.6
+     - 142.5
+     - 154.0
    * - TT, 0.7 V, 25 C
-     - 143.4
-     - 257.5
-     - 102.2
-     - 110.4
+     - 138.5
+     - 274.8
+     - 100.9
+     - 109.0
    * - FF, 0.77 V, 0 C
-     - 108.7
-     - 195.2
-     - 78.7
-     - 84.9
+     - 109.6
+     - 212.1
+     - 77.4
+     - 83.7
 
 The earliest clk pins are the macros', whose branch leads the registers on
-purpose. Most registers sit near the latest figure: in run r09 the mean
-arrival at the registers was 348 ps for clk and 152 ps for src_clk at SS, and
-185 ps and 84 ps at FF. The large hold times at the inputs in the model
+purpose. Most registers sit near the latest figure: in run 10 the mean
+arrival at the registers was 373 ps for clk and 149 ps for src_clk at SS, and
+205 ps and 81 ps at FF. The large hold times at the inputs in the model
 tables come from this insertion delay.
 
 Placement on the top's grid
@@ -225,13 +226,13 @@ Power and IR drop
 -----------------
 
 On the workload (one 960 x 540 frame with all renditions on) at TT, 0.70 V, a
-copy takes 76.0 mW in run r09, about 109 mA from the supply. The twelve SRAM
+copy takes 76.4 mW in run 10, about 109 mA from the supply. The twelve SRAM
 macros account for 54.8 mW of it, counting what their Liberty states plus
 the 2.0 mW each that the specification adds, the registers for 12.7 mW, the
-clock tree for 6.3 mW and the other logic for 2.2 mW. The four copies take
-about 304 mW together.
+clock tree for 6.7 mW and the other logic for 2.2 mW. The four copies take
+about 306 mW together.
 
-.. list-table:: Static IR drop inside the block, run r09, TT 0.70 V, from the M9 pins
+.. list-table:: Static IR drop inside the block, run 10, TT 0.70 V, from the M9 pins
    :header-rows: 1
 
    * - Rail
@@ -243,9 +244,9 @@ about 304 mW together.
      - 0.74%
      - a stage 3 line-buffer macro at (308.9, 114.7) um
    * - VSS
-     - 3.35 mV
-     - 0.48%
-     - a stage 1 register at (31.8, 71.3) um
+     - 2.90 mV
+     - 0.41%
+     - a clk tree buffer at (50.5, 29.7) um
 
 Both the power and the drop are estimates, because the SRAM has a
 typical-only view and its power is what that view states plus 2.0 mW. The
@@ -263,7 +264,7 @@ and scan_en at 1 and rst_n and src_rst_n released, and shifts the 30 chains
 from scan_in[i] to scan_out[i]. Every chain stays inside one clock domain, so
 the clocks need no relation to each other.
 
-.. list-table:: Scan chains, layout of commit 8d96c06
+.. list-table:: Scan chains, layout of run 10
    :header-rows: 1
 
    * - Chains
@@ -294,8 +295,8 @@ operation.
 
 test_mode and scan_en are held constant in both modes by case analysis, so no
 path from them is timed. They must settle before the next clock edge. On the
-layout of commit 8d96c06, at SS, scan_en reaches its last scan flop or clock
-gate 0.78 ns after the pin and test_mode its last register 0.94 ns after it,
+layout of run 10, at SS, scan_en reaches its last scan flop or clock gate
+1.33 ns after the pin and test_mode its last register 0.73 ns after it,
 so changing them a whole shift period before the next edge is safe.
 
 test_mode holds the chip enable of every line-buffer macro low
@@ -310,8 +311,8 @@ Not checked
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and found no short or open, but extracted no device.
 - The kit has no antenna rules, so antennas were not checked.
-- The DRC deck ran on a sample of 103 of the die's 512 windows in run r09.
-  Its 45,528 markers lie in 16 rules that stock blocks break too, and were not
+- The DRC deck ran on a sample of 103 of the die's 512 windows in run 10.
+  Its 43,487 markers lie in 14 rules that stock blocks break too, and were not
   judged.
 - The SRAM has a typical-only Liberty view. Its delays get 10% of derate
   either way at every corner, and the power and IR drop above rest on it.
@@ -337,20 +338,19 @@ every bit and port of a row, taken at the block's pin. Insertion delay is
 given at the earliest and the latest clock pin of a register or macro, from
 the clock's edge at the port and without derate. The earliest clk pin is a
 macro's, whose branch leads the registers on purpose. The check fails when a
-figure of any port differs by more than 1% or 0.5 ps. All 468 figures agree,
-and the largest difference is 1.25 ps (0.3%), on the latest clock to output of
-rend1_valid at TT.
+figure of any port differs by more than 1% or 0.5 ps. Every figure agrees on
+the layout of run 10, and the largest difference is 0.84 ps (0.1%), on the
+latest clock to output of rend2_data[2] at SS.
 
 The models' delay arcs carry no on-chip-variation derate, while their setup
 and hold times already hold the block's own. The top must therefore time the
 block's instance with its 5% derate, like any other cell. Without it the
-latest clock to output comes out 5% short and the earliest 5% long (419.8 ps
-against 440.3 ps for src_ready at SS).
+latest clock to output comes out 5% short and the earliest 5% long.
 
 After a new layout the tables below are made again with ``make model-check``
 (``build/handoff/timing/model_check.rst``) and replace these.
 
-Made by ``make model-check`` at commit 8d96c06, on the final layout written 2026-12-20 18:40 UTC.
+Made by ``make model-check`` on the layout of run 10 (the flow of commit e749558, written 2026-12-20 22:57 UTC).
 
 .. list-table:: SS, 0.63 V, 100 C
    :header-rows: 1
@@ -360,61 +360,61 @@ Made by ``make model-check`` at commit 8d96c06, on the final layout written 2026
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 237.7
-     - 237.7
-     - -0.07 (src_data[5])
+     - 252.1
+     - 252.1
+     - -0.05 (src_valid)
    * - Hold, src_* inputs to src_clk (ps)
-     - 71.4
-     - 71.3
-     - +0.14 (src_eof)
+     - 100.6
+     - 100.5
+     - +0.11 (src_data[16])
    * - Setup, rendN_ready to clk (ps)
-     - 167.6
-     - 168.2
-     - -0.59 (rend2_ready)
+     - 150.1
+     - 150.2
+     - -0.08 (rend2_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 255.8
-     - 255.1
-     - +0.77 (rend2_ready)
+     - 278.4
+     - 278.3
+     - +0.14 (rend2_ready)
    * - src_clk to src_ready, latest (ps)
-     - 440.8
-     - 440.3
-     - +0.51
+     - 410.5
+     - 409.8
+     - +0.69
    * - src_clk to src_ready, earliest (ps)
-     - 374.6
-     - 374.7
-     - -0.09
+     - 335.1
+     - 335.1
+     - -0.08
    * - clk to rendition outputs, latest (ps)
-     - 716.7
-     - 715.9
-     - +1.19 (rend1_valid)
+     - 716.1
+     - 715.4
+     - +0.84 (rend2_data[2])
    * - clk to rendition outputs, earliest (ps)
-     - 492.6
-     - 492.4
-     - +0.52 (rend0_sof)
+     - 477.9
+     - 478.2
+     - -0.59 (rend1_data[7])
    * - clk pin capacitance (fF)
-     - 5.74
-     - 5.74
+     - 1.97
+     - 1.97
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 1.45
-     - 1.45
+     - 1.42
+     - 1.42
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 206.6
-     - 205.9
-     - +0.69
+     - 186.7
+     - 186.4
+     - +0.22
    * - clk insertion delay, latest (ps)
-     - 369.5
-     - 368.7
-     - +0.79
+     - 384.9
+     - 384.6
+     - +0.23
    * - src_clk insertion delay, earliest (ps)
-     - 144.0
-     - 143.8
-     - +0.20
+     - 142.7
+     - 142.5
+     - +0.18
    * - src_clk insertion delay, latest (ps)
-     - 156.0
-     - 155.8
-     - +0.20
+     - 154.2
+     - 154.0
+     - +0.18
 
 .. list-table:: TT, 0.7 V, 25 C
    :header-rows: 1
@@ -424,61 +424,61 @@ Made by ``make model-check`` at commit 8d96c06, on the final layout written 2026
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 172.4
-     - 172.5
-     - -0.05 (src_data[8])
+     - 181.1
+     - 181.1
+     - -0.04 (src_valid)
    * - Hold, src_* inputs to src_clk (ps)
-     - 57.1
-     - 57.0
-     - +0.10 (src_data[15])
+     - 77.2
+     - 77.1
+     - +0.08 (src_data[16])
    * - Setup, rendN_ready to clk (ps)
-     - 116.3
-     - 117.0
-     - -0.64 (rend2_ready)
+     - 109.6
+     - 109.7
+     - -0.08 (rend2_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 188.5
-     - 187.7
-     - +0.78 (rend2_ready)
+     - 203.8
+     - 203.7
+     - +0.14 (rend2_ready)
    * - src_clk to src_ready, latest (ps)
-     - 298.7
-     - 298.2
-     - +0.48
+     - 277.6
+     - 277.1
+     - +0.47
    * - src_clk to src_ready, earliest (ps)
-     - 256.1
-     - 256.1
-     - +0.01
+     - 230.3
+     - 230.3
+     - -0.02
    * - clk to rendition outputs, latest (ps)
-     - 493.3
-     - 492.3
-     - +1.25 (rend1_valid)
+     - 494.7
+     - 494.4
+     - +0.67 (rend2_data[0])
    * - clk to rendition outputs, earliest (ps)
-     - 341.6
-     - 341.4
-     - +0.55 (rend0_sof)
+     - 337.2
+     - 337.3
+     - -0.53 (rend1_data[6])
    * - clk pin capacitance (fF)
-     - 5.83
-     - 5.83
+     - 2.05
+     - 2.05
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 1.54
-     - 1.54
+     - 1.50
+     - 1.50
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 144.2
-     - 143.4
-     - +0.74
+     - 138.7
+     - 138.5
+     - +0.18
    * - clk insertion delay, latest (ps)
-     - 258.3
-     - 257.5
-     - +0.80
+     - 275.0
+     - 274.8
+     - +0.20
    * - src_clk insertion delay, earliest (ps)
-     - 102.4
-     - 102.2
-     - +0.15
+     - 101.1
+     - 100.9
+     - +0.13
    * - src_clk insertion delay, latest (ps)
-     - 110.6
-     - 110.4
-     - +0.15
+     - 109.2
+     - 109.0
+     - +0.13
 
 .. list-table:: FF, 0.77 V, 0 C
    :header-rows: 1
@@ -488,58 +488,58 @@ Made by ``make model-check`` at commit 8d96c06, on the final layout written 2026
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 138.3
-     - 138.3
-     - -0.06 (src_data[10])
+     - 146.1
+     - 146.1
+     - -0.04 (src_data[16])
    * - Hold, src_* inputs to src_clk (ps)
-     - 50.8
-     - 50.7
-     - +0.10 (src_data[10])
+     - 65.0
+     - 65.0
+     - +0.08 (src_data[14])
    * - Setup, rendN_ready to clk (ps)
-     - 96.2
-     - 96.9
-     - -0.73 (rend1_ready)
+     - 86.2
+     - 86.3
+     - -0.10 (rend1_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 151.4
-     - 150.5
-     - +0.90 (rend2_ready)
+     - 162.2
+     - 162.0
+     - +0.18 (rend2_ready)
    * - src_clk to src_ready, latest (ps)
-     - 218.9
-     - 218.6
-     - +0.34
+     - 203.0
+     - 202.7
+     - +0.33
    * - src_clk to src_ready, earliest (ps)
-     - 188.7
-     - 188.7
-     - -0.01
+     - 170.7
+     - 170.7
+     - -0.03
    * - clk to rendition outputs, latest (ps)
-     - 369.2
-     - 368.2
-     - +1.20 (rend1_valid)
+     - 370.6
+     - 370.3
+     - +0.43 (rend2_data[6])
    * - clk to rendition outputs, earliest (ps)
-     - 255.4
-     - 254.8
-     - +0.77 (rend1_data[5])
+     - 256.5
+     - 256.5
+     - -0.34 (rend1_data[2])
    * - clk pin capacitance (fF)
-     - 5.96
-     - 5.96
+     - 2.18
+     - 2.18
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 1.67
-     - 1.67
+     - 1.63
+     - 1.63
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 109.5
-     - 108.7
-     - +0.82
+     - 109.8
+     - 109.6
+     - +0.18
    * - clk insertion delay, latest (ps)
-     - 196.1
-     - 195.2
-     - +0.90
+     - 212.4
+     - 212.1
+     - +0.23
    * - src_clk insertion delay, earliest (ps)
-     - 78.8
-     - 78.7
-     - +0.13
+     - 77.5
+     - 77.4
+     - +0.11
    * - src_clk insertion delay, latest (ps)
-     - 85.1
-     - 84.9
-     - +0.14
+     - 83.8
+     - 83.7
+     - +0.12

@@ -100,7 +100,7 @@ that lifted every endpoint to 8 ps added 529.
    * - Setup WNS at SS, func / shift (ps)
      - +60.8 / +62.4
      - +69.0 / +278.4
-   * - Clock latency, skew at TT (ps)
+   * - Clock latency (mean clk arrival at SS) and skew, sign-off figures (ps)
      - 348, 25.6
      - 373, 18.8
    * - Power on the workload at TT (mW)
@@ -108,8 +108,8 @@ that lifted every endpoint to 8 ps added 529.
      - 76.4
 
 Power rose by 0.4 mW (0.5%) although 1,221 hold buffers went. Those are
-small delay cells, while the new layout has 12% more scan wire and a clock
-latency 25 ps longer. Which of these moved power was not analysed.
+small delay cells, while the new layout has 12% more scan wire and a mean
+clock arrival 25 ps later. Which of these moved power was not analysed.
 
 Two faults on the way
 ---------------------

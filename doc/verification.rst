@@ -286,8 +286,10 @@ million samples. Its watchdog allows one clk cycle per source sample and per
 expected sample (about 22.5 million cycles, 1.8 times the run), where the
 other runs allow four.
 
-The run below was made on commit 6e8b346. Times are from a shared machine, on
-which the workload run took 30 s instead of 19.2 s.
+The run below was made on commit 6e8b346 and made again on the RTL of commit
+7d27b49, the RTL of release 1.0, with the same figures and cycle count (450 s
+the second time). Times are from a shared machine, on which the workload run
+took 30 s instead of 19.2 s.
 
 .. list-table::
    :header-rows: 1

@@ -272,6 +272,49 @@ sign-off bench check allows for all runs; under a full load they came to
 39 s. Twelve is the most runs that the check takes. The workload run prints
 FIGURE source_samples_per_cycle 0.9797.
 
+Continuous integration
+----------------------
+
+``make ci``, which ``.ci/run`` calls, runs seven steps and ends with a count
+of those that passed and failed. From RTL freeze on, the first step judges
+coverage too. Sign-off runs side by side the checks of one step, and CI gives
+them 8 jobs (``SIGNOFF_JOBS``), while the flow through placement keeps its
+pinned 4 threads. Mutants are most of the time: every mutant repeats the
+bench runs. Nothing ran twice, so no check was dropped to save time. Times
+are wall-clock seconds in a fresh clone with an empty HOME, on a shared
+machine (the second also ran beside a whole sign-off run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 4 jobs, commit 17993e4
+     - 8 jobs, commit 871b06c
+   * - ci-function: lock, design, bench, coverage (second only), mutants
+     - 759
+     - 538
+   * - place: synthesis and placement
+     - 68
+     - 89
+   * - equiv-place
+     - 30
+     - 44
+   * - early sign-off check of the placement
+     - 209
+     - 257
+   * - check-place: Vt, floorplan and scan targets
+     - 9
+     - 12
+   * - ci-scan: scan shift through every chain of the placed netlist
+     - 3
+     - 3
+   * - reset-sim
+     - 1
+     - 3
+   * - Whole CI, wall clock
+     - 17:59
+     - 15:46
+
 Full-size frame
 ---------------
 

@@ -360,7 +360,9 @@ Mutant survivors
 The sign-off mutant check on the RTL of commit 2f129e2 passed its bars with
 six survivors. Each was followed to the ports. One is now caught. The other
 five change nothing that the specification fixes at the ports, or nothing
-that a two-state simulation can show.
+that a two-state simulation can show. Run 11, on the release RTL of commit
+7d27b49 with the fill run added, left the same five, with 109 now numbered
+110 (90% of all mutants and 90% of control mutants caught).
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +407,7 @@ that a two-state simulation can show.
      - Not observable. It changes only the hold branch, taken for a returned
        macro number of 5 to 7, and a read address never exceeds 1279
        (macro 4).
-   * - 109
+   * - 109 (110 in run 11)
      - Stage 1, horizontal filter: hf_chroma no longer cleared while
        hf_valid is 0.
      - Not observable. The vertical filter, the next stage and the rendition

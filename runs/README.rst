@@ -108,3 +108,12 @@ first column.
      - 0
      - 0
      - 9,374
+   * - r11_clean_signoff
+     - 871b06c
+     - clean rebuild and sign-off, PASS
+     - +69.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,374

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of jimma_scl is the commit tagged v1.0. It is the block
+Release 1.0 of jimma_scl is commit f416166, tagged v1.0. It is the block
 as chip integration takes it: the frozen RTL, the layout that the flow of
 that commit builds from it, and the views of that layout. A clean checkout
 builds it with ``make handoff`` and signs it off with ``make signoff``.
@@ -66,10 +66,11 @@ Sign-off
        sign-off run, the project's own checks
      - SIGNOFF PASS, 30 checks passed; frozen, antenna, levels and record
        not applicable
-   * - 12 (the commit tagged v1.0)
+   * - 12 (commit f416166)
      - ``signoff run signoff/jimma_scl.toml --release``, on the build of run
        11
-     - recorded in ``runs/r12_release.rst``
+     - SIGNOFF PASS, 31 checks passed, release true; frozen, antenna and
+       levels not applicable
 
 The two commits differ only in the run records, the renewed
 ``runs/signoff.csv`` and the documents. The records are

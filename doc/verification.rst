@@ -576,7 +576,7 @@ entries are at the end of ``signoff/jimma_scl.toml``.
        registers and the mid-die register (``rtl/scl_rate.sv``).
      - bench, test=stalls +seed=1: the RTL assertion stall_bound, "ingress
        FIFO read more than four cycles after a rendition port stall". It
-       fires in 8 of the 11 runs.
+       fired in 8 of the 11 runs that stood before test=fill.
    * - barrier_never_falls
      - The ingress stays in its barrier state after all three stages have
        reported their flush (``rtl/scl_ingress.sv``).
@@ -621,8 +621,9 @@ the entry judges the functional mode's item alone. On the clean synthesized
 netlist every functional item passes. Note that the search sees the fault
 only where the source reset crosses into the clk domain. The core reset's
 synchronizer drives registers of its own clock, so taking its ordinary flops
-away makes no crossing there. All 11 bench runs pass with the fault, because
-a simulation without delays can't show the race that those flops prevent.
+away makes no crossing there. The 11 bench runs of that time passed with
+the fault, because a simulation without delays can't show the race that
+those flops prevent.
 
 The scan faults come from ``tests/faults/scan_chain_fault.py``, which moves
 three pin connections in the NETS section of the DEF. Every scan flop stays

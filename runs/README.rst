@@ -117,3 +117,12 @@ first column.
      - 0
      - 0
      - 9,374
+   * - r12_release
+     - f416166
+     - release run (--release), PASS
+     - +69.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,374

@@ -21,7 +21,8 @@ The specification is in [doc/](doc/): [specification](doc/specification.rst)
 Every figure comes from run 11, the whole sign-off run of `make signoff` in a
 clean checkout of commit 871b06c (flow and RTL as at commit e749558), and from
 the project's own checks that `make signoff` runs after it, unless the row
-says otherwise. Timing is at SS 0.63 V 100 C with 5% OCV and the uncertainty,
+says otherwise. The release run (run 12, commit f416166) measured the same
+figures. Timing is at SS 0.63 V 100 C with 5% OCV and the uncertainty,
 hold also at FF, on extracted parasitics, in both modes.
 
 | Target | Required | Measured |
@@ -46,10 +47,11 @@ hold also at FF, on extracted parasitics, in both modes.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged v1.0. Its release run
-(`signoff run signoff/jimma_scl.toml --release`, run 12) follows `make
-signoff` in a clean checkout, which gave SIGNOFF PASS (run 11), and is
-recorded in [runs/](runs/README.rst).
+Release 1.0 is commit f416166, tagged v1.0. Its release run
+(`signoff run signoff/jimma_scl.toml --release`, run 12) gave SIGNOFF PASS
+(31 checks passed; frozen, antenna and levels not applicable), after `make
+signoff` in the same clean checkout gave SIGNOFF PASS (run 11). The commits
+after it add only the record of that run.
 [doc/release.rst](doc/release.rst) lists what it contains: the hand-off set
 that `make handoff` builds (merged GDS, LEF abstract, Liberty at SS, TT and
 FF, the netlist with scan, SPEF per corner, constraints by mode, pin table),

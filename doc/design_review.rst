@@ -106,8 +106,8 @@ First review
      - Macros flipped so that clock and control pins face the logic band;
        lead of at least 45 ps at FF, checked at both corners.
      - the clock tree stage, which measures the lead at SS and FF and stops
-       below 45 ps at FF (59 ps or more at FF, 126 ps or more at SS); sign-off
-       hold at FF (+7.5 ps, run 8)
+       below 45 ps at FF (69.5 ps or more at FF, 131.8 ps or more at SS in run
+       10); sign-off hold at FF (+10.6 ps, run 11)
    * - R12
      - Rendition rows are not in the source's Y, Y, C order, so an encoder
        built for that order pairs them wrongly.

@@ -472,13 +472,13 @@ before it):
 
 Neither x could reach a register, so function is unchanged. The netlist that
 synthesis had built from the earlier RTL is proven equal to the new RTL with
-no x allowed, and the eleven bench runs of that time give the same streams, figures and
-cycle counts as before. A new chain with exclusive conditions, or a new array
+no x allowed, and the eleven bench runs of that time give the same streams,
+figures and cycle counts as before. A new chain with exclusive conditions, or a new array
 whose size is not a power of two, brings the finding back. ``make equiv``
 then prints it and proves with x as a don't-care, which is weaker, so such
 code should be written like the five registers above. Cell counts below
-include the twelve macros, which the sign-off count leaves out (51,447 for the
-signed-off netlist).
+include the twelve macros, which the sign-off count leaves out (51,447 for
+the netlist of run 9, 50,976 for that of release 1.0).
 
 .. list-table::
    :header-rows: 1

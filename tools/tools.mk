@@ -193,3 +193,23 @@ $(BUILD)/handoff/constraints/%_resolved.sdc: scripts/resolve_sdc.tcl constraints
 .PHONY: netlist-def
 netlist-def: $(NETLIST)
 	$(LAYPNR) -exit -no_init -threads $(THREADS) tests/faults/netlist_def.tcl
+
+# review of the placement before routing: the router's global-route
+# congestion and the ten worst setup paths at SS, the units picture with the
+# planned areas, and the congestion map
+REVIEW_DIR := $(BUILD)/review
+.PHONY: place-review
+place-review: $(PNR_DIR)/place.odb scripts/placement_review.tcl
+	rm -rf $(REVIEW_DIR)
+	mkdir -p $(REVIEW_DIR)
+	RESULTS_DIR=$(PNR_DIR) REVIEW_DIR=$(REVIEW_DIR) \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(REVIEW_DIR)/review.log scripts/placement_review.tcl > /dev/null \
+	    || (tail -n 20 $(REVIEW_DIR)/review.log; exit 1)
+	grep -E '^review:|^worst slack|^tns' $(REVIEW_DIR)/review.log
+	$(PYTHON) scripts/path_table.py setup $(REVIEW_DIR)/setup_SS.json 10 | tee $(REVIEW_DIR)/setup_SS.md
+	$(PYTHON) scripts/layout_maps.py units $(REVIEW_DIR)/place.def $(REVIEW_DIR)/units_place.png $(PNR_DIR)/unit_areas.txt
+	PICTURE_DEF=$(REVIEW_DIR)/place.def PICTURE_GRID=$(REVIEW_DIR)/congestion_grid.txt \
+	    openroad -exit -no_init -threads $(THREADS) scripts/congestion_grid.tcl > $(REVIEW_DIR)/congestion_grid.log 2>&1 \
+	    || (tail -n 20 $(REVIEW_DIR)/congestion_grid.log; exit 1)
+	$(PYTHON) scripts/layout_maps.py congestion $(REVIEW_DIR)/place.def $(REVIEW_DIR)/congestion_grid.txt \
+	    $(REVIEW_DIR)/congestion.rpt $(REVIEW_DIR)/congestion_place.png

@@ -10,8 +10,21 @@ read_sdc $::env(SDC_FUNC)
 source $tech_rc
 set_routing_layers -signal M2-M7
 
-# global placement
-global_placement -timing_driven -routability_driven -density 0.60
+# global placement, each unit in its area
+# Timing-driven placement buffers nets as it goes, and the new buffers belong
+# to no region, so it scatters them over the empty part of the band, far from
+# their loads: the scan_en tree spanned up to 280 um and wire grew by 10%.
+# This pass therefore only places and makes room for routes; the repairs below
+# buffer each net where its loads are.
+set density 0.60
+source $root/flow/unit_areas.tcl
+set block [ord::get_db_block]
+set unit_members [unit_members $block]
+set unit_areas [unit_plan $block $unit_members $density 2.0]
+unit_regions_create $block $unit_members $unit_areas
+global_placement -routability_driven -density $density
+unit_report $block $unit_areas $results/unit_areas_global.txt
+unit_regions_remove $block
 
 # scan chains
 source $root/flow/scan_stitch.tcl
@@ -41,6 +54,7 @@ foreach clock {clk src_clk} {
 }
 report_design_area
 
+unit_report $block $unit_areas $results/unit_areas.txt
 write_db $results/place.odb
 write_def $results/place.def
 write_verilog $results/place.v

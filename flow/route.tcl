@@ -23,7 +23,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # global routes
 # Without -allow_congestion the router stops with an error on any overflow,
 # so detailed routing never starts on a congested route.
+# The router writes its report only where some edge is over the cut
+# capacity, so an empty one stands for none.
+file delete $results/congestion.rpt
 global_route -congestion_report_file $results/congestion.rpt -verbose
+if {![file exists $results/congestion.rpt]} {
+    close [open $results/congestion.rpt w]
+}
 
 # congestion at the macro row
 # The read buses leave the channels into the top of the logic band, so the
@@ -68,7 +74,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
 detailed_placement
+file delete $results/congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
+if {![file exists $results/congestion_repair.rpt]} {
+    close [open $results/congestion_repair.rpt w]
+}
 check_placement
 global_connect
 

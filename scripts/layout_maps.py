@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Pictures of the layout: standard cells by unit, and global-route congestion.
 
-    layout_maps.py units DEF PNG
+    layout_maps.py units DEF PNG [AREAS]
     layout_maps.py congestion DEF GRID REPORT PNG
 
+AREAS is the table of unit areas that the placement writes (unit_areas.txt):
+each is drawn, and each unit's cells inside its areas are counted.
 GRID is the table that congestion_grid.tcl writes, REPORT the router's
 congestion report of the same placement. Run from the repository's top.
 """
@@ -34,6 +36,7 @@ OTHER_COLOUR = (150, 150, 150)
 CORE_COLOUR = (242, 242, 242)
 
 PORT_UNITS = [("src_", 0), ("rend", 4)]
+AREA_UNITS = {"ingress": 0, "stage1": 1, "stage2": 2, "stage3": 3, "rend0": 4, "rend1": 4, "rend2": 4}
 REPAIR_BUFFER = re.compile(r"^(rebuffer|load_slew|split|wire|port_buffer_)")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
 CLOCK_TREE = re.compile(r"^(clkbuf_|macro_clock_)")
@@ -352,7 +355,24 @@ def attribute(layout, outputs, physical):
     return names, masters, label, notes
 
 
-def draw_units(def_path, png_path):
+# unit areas: picture unit -> list of (name, x0, y0, x1, y1)
+def read_areas(path):
+    areas = collections.defaultdict(list)
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] not in AREA_UNITS or len(words) < 5:
+                raise ValueError("%s: unparsed line: %s" % (path, line.strip()))
+            areas[AREA_UNITS[words[0]]].append((words[0],) + tuple(float(value) for value in words[1:5]))
+    missing = set(AREA_UNITS) - {name for boxes in areas.values() for name, *_ in boxes}
+    if missing:
+        raise ValueError("%s: no area for %s" % (path, ", ".join(sorted(missing))))
+    return areas
+
+
+def draw_units(def_path, png_path, areas_path=None):
     sizes, outputs, pin_sides = read_lef(tech("concat $tech_lef_cells [list $tech_lef_macro]"))
     fill = tech("concat $tech_fill_cells $tech_tap_cell")
     physical = set(fill) | {re.sub(r"_R$", "_L", cell) for cell in fill}
@@ -396,11 +416,30 @@ def draw_units(def_path, png_path):
     background[int(core_top - view.top):int(core_bottom - view.top), int(core_left - view.left):int(core_right - view.left)] = CORE_COLOUR
     picture.image(view, strength * mean + (1 - strength) * background)
 
+    # cells whose centre lies in one of their unit's areas
+    areas = read_areas(areas_path) if areas_path else {}
+    inside = collections.Counter()
+    for number in cells:
+        x, y, orient = placement[names[number]]
+        width, height = sizes[masters[number]]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = x + width / 2, y + height / 2
+        if any(x0 <= x <= x1 and y0 <= y <= y1 for _, x0, y0, x1, y1 in areas.get(int(label[number]), [])):
+            inside[int(label[number])] += 1
+
     picture.box(view, *die, stroke="#202020")
     tints = [hex_colour([255 - 0.18 * (255 - value) for value in colour]) for colour in colours]
     draw_macros(picture, view, macros(layout, sizes, pin_sides), tints, "#202020", 13)
     draw_ports(picture, view, layout)
-    picture.text(MARGIN, 22, "jimma_scl, %s: standard cells by unit" % os.path.basename(def_path), size=15, bold=True)
+    for unit, boxes in sorted(areas.items()):
+        edge = hex_colour([0.6 * value for value in UNITS[unit][2]])
+        for name, x0, y0, x1, y1 in boxes:
+            picture.box(view, x0, y0, x1, y1, stroke=edge, width=1.6, dashed=True)
+            left, top = view.point(x0, y1)
+            picture.text(left + 3, top + 12, name, size=11, colour=edge, bold=True)
+    picture.text(MARGIN, 22, "jimma_scl, %s: standard cells by unit%s" % (
+        os.path.basename(def_path), ", dashed: the planned unit areas" if areas else ""), size=15, bold=True)
 
     # legend
     counts = collections.Counter(int(label[number]) for number in cells)
@@ -411,7 +450,10 @@ def draw_units(def_path, png_path):
         left = MARGIN + (number % 3) * 385
         top = baseline + (number // 3) * 24
         picture.rectangle(left, top - 12, left + 14, top + 2, stroke="#404040", fill=hex_colour(colour), width=0.5)
-        picture.text(left + 22, top, "%s  %s cells" % (title, format(members, ",")), size=13)
+        words = "%s  %s cells" % (title, format(members, ","))
+        if number in areas:
+            words += ", %.1f%% in area" % (100.0 * inside[number] / max(members, 1))
+        picture.text(left + 22, top, words, size=13)
     picture.text(MARGIN, baseline + 54,
                  "Cells with generated names take the unit of the registers or macros that they feed, "
                  "repair buffers that of their net's driver. Fill and taps are not drawn. A macro's thick edge holds its pins.",
@@ -419,6 +461,9 @@ def draw_units(def_path, png_path):
     picture.save(png_path, def_path)
     print("units: %d cells, %s, other %d" % (len(cells), ", ".join("%s %d" % (title, counts[unit]) for unit, (_, title, _) in enumerate(UNITS)), counts[OTHER]))
     print("units: %s" % ", ".join("%s %d" % item for item in notes.items()))
+    for unit in sorted(areas):
+        print("units: %s %d of %d cells in its area, %.1f%%" % (
+            UNITS[unit][1], inside[unit], counts[unit], 100.0 * inside[unit] / max(counts[unit], 1)))
 
 
 # Congestion: the wires over the tracks left after blockages and the cut,
@@ -444,6 +489,9 @@ def read_router_report(path):
     pattern = r"violation type: (\w+) congestion.*?capacity:(\d+) usage:(\d+) congestion:(\d+).*?bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)"
     for entry in re.finditer(pattern, text, re.S):
         edges.append((entry.group(1).lower(), int(entry.group(4))) + tuple(float(entry.group(index)) for index in range(5, 9)))
+    # An empty report means that no edge is over; an entry that is not read fails.
+    if text.count("violation type:") != len(edges):
+        raise ValueError("%s: %d entries, %d read" % (path, text.count("violation type:"), len(edges)))
     return edges
 
 
@@ -542,8 +590,8 @@ def draw_congestion(def_path, grid_path, report_path, png_path):
 
 
 def main():
-    if len(sys.argv) == 4 and sys.argv[1] == "units":
-        draw_units(sys.argv[2], sys.argv[3])
+    if len(sys.argv) in (4, 5) and sys.argv[1] == "units":
+        draw_units(*sys.argv[2:])
     elif len(sys.argv) == 6 and sys.argv[1] == "congestion":
         draw_congestion(*sys.argv[2:])
     else:

@@ -166,16 +166,24 @@ $(SIM_DIR)/reset/pass: tb/bench.f $(RTL) tb/fakeram_256x128.sv tests/reset/reset
 	touch $@
 
 # port timing of the final layout and of its timing model, a session each
-$(BUILD)/handoff/timing/flat_%.csv: scripts/port_timing.tcl $(SDC_FUNC) $(PNR_DIR)/final.odb
+# A view named shift_CORNER is timed in shift mode, any other (a bare corner)
+# in functional mode.
+port_mode = $(if $(filter shift_%,$1),shift,func)
+port_sdc = $(if $(filter shift_%,$1),$(SDC_SHIFT),$(SDC_FUNC))
+port_corner = $(lastword $(subst _, ,$1))
+
+$(BUILD)/handoff/timing/flat_%.csv: scripts/port_timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PNR_DIR)/final.odb
 	mkdir -p $(@D)
-	PORT_VIEW=flat PORT_CORNER=$* PORT_OUTPUT=$@ \
+	PORT_VIEW=flat PORT_MODE=$(call port_mode,$*) PORT_SDC=$(call port_sdc,$*) PORT_CORNER=$(call port_corner,$*) \
+	    PORT_OUTPUT=$@ \
 	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(@:.csv=.log) scripts/port_timing.tcl > /dev/null \
 	    || (tail -n 20 $(@:.csv=.log); exit 1)
 	test -f $@
 
-$(BUILD)/handoff/timing/model_%.csv: scripts/port_timing.tcl $(SDC_FUNC) $(PNR_DIR)/final.odb $(BUILD)/handoff/$(DESIGN)_%.lib
+$(BUILD)/handoff/timing/model_%.csv: scripts/port_timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PNR_DIR)/final.odb $(BUILD)/handoff/$(DESIGN)_%.lib
 	mkdir -p $(@D)
-	PORT_VIEW=model PORT_CORNER=$* PORT_LIBERTY=$(BUILD)/handoff/$(DESIGN)_$*.lib PORT_OUTPUT=$@ \
+	PORT_VIEW=model PORT_MODE=$(call port_mode,$*) PORT_SDC=$(call port_sdc,$*) PORT_CORNER=$(call port_corner,$*) \
+	    PORT_LIBERTY=$(BUILD)/handoff/$(DESIGN)_$*.lib PORT_OUTPUT=$@ \
 	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(@:.csv=.log) scripts/port_timing.tcl > /dev/null \
 	    || (tail -n 20 $(@:.csv=.log); exit 1)
 	test -f $@

@@ -101,24 +101,39 @@ exec klayout -zz -rd design_name=jimma_scl -rd in_def=$results/final.def \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # timing views and parasitics
-# One session a corner: with several corners loaded, the fast view would take
-# the slow corner's clock-to-output and hide hold misses at the top. The SDC
-# for the views has no port driving cells, which the timing model would count
-# into every arc.
-set views_sdc $results/views.sdc
-set source [open $::env(SDC_FUNC)]
-set target [open $views_sdc w]
-while {[gets $source line] >= 0} {
-    if {![string match set_driving_cell* $line]} {
+# One session a corner and mode: with several corners loaded, the fast view
+# would take the slow corner's clock-to-output and hide hold misses at the top.
+# The SDCs for the views have no port driving cells, which the timing model
+# would count into every arc. The shift views are written for SS and FF with
+# scan_en and test_mode free, because under the case analysis that holds them
+# at 1 they would have no arcs, and the top times both against the shift clock.
+foreach {mode sdc} [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] {
+    set source [open $sdc]
+    set target [open $results/views_$mode.sdc w]
+    while {[gets $source line] >= 0} {
+        if {[string match set_driving_cell* $line]} {
+            continue
+        }
+        if {$mode eq "shift" && [regexp {^set_case_analysis .*\m(scan_en|test_mode)\M} $line]} {
+            continue
+        }
         puts $target $line
     }
+    close $source
+    close $target
 }
-close $source
-close $target
 
-set ::env(VIEW_SDC) $views_sdc
+# The functional session of a corner extracts it, and the shift session reads
+# its SPEF.
 foreach corner $tech_corners {
-    set ::env(VIEW_CORNER) $corner
-    exec [info nameofexecutable] -exit -no_init -threads [ord::thread_count] \
-        -log $results/views_$corner.log $root/flow/views.tcl >@ stdout 2>@ stderr
+    foreach mode {func shift} {
+        if {$mode eq "shift" && $corner ni {SS FF}} {
+            continue
+        }
+        set ::env(VIEW_CORNER) $corner
+        set ::env(VIEW_MODE) $mode
+        set ::env(VIEW_SDC) $results/views_$mode.sdc
+        exec [info nameofexecutable] -exit -no_init -threads [ord::thread_count] \
+            -log $results/views_${mode}_$corner.log $root/flow/views.tcl >@ stdout 2>@ stderr
+    }
 }

@@ -68,8 +68,8 @@ equiv-final: $(EQ_DIR)/final/pass
 # the floorplan. Scripts that only report on a layout stay in scripts/, so
 # that an edit to them restarts nothing. place and final also write their
 # netlist (place.v, final.v) for the equivalence check. final also writes
-# the GDS, the LEF abstract, and Liberty and SPEF for each corner, each
-# corner's in a session of flow/views.tcl.
+# the GDS, the LEF abstract, SPEF for each corner and Liberty for each corner
+# and mode, each model in a session of flow/views.tcl.
 STAGES := floorplan place cts route final
 FLOW_VIEWS := flow/views.tcl
 FLOW_HELPERS := $(filter-out $(STAGES:%=flow/%.tcl) $(FLOW_VIEWS),$(wildcard flow/*.tcl))
@@ -157,23 +157,27 @@ clean:
 # hand-off
 # views writes the LEF abstract, the Liberty models and the pin table of the
 # final layout, each under a first line that names the target, as views/ keeps
-# them. The router's own first line is dropped. handoff adds the merged GDS,
-# the netlist with scan, the parasitics, the constraints by mode and the
-# timing models checked against the flat layout (model-check). Each mode's
-# constraints are handed on twice: as committed, and as resolved on the final
-# layout (MODE_resolved.sdc), which needs no sign-off helper to read.
+# them. The router's own first line is dropped. The models are functional at
+# SS, TT and FF, and of the shift mode at SS and FF (DESIGN_shift_CORNER.lib).
+# handoff adds the merged GDS, the netlist with scan, the parasitics, the
+# constraints by mode and the timing models checked against the flat layout
+# (model-check). Each mode's constraints are handed on twice: as committed,
+# and as resolved on the final layout (MODE_resolved.sdc), which needs no
+# sign-off helper to read.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
+SHIFT_CORNERS := SS FF
 HANDOFF_MODES := func shift
-VIEWS := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) \
+MODEL_VIEWS := $(HANDOFF_CORNERS) $(SHIFT_CORNERS:%=shift_%)
+VIEWS := $(HANDOFF_DIR)/$(DESIGN).lef $(MODEL_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) \
     $(HANDOFF_DIR)/$(DESIGN)_pins.csv
 HANDOFF := $(VIEWS) $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v \
     $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
     $(HANDOFF_MODES:%=$(HANDOFF_DIR)/constraints/%.sdc) \
     $(HANDOFF_MODES:%=$(HANDOFF_DIR)/constraints/%_resolved.sdc) \
     $(HANDOFF_DIR)/timing/model_check.rst
-MODEL_CHECK := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/timing/flat_$(corner).csv \
-    $(HANDOFF_DIR)/timing/model_$(corner).csv)
+MODEL_CHECK := $(foreach view,$(MODEL_VIEWS),$(HANDOFF_DIR)/timing/flat_$(view).csv \
+    $(HANDOFF_DIR)/timing/model_$(view).csv)
 .PHONY: views handoff model-check clean-handoff
 
 views: $(VIEWS)
@@ -222,6 +226,7 @@ $(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-# timing models against the flat layout at the ports, a table per corner
+# timing models against the flat layout at the ports, a table per corner and mode
 $(HANDOFF_DIR)/timing/model_check.rst: scripts/model_table.py $(MODEL_CHECK)
-	$(PYTHON) scripts/model_table.py $(HANDOFF_DIR)/timing $(HANDOFF_DIR) $(HANDOFF_CORNERS) > $@
+	$(PYTHON) scripts/model_table.py $(HANDOFF_DIR)/timing $(HANDOFF_DIR) \
+	    --func $(HANDOFF_CORNERS) --shift $(SHIFT_CORNERS) > $@

@@ -73,6 +73,8 @@ reason = "synthesis re-encodes the carry rows of the carry-save products; the eq
 committed = "views/jimma_scl.lef"
 built = "build/handoff/jimma_scl.lef"
 
+# the functional models at SS, TT and FF and the shift models at SS and FF,
+# paired by file name
 [[rebuilt]]
 committed = "views/jimma_scl_*.lib"
 built = "build/handoff/jimma_scl_*.lib"

@@ -28,6 +28,8 @@ layout in ``build/pnr/``:
      - jimma_scl.lef
    * - Liberty timing models of functional mode, one per corner
      - jimma_scl_SS.lib, jimma_scl_TT.lib, jimma_scl_FF.lib
+   * - Liberty timing models of shift mode, at SS and FF
+     - jimma_scl_shift_SS.lib, jimma_scl_shift_FF.lib
    * - Netlist, with scan
      - jimma_scl.v
    * - Parasitics, one per corner
@@ -41,14 +43,15 @@ layout in ``build/pnr/``:
    * - Timing models against the layout (``make model-check``)
      - timing/model_check.rst
 
-``views/`` keeps committed copies of the LEF abstract, the three Liberty
+``views/`` keeps committed copies of the LEF abstract, the five Liberty
 models and the pin table, which ``make views`` builds. Sign-off checks that
 the copies match the layout, so they are taken again from ``build/handoff/``
 after every new layout. The pins are placed by ``flow/pin_order.tcl``.
 
 Each timing model is written in a session that has only its own corner
-loaded, from the functional constraints without driving cells, so that the
-fast model carries fast clock-to-output delays.
+loaded, from its mode's constraints without driving cells, so that the fast
+model carries fast clock-to-output delays. What the shift models hold is
+described under `Timing models against the layout`_.
 
 The committed constraints take their port budgets from the mean clock arrival
 at the block's registers. They get it from ``at_mean_arrival``, a helper of
@@ -293,10 +296,11 @@ it. In functional mode scan_in and scan_out get 30% of their clock's period,
 and scan_out follows the last flop of its chain, so it toggles in normal
 operation.
 
-test_mode and scan_en are held constant in both modes by case analysis, so no
-path from them is timed. They must settle before the next clock edge. On the
-layout of run 10, at SS, scan_en reaches its last scan flop or clock gate
-1.33 ns after the pin and test_mode its last register 0.73 ns after it,
+Sign-off holds test_mode and scan_en constant in both modes by case analysis,
+so it times no path from them. They must settle before the next clock edge,
+and the shift models give the top their setup and hold against both clocks.
+On the layout of run 10, at SS, scan_en reaches its last scan flop or clock
+gate 1.33 ns after the pin and test_mode its last register 0.73 ns after it,
 so changing them a whole shift period before the next edge is safe.
 
 test_mode holds the chip enable of every line-buffer macro low
@@ -319,40 +323,93 @@ Not checked
 - The kit has no layout of fakeram_256x128, so its cell is empty in
   jimma_scl.gds. DRC and LVS took each macro as its LEF pins. The chip needs
   the real SRAM layout in its place.
-- The Liberty models are of functional mode only, and the model check compares
-  them with the layout in functional mode only. Shift timing at the top needs
-  the netlist, the parasitics and the shift constraints.
+- The shift models exist at SS and FF only, the corners at which sign-off
+  times the shift mode.
 - Capture, with test_mode at 1 and scan_en at 0, is not a timed mode.
 
 Timing models against the layout
 --------------------------------
 
-``make model-check``, which ``make handoff`` also runs, times each Liberty
-model against the flat layout at its own corner. Both are timed with
-``constraints/func.sdc``: the layout from its database with the corner's SPEF,
-and the model as the only cell of a wrapper that has the block's ports. Every
-port keeps its BUFx2 driving cell and 10 fF load. Here the port delays count
-from the clock's edge at the clock port, as a Liberty arc does, and not from
-the registers' mean arrival as in sign-off. Setup and hold are the worst over
-every bit and port of a row, taken at the block's pin. Insertion delay is
-given at the earliest and the latest clock pin of a register or macro, from
-the clock's edge at the port and without derate. The earliest clk pin is a
-macro's, whose branch leads the registers on purpose. The check fails when a
-figure of any port differs by more than 1% or 0.5 ps. Every figure agrees on
-the layout of run 10, and the largest difference is 0.84 ps (0.1%), on the
-latest clock to output of rend2_data[2] at SS.
+Each Liberty model is one cell, jimma_scl, with the block's ports. The top
+reads the functional models in its functional scenes and the shift models in
+its shift scenes at SS and FF, so that the block's instance is timed by the
+model of the mode at hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Libraries
+     - Mode
+     - Written from
+   * - jimma_scl_SS, jimma_scl_TT, jimma_scl_FF
+     - functional
+     - ``constraints/func.sdc`` without the driving cells
+   * - jimma_scl_shift_SS, jimma_scl_shift_FF
+     - shift
+     - ``constraints/shift.sdc`` without the driving cells and without the
+       case analysis on scan_en and test_mode
+
+In functional mode scan_en and test_mode are held at 0, so the functional
+models have no arcs for them. Sign-off holds both at 1 in shift mode, and a
+model written that way would have no arcs for them either. The shift models
+are therefore written with both pins free. They hold a setup and a hold arc
+from scan_en and from test_mode to each clock, because scan_en reaches the
+scan flops and clock gates of both domains, and test_mode the reset bypasses
+and the macro enables. The top can then time scan_en and test_mode against
+the 100 MHz shift clock, and scan_in and scan_out as in the functional
+models. A top that holds the two pins constant in its own shift mode, as our
+sign-off does, leaves those arcs untimed. In shift mode the reset bypass also
+takes src_rst_n into the clk domain, so src_rst_n has a setup arc to each
+clock there.
+
+With the pins free, a shift model also keeps the paths that only a 0 on them
+would open. At SS we compared jimma_scl_shift_SS with a model written with both pins held at 1.
+The hold and clock-to-output arcs are the same, and the setup arcs of rst_n,
+src_rst_n and src_valid are larger by up to 10.6 ps (src_rst_n), so the shift
+model errs on the safe side.
 
 The models' delay arcs carry no on-chip-variation derate, while their setup
 and hold times already hold the block's own. The top must therefore time the
 block's instance with its 5% derate, like any other cell. Without it the
 latest clock to output comes out 5% short and the earliest 5% long.
 
+``make model-check``, which ``make handoff`` also runs, times each model
+against the flat layout at its own corner and in its own mode. Both views are
+timed with the mode's constraints: the layout from its database with the
+corner's SPEF, and the model as the only cell of a wrapper that has the
+block's ports. Every port keeps its BUFx2 driving cell and 10 fF load, and in
+shift mode scan_en and test_mode are free in both views, as in the shift
+models. Since an arc relates a pin to one clock, the port delays give way to
+a zero delay on one clock at a time, and a figure counts only the paths that
+this clock launches and captures. Setup, hold and clock to output are
+therefore given at the block's pin against the clock's edge at its port, and
+not from the registers' mean arrival as in sign-off. The 1000 ps bound on
+rst_n and src_rst_n is lifted too, because an arc can't leave out the clock's
+latency as that bound does. A reset arc is an ordinary setup time, and the
+top times the model's reset pins as such. Insertion delay is given at the
+earliest and the latest clock pin of a register or macro, from the clock's
+edge at the port and without derate. The earliest clk pin is a macro's, whose
+branch leads the registers on purpose.
+
+Setup and hold are the worst over every bit and port of a row. The check
+fails when a figure of any port differs by more than 1% or 0.5 ps, when a
+figure is found in one view only, when an arc of the model has no figure, and
+when a figure falls in no row of the tables. Every figure agrees on the layout
+of run 10 in both modes. The largest difference is 0.88 ps (0.14%), on the
+latest clock to output of scan_out[25] at SS. A copy of jimma_scl_shift_SS
+with scan_en's setup arc to clk raised by 20 ps failed the check (model
+1110.8 ps, layout 1090.9 ps), and so did a model written at SS with scan_en
+and test_mode held at 1, whose figures for those pins were in the layout only.
+
 After a new layout the tables below are made again with ``make model-check``
 (``build/handoff/timing/model_check.rst``) and replace these.
 
-Made by ``make model-check`` on the layout of run 10 (the flow of commit e749558, written 2026-12-20 22:57 UTC).
+Made by ``make model-check`` on today's layout, which is run 10's, with the
+flow of commit 2f10c7b and the shift models added. The final stage was run
+again on the routed layout of run 10 and gave the same netlist, DEF and
+functional models.
 
-.. list-table:: SS, 0.63 V, 100 C
+.. list-table:: Functional mode, SS, 0.63 V, 100 C
    :header-rows: 1
 
    * - Figure
@@ -375,6 +432,30 @@ Made by ``make model-check`` on the layout of run 10 (the flow of commit e749558
      - 278.4
      - 278.3
      - +0.14 (rend2_ready)
+   * - Setup, rst_n to clk (ps)
+     - -239.2
+     - -239.1
+     - -0.06
+   * - Setup, src_rst_n to src_clk (ps)
+     - -20.3
+     - -20.3
+     - -0.02
+   * - Setup, scan_in to clk (ps)
+     - -64.9
+     - -64.8
+     - -0.09 (scan_in[3])
+   * - Hold, scan_in to clk (ps)
+     - 289.9
+     - 289.8
+     - +0.16 (scan_in[21])
+   * - Setup, scan_in to src_clk (ps)
+     - 36.6
+     - 36.7
+     - -0.03
+   * - Hold, scan_in to src_clk (ps)
+     - 81.8
+     - 81.7
+     - +0.11
    * - src_clk to src_ready, latest (ps)
      - 410.5
      - 409.8
@@ -391,6 +472,22 @@ Made by ``make model-check`` on the layout of run 10 (the flow of commit e749558
      - 477.9
      - 478.2
      - -0.59 (rend1_data[7])
+   * - clk to scan_out, latest (ps)
+     - 624.1
+     - 623.5
+     - +0.88 (scan_out[25])
+   * - clk to scan_out, earliest (ps)
+     - 491.3
+     - 491.4
+     - -0.26 (scan_out[4])
+   * - src_clk to scan_out, latest (ps)
+     - 374.2
+     - 373.8
+     - +0.43
+   * - src_clk to scan_out, earliest (ps)
+     - 317.7
+     - 317.6
+     - +0.08
    * - clk pin capacitance (fF)
      - 1.97
      - 1.97
@@ -416,7 +513,7 @@ Made by ``make model-check`` on the layout of run 10 (the flow of commit e749558
      - 154.0
      - +0.18
 
-.. list-table:: TT, 0.7 V, 25 C
+.. list-table:: Functional mode, TT, 0.7 V, 25 C
    :header-rows: 1
 
    * - Figure
@@ -439,6 +536,30 @@ Made by ``make model-check`` on the layout of run 10 (the flow of commit e749558
      - 203.8
      - 203.7
      - +0.14 (rend2_ready)
+   * - Setup, rst_n to clk (ps)
+     - -163.6
+     - -163.5
+     - -0.07
+   * - Setup, src_rst_n to src_clk (ps)
+     - -8.2
+     - -8.1
+     - -0.04
+   * - Setup, scan_in to clk (ps)
+     - -54.1
+     - -54.1
+     - -0.08 (scan_in[9])
+   * - Hold, scan_in to clk (ps)
+     - 216.6
+     - 216.4
+     - +0.15 (scan_in[18])
+   * - Setup, scan_in to src_clk (ps)
+     - 29.4
+     - 29.4
+     - -0.03
+   * - Hold, scan_in to src_clk (ps)
+     - 65.3
+     - 65.3
+     - +0.08
    * - src_clk to src_ready, latest (ps)
      - 277.6
      - 277.1
@@ -455,6 +576,22 @@ Made by ``make model-check`` on the layout of run 10 (the flow of commit e749558
      - 337.2
      - 337.3
      - -0.53 (rend1_data[6])
+   * - clk to scan_out, latest (ps)
+     - 429.6
+     - 429.2
+     - +0.61 (scan_out[4])
+   * - clk to scan_out, earliest (ps)
+     - 343.9
+     - 343.9
+     - -0.19 (scan_out[8])
+   * - src_clk to scan_out, latest (ps)
+     - 253.5
+     - 253.2
+     - +0.36
+   * - src_clk to scan_out, earliest (ps)
+     - 217.2
+     - 217.2
+     - +0.02
    * - clk pin capacitance (fF)
      - 2.05
      - 2.05
@@ -480,7 +617,7 @@ Made by ``make model-check`` on the layout of run 10 (the flow of commit e749558
      - 109.0
      - +0.13
 
-.. list-table:: FF, 0.77 V, 0 C
+.. list-table:: Functional mode, FF, 0.77 V, 0 C
    :header-rows: 1
 
    * - Figure
@@ -503,6 +640,30 @@ Made by ``make model-check`` on the layout of run 10 (the flow of commit e749558
      - 162.2
      - 162.0
      - +0.18 (rend2_ready)
+   * - Setup, rst_n to clk (ps)
+     - -116.7
+     - -116.5
+     - -0.10
+   * - Setup, src_rst_n to src_clk (ps)
+     - 2.0
+     - 2.0
+     - -0.03
+   * - Setup, scan_in to clk (ps)
+     - -44.2
+     - -44.1
+     - -0.10 (scan_in[5])
+   * - Hold, scan_in to clk (ps)
+     - 174.7
+     - 174.5
+     - +0.19 (scan_in[13])
+   * - Setup, scan_in to src_clk (ps)
+     - 24.4
+     - 24.4
+     - -0.03
+   * - Hold, scan_in to src_clk (ps)
+     - 57.3
+     - 57.3
+     - +0.07
    * - src_clk to src_ready, latest (ps)
      - 203.0
      - 202.7
@@ -519,6 +680,302 @@ Made by ``make model-check`` on the layout of run 10 (the flow of commit e749558
      - 256.5
      - 256.5
      - -0.34 (rend1_data[2])
+   * - clk to scan_out, latest (ps)
+     - 318.9
+     - 318.6
+     - +0.42 (scan_out[6])
+   * - clk to scan_out, earliest (ps)
+     - 257.8
+     - 257.7
+     - +0.13 (scan_out[8])
+   * - src_clk to scan_out, latest (ps)
+     - 185.6
+     - 185.4
+     - +0.26
+   * - src_clk to scan_out, earliest (ps)
+     - 160.0
+     - 159.9
+     - +0.05
+   * - clk pin capacitance (fF)
+     - 2.18
+     - 2.18
+     - +0.00
+   * - src_clk pin capacitance (fF)
+     - 1.63
+     - 1.63
+     - +0.00
+   * - clk insertion delay, earliest (ps)
+     - 109.8
+     - 109.6
+     - +0.18
+   * - clk insertion delay, latest (ps)
+     - 212.4
+     - 212.1
+     - +0.23
+   * - src_clk insertion delay, earliest (ps)
+     - 77.5
+     - 77.4
+     - +0.11
+   * - src_clk insertion delay, latest (ps)
+     - 83.8
+     - 83.7
+     - +0.12
+
+.. list-table:: Shift mode, SS, 0.63 V, 100 C
+   :header-rows: 1
+
+   * - Figure
+     - Model
+     - Layout
+     - Largest difference
+   * - Setup, src_* inputs to src_clk (ps)
+     - 252.1
+     - 252.1
+     - -0.05 (src_valid)
+   * - Hold, src_* inputs to src_clk (ps)
+     - 100.6
+     - 100.5
+     - +0.11 (src_data[16])
+   * - Setup, rendN_ready to clk (ps)
+     - 150.1
+     - 150.2
+     - -0.08 (rend2_ready)
+   * - Hold, rendN_ready to clk (ps)
+     - 273.7
+     - 273.6
+     - +0.14 (rend2_ready)
+   * - Setup, rst_n to clk (ps)
+     - 430.8
+     - 430.8
+     - +0.06
+   * - Setup, src_rst_n to src_clk (ps)
+     - 117.4
+     - 117.4
+     - -0.01
+   * - Setup, src_rst_n to clk (ps)
+     - -79.3
+     - -79.2
+     - -0.06
+   * - Setup, scan_en to clk (ps)
+     - 1090.8
+     - 1090.9
+     - -0.08
+   * - Hold, scan_en to clk (ps)
+     - 368.8
+     - 368.6
+     - +0.16
+   * - Setup, scan_en to src_clk (ps)
+     - 680.5
+     - 680.5
+     - -0.03
+   * - Hold, scan_en to src_clk (ps)
+     - -84.5
+     - -84.6
+     - +0.10
+   * - Setup, test_mode to clk (ps)
+     - 457.3
+     - 457.4
+     - -0.07
+   * - Hold, test_mode to clk (ps)
+     - 247.5
+     - 247.3
+     - +0.14
+   * - Setup, test_mode to src_clk (ps)
+     - 152.1
+     - 152.1
+     - -0.04
+   * - Hold, test_mode to src_clk (ps)
+     - 53.5
+     - 53.4
+     - +0.08
+   * - Setup, scan_in to clk (ps)
+     - -64.9
+     - -64.8
+     - -0.09 (scan_in[10])
+   * - Hold, scan_in to clk (ps)
+     - 289.9
+     - 289.8
+     - +0.16 (scan_in[21])
+   * - Setup, scan_in to src_clk (ps)
+     - 36.6
+     - 36.7
+     - -0.03
+   * - Hold, scan_in to src_clk (ps)
+     - 81.8
+     - 81.7
+     - +0.11
+   * - src_clk to src_ready, latest (ps)
+     - 410.5
+     - 409.8
+     - +0.69
+   * - src_clk to src_ready, earliest (ps)
+     - 335.1
+     - 335.1
+     - -0.08
+   * - clk to rendition outputs, latest (ps)
+     - 716.1
+     - 715.4
+     - +0.84 (rend2_data[2])
+   * - clk to rendition outputs, earliest (ps)
+     - 477.9
+     - 478.2
+     - -0.59 (rend1_data[7])
+   * - clk to scan_out, latest (ps)
+     - 624.1
+     - 623.5
+     - +0.88 (scan_out[25])
+   * - clk to scan_out, earliest (ps)
+     - 491.3
+     - 491.4
+     - -0.26 (scan_out[4])
+   * - src_clk to scan_out, latest (ps)
+     - 374.2
+     - 373.8
+     - +0.43
+   * - src_clk to scan_out, earliest (ps)
+     - 317.6
+     - 317.6
+     - -0.01
+   * - clk pin capacitance (fF)
+     - 1.97
+     - 1.97
+     - +0.00
+   * - src_clk pin capacitance (fF)
+     - 1.42
+     - 1.42
+     - +0.00
+   * - clk insertion delay, earliest (ps)
+     - 186.7
+     - 186.4
+     - +0.22
+   * - clk insertion delay, latest (ps)
+     - 384.9
+     - 384.6
+     - +0.23
+   * - src_clk insertion delay, earliest (ps)
+     - 142.7
+     - 142.5
+     - +0.18
+   * - src_clk insertion delay, latest (ps)
+     - 154.2
+     - 154.0
+     - +0.18
+
+.. list-table:: Shift mode, FF, 0.77 V, 0 C
+   :header-rows: 1
+
+   * - Figure
+     - Model
+     - Layout
+     - Largest difference
+   * - Setup, src_* inputs to src_clk (ps)
+     - 146.1
+     - 146.1
+     - -0.04 (src_data[7])
+   * - Hold, src_* inputs to src_clk (ps)
+     - 65.0
+     - 65.0
+     - +0.08 (src_data[14])
+   * - Setup, rendN_ready to clk (ps)
+     - 86.2
+     - 86.3
+     - -0.10 (rend1_ready)
+   * - Hold, rendN_ready to clk (ps)
+     - 160.5
+     - 160.3
+     - +0.18 (rend2_ready)
+   * - Setup, rst_n to clk (ps)
+     - 236.4
+     - 236.5
+     - -0.02
+   * - Setup, src_rst_n to src_clk (ps)
+     - 70.4
+     - 70.5
+     - -0.02
+   * - Setup, src_rst_n to clk (ps)
+     - -42.1
+     - -42.0
+     - -0.09
+   * - Setup, scan_en to clk (ps)
+     - 513.8
+     - 513.9
+     - -0.10
+   * - Hold, scan_en to clk (ps)
+     - 209.2
+     - 209.0
+     - +0.18
+   * - Setup, scan_en to src_clk (ps)
+     - 335.9
+     - 336.0
+     - -0.03
+   * - Hold, scan_en to src_clk (ps)
+     - -38.6
+     - -38.7
+     - +0.07
+   * - Setup, test_mode to clk (ps)
+     - 245.2
+     - 245.2
+     - -0.04
+   * - Hold, test_mode to clk (ps)
+     - 150.8
+     - 150.6
+     - +0.18
+   * - Setup, test_mode to src_clk (ps)
+     - 87.9
+     - 87.9
+     - -0.03
+   * - Hold, test_mode to src_clk (ps)
+     - 40.1
+     - 40.0
+     - +0.07
+   * - Setup, scan_in to clk (ps)
+     - -44.2
+     - -44.1
+     - -0.10 (scan_in[18])
+   * - Hold, scan_in to clk (ps)
+     - 174.7
+     - 174.5
+     - +0.19 (scan_in[13])
+   * - Setup, scan_in to src_clk (ps)
+     - 24.4
+     - 24.4
+     - -0.03
+   * - Hold, scan_in to src_clk (ps)
+     - 57.3
+     - 57.3
+     - +0.07
+   * - src_clk to src_ready, latest (ps)
+     - 203.0
+     - 202.7
+     - +0.33
+   * - src_clk to src_ready, earliest (ps)
+     - 170.7
+     - 170.7
+     - -0.03
+   * - clk to rendition outputs, latest (ps)
+     - 370.6
+     - 370.3
+     - +0.43 (rend2_data[6])
+   * - clk to rendition outputs, earliest (ps)
+     - 256.5
+     - 256.5
+     - -0.34 (rend1_data[2])
+   * - clk to scan_out, latest (ps)
+     - 318.9
+     - 318.6
+     - +0.42 (scan_out[6])
+   * - clk to scan_out, earliest (ps)
+     - 257.8
+     - 257.7
+     - +0.13 (scan_out[8])
+   * - src_clk to scan_out, latest (ps)
+     - 185.6
+     - 185.4
+     - +0.26
+   * - src_clk to scan_out, earliest (ps)
+     - 160.0
+     - 159.9
+     - +0.05
    * - clk pin capacitance (fF)
      - 2.18
      - 2.18

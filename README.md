@@ -82,7 +82,8 @@ reported, with no change of function (proven both ways).
   rendition FIFO away from where the floorplan plans them; the floorplan was
   left as it is.
 - The hold margin at FF is 10.6 ps; hold inside the transcoder was not timed
-  flat. The timing models cover the functional mode only.
+  flat. Release 1.0's timing models cover the functional mode only; shift
+  models at SS and FF came after it.
 - Output under a configuration outside the specified range is unspecified
   and not tested, beyond the barrier falling.
 
@@ -104,7 +105,7 @@ OpenROAD and ImageMagick (pictures), the ASAP7 platform of OpenROAD-flow-scripts
 | `make sim`, `make scan-sim`, `make reset-sim` | bench runs, scan shift through every chain, four-state reset check |
 | `make views` | the LEF abstract, Liberty models and pin table of the final layout in `build/handoff/`, which `views/` keeps committed |
 | `make handoff` | the whole hand-off set in `build/handoff/`: the views, merged GDS, netlist, parasitics, each mode's constraints as committed and as resolved on the layout, and the model check |
-| `make model-check` | each Liberty model timed against the flat layout at its corner |
+| `make model-check` | each Liberty model timed against the flat layout at its corner and in its mode |
 | `make pictures` | the layout pictures in `runs/`: placed, routed, cells by unit, global-route congestion |
 | `make long-sim` | one full 3840 x 2160 frame in Verilator, outside CI (about 8 minutes) |
 

@@ -25,7 +25,7 @@ export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth units sim scan-sim reset-sim long-sim equiv equiv-place equiv-final
-.PHONY: floorplan place cts route final early signoff clean ci ci-function ci-scan check-place check-final pictures
+.PHONY: floorplan place cts route eco final early signoff clean ci ci-function ci-scan check-place check-final pictures
 all: final
 
 .DELETE_ON_ERROR:
@@ -67,22 +67,25 @@ equiv-final: $(EQ_DIR)/final/pass
 # or input changed. A change to a shared script in flow/ starts again from
 # the floorplan. Scripts that only report on a layout stay in scripts/, so
 # that an edit to them restarts nothing. place and final also write their
-# netlist (place.v, final.v) for the equivalence check. final also writes
+# netlist (place.v, final.v) for the equivalence check. eco repairs hold on
+# the extracted wires of the routed layout. final also writes
 # the GDS, the LEF abstract, SPEF for each corner and Liberty for each corner
 # and mode, each model in a session of flow/views.tcl.
-STAGES := floorplan place cts route final
+STAGES := floorplan place cts route eco final
 FLOW_VIEWS := flow/views.tcl
 FLOW_HELPERS := $(filter-out $(STAGES:%=flow/%.tcl) $(FLOW_VIEWS),$(wildcard flow/*.tcl))
 $(PNR_DIR)/floorplan.odb: $(NETLIST) $(SDC_FUNC) $(SDC_SHIFT) tools/tech.tcl $(FLOW_HELPERS)
 $(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb
 $(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb
-$(PNR_DIR)/final.odb: $(PNR_DIR)/route.odb $(FLOW_VIEWS)
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/route.odb
+$(PNR_DIR)/final.odb: $(PNR_DIR)/eco.odb $(FLOW_VIEWS)
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
+eco: $(PNR_DIR)/eco.odb
 final: $(PNR_DIR)/final.odb
 
 # pictures of the placed and the routed layout for the README, the final

@@ -375,9 +375,67 @@ up, which costs about 50 ps on paths with over 500 ps to spare. A pair may
 hold macros of two stages (stage 1's fifth and stage 2's first, for example),
 since the counts are odd.
 
-The logic band runs west to east in data-flow order: the ingress in the free
-column beside the source pins, then stage 1, stage 2 and stage 3 under their
-own macros, and the rate matcher at the east end beside the rendition pins.
+The logic band runs west to east in data-flow order. Global placement puts
+each unit into an area of its own (``flow/unit_areas.tcl``), sized from the
+unit's own cell area at the placement's target density of 0.60:
+
+- the ingress in the west column, beside the source pins and centred on them;
+- stage 1 along the top of the band, from the west column to the channel that
+  it shares with stage 2, under all five of its macros;
+- stage 2 along the top of the band from that channel, as deep as its area
+  needs;
+- stage 3 over the full height of the band, west of the rate matcher;
+- the rate matcher's three rendition FIFOs in one column at the east end,
+  over the full height of the band and stacked in rendition order, rend0 at
+  the top, each beside its own pins.
+
+The clk reset synchronizer is held in stage 2's area, at the middle of the
+band, so that the buffer tree of the synchronous resets grows from the
+centre; the src_clk one sits in the ingress area.
+
+The plan had stage 3 under its own three macros. At 0.60 the FIFO column is
+49.6 um wide at the band's full 68.4 um, which leaves 14.5 um under stage 3's
+macros west of it, so stage 3 lies mostly under stage 2's last two macros
+and stage 3's first (x from 216.6 to 267.7 um). Its read and write buses
+reach its other two macros' channel over the FIFO column.
+
+.. list-table:: Unit areas of the 1.1 layout (um, lower left to upper right)
+   :header-rows: 1
+
+   * - Unit
+     - Area
+     - Cells at placement
+   * - Ingress
+     - (2.16, 37.59) to (32.66, 54.60)
+     - 1,919
+   * - Stage 1
+     - (32.66, 40.93) to (152.26, 70.60)
+     - 13,493
+   * - Stage 2
+     - (152.26, 15.77) to (216.62, 70.60)
+     - 13,263
+   * - Stage 3
+     - (216.62, 2.16) to (267.68, 70.60)
+     - 12,850
+   * - rend0 FIFO
+     - (267.68, 56.24) to (317.30, 70.60)
+     - 2,641
+   * - rend1 FIFO
+     - (267.68, 33.43) to (317.30, 56.24)
+     - 4,203
+   * - rend2 FIFO
+     - (267.68, 2.16) to (317.30, 33.43)
+     - 5,762
+
+The placer takes any region as a fence, a guide as well: cells of the region
+stay inside and others are kept out. The areas therefore hold for global
+placement only, which is routability-driven but not timing-driven, because
+the buffers that timing-driven placement adds as it goes belong to no area
+and ended up far from their loads. Legal placement and every repair after it
+move cells freely, so a unit may spill a little over its edges. The netlist
+is flat, and only registers, macros and clock gates keep their unit's name;
+every other cell joins the unit that most of its loads belong to, as the
+units picture counts them.
 
 Pins follow the pin order script: the source port on the west edge, the
 rendition ports on the east edge with rend0 northmost, and clk, rst_n, the

@@ -194,7 +194,7 @@ dict for {side side_macros} $sides {
     }
     set need [expr {$register_mean - $lead_target - $branch / [llength $side_macros]}]
     set best $root_buffer
-    set best_error [expr {abs($source - $need)}]
+    set best_arrival $source
     lassign [$buffer getLocation] x y
     foreach tap $taps {
         lassign $tap inst arrival
@@ -203,14 +203,27 @@ dict for {side side_macros} $sides {
         if {$distance > $tap_reach} {
             continue
         }
-        set error [expr {abs($arrival + $tap_wire * $distance - $need)}]
-        if {$error < $best_error} {
+        set arrival [expr {$arrival + $tap_wire * $distance}]
+        if {abs($arrival - $need) < abs($best_arrival - $need)} {
             set best $inst
-            set best_error $error
+            set best_arrival $arrival
         }
     }
+    set tap_net [[$best findITerm Y] getNet]
+    # Where even the best tap leaves the third's macros more than 10 ps early
+    # at FF, about one branch buffer's delay, one more buffer goes in front of
+    # its own, so that the lead does not eat hold on the read paths for
+    # nothing. With the units placed by plan (run 13) no register net lay
+    # within reach of the west and middle thirds, and the root gave them
+    # 74 ps.
+    if {$need - $best_arrival > 10.0} {
+        set tap_net [add_clock_buffer macro_clock_${side}_delay $branch_master $tap_net \
+            [expr {$x + [[$buffer getMaster] getWidth] / 2.0}] [expr {$y - 2.0 * $dbu}]]
+        lappend branches macro_clock_${side}_delay
+        puts [format "cts: macro_clock_%s %.1f ps early at FF, one more buffer" $side [expr {$need - $best_arrival}]]
+    }
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+    [$buffer findITerm A] connect $tap_net
     puts "cts: macro_clock_$side from [$best getName]"
 }
 set_dont_touch [get_cells $branches]

@@ -4,7 +4,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/tools/tech.tcl
 set results $::env(RESULTS_DIR)
 
-read_db $results/route.odb
+read_db $results/eco.odb
 set block [ord::get_db_block]
 
 # fill

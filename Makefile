@@ -106,14 +106,17 @@ pictures: $(PNR_DIR)/place.odb $(PNR_DIR)/final.odb
 	    $(PNR_DIR)/congestion_repair.rpt runs/jimma_scl_congestion.png
 
 # the project's own checks on the placed and the final layout
+# The floorplan check also reads the committed abstract against the floorplan's
+# reserved stripes.
+ABSTRACT := views/$(DESIGN).lef
 CHECK_VT_FILES = $(NETLIST) $(PNR_DIR)/place.def $(wildcard $(PNR_DIR)/final.def)
 check-place: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_vt.py $(CHECK_VT_FILES)
-	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/place.def --abstract $(ABSTRACT)
 
 check-final: $(PNR_DIR)/final.odb
 	$(PYTHON) scripts/check_vt.py $(NETLIST) $(PNR_DIR)/place.def $(PNR_DIR)/final.def
-	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/final.def --abstract $(ABSTRACT)
 
 # sign-off
 early: $(PNR_DIR)/place.odb

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Floorplan and scan targets of jimma_scl, read from the layout's DEF files.
 
-    check_floorplan.py FLOORPLAN.def PLACED.def [--lef FILE ...] [--limits TOML]
+    check_floorplan.py FLOORPLAN.def PLACED.def [--lef FILE ...] [--limits TOML] [--abstract LEF]
 
 FLOORPLAN.def is the floorplan as saved before placement, PLACED.def any later
-layout (placed or routed). The LEF files default to the kit's technology,
-RVT and LVT cells and the line-buffer macro under $FLOW_HOME. Every rule that
-fails is printed, and the exit code is 1 if any did or if a file or section is
-missing.
+layout (placed or routed), and LEF the block's abstract for the top (default
+the committed views/jimma_scl.lef). The LEF files default to the kit's
+technology, RVT and LVT cells and the line-buffer macro under $FLOW_HOME.
+Every rule that fails is printed, and the exit code is 1 if any did or if a
+file or section is missing.
 """
 
 import argparse
@@ -39,9 +40,9 @@ class Failure(Exception):
     pass
 
 
-# LEF: sizes, pin directions, fixed vias
+# LEF: sizes, pin directions, fixed vias, routing layers
 def read_lef(paths):
-    sizes, directions, vias, widths = {}, defaultdict(dict), {}, {}
+    sizes, directions, vias, widths, routing = {}, defaultdict(dict), {}, {}, set()
     for path in paths:
         with open(path) as handle:
             text = handle.read()
@@ -53,6 +54,8 @@ def read_lef(paths):
             width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
             if width:
                 widths[name] = float(width.group(1))
+            if re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
+                routing.add(name)
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
@@ -73,9 +76,9 @@ def read_lef(paths):
                     x1, y1, x2, y2 = (float(word) for word in words[1:5])
                     shapes.append((layer, x1, y1, x2, y2))
             vias[name] = ("microns", shapes)
-    if not sizes or not widths:
-        raise Failure("no MACRO or LAYER in the LEF files")
-    return sizes, directions, vias, widths
+    if not sizes or not widths or not routing:
+        raise Failure("no MACRO, LAYER or routing layer in the LEF files")
+    return sizes, directions, vias, widths, routing
 
 
 # DEF sections
@@ -498,15 +501,19 @@ def route_shapes(words, vias, default_width):
     return shapes
 
 
-def check_layers(layout, lef_vias, widths, report, top_layer, top_supply_layer):
-    vias = via_shapes(layout, lef_vias)
-    default_width = {layer: round(width * layout["dbu"]) for layer, width in widths.items()}
+def reserved_stripes(layout):
     stripes = []
     for words in layout["blockages"]:
         if words[1:3] == ["LAYER", "M7"] and "RECT" in words:
             index = words.index("RECT")
             stripes.append((int(words[index + 2]), int(words[index + 3]), int(words[index + 6]), int(words[index + 7])))
-    stripes.sort()
+    return sorted(stripes)
+
+
+def check_layers(layout, lef_vias, widths, report, top_layer, top_supply_layer):
+    vias = via_shapes(layout, lef_vias)
+    default_width = {layer: round(width * layout["dbu"]) for layer, width in widths.items()}
+    stripes = reserved_stripes(layout)
     x1, y1, x2, y2 = layout["die"]
     report("%d reserved M7 stripes" % len(stripes), len(stripes) > 1)
     if len(stripes) < 2:
@@ -548,6 +555,71 @@ def check_layers(layout, lef_vias, widths, report, top_layer, top_supply_layer):
     report("nothing above %s (%d found)" % (top_supply_layer, len(high_supply)), not high_supply)
 
 
+# the abstract for the top
+ABSTRACT_KEYWORDS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "MACRO", "FOREIGN", "CLASS",
+                     "SIZE", "SYMMETRY", "ORIGIN", "SITE", "PIN", "DIRECTION", "USE", "SHAPE", "PORT", "LAYER",
+                     "RECT", "OBS", "END"}
+
+
+def read_abstract(path):
+    """SIZE and every PIN and OBS rectangle, in microns. A line of any other
+    form fails, so that no shape goes unread."""
+    size, kind, layer, shapes = None, None, None, []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.replace(";", " ").split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] not in ABSTRACT_KEYWORDS:
+                raise Failure("%s:%d cannot be read: %s" % (path, number, line.strip()))
+            if words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] in ("PIN", "OBS"):
+                kind, layer = words[0], None
+            elif words[0] == "LAYER":
+                if len(words) != 2:
+                    raise Failure("%s:%d cannot be read: %s" % (path, number, line.strip()))
+                layer = words[1]
+            elif words[0] == "RECT":
+                if kind is None or layer is None or len(words) != 5:
+                    raise Failure("%s:%d cannot be read: %s" % (path, number, line.strip()))
+                shapes.append((kind, layer, *(float(word) for word in words[1:])))
+    if size is None or not shapes:
+        raise Failure("%s has no SIZE or no shapes" % path)
+    return size, shapes
+
+
+def check_abstract(path, floorplan, routing, report):
+    size, shapes = read_abstract(path)
+    dbu = floorplan["dbu"]
+    x1, y1, x2, y2 = floorplan["die"]
+    report("abstract %s is %.3f x %.3f um like the die" % (path, *size),
+           (round(size[0] * dbu), round(size[1] * dbu)) == (x2 - x1, y2 - y1))
+
+    layers = defaultdict(int)
+    for _, layer, *_ in shapes:
+        layers[layer] += 1
+    others = sorted(layer for layer in layers if layer not in routing)
+    report("abstract shapes on routing layers only (%d shapes%s)"
+           % (len(shapes), "".join("; %d on non-routing layer %s" % (layers[layer], layer) for layer in others)),
+           not others)
+
+    # The stripes come from the floorplan, never from the abstract under test.
+    stripes = reserved_stripes(floorplan)
+    obstructions, across = 0, []
+    for kind, layer, left, bottom, right, top in shapes:
+        if layer != "M7":
+            continue
+        obstructions += kind == "OBS"
+        box = [round(left * dbu) + x1, round(bottom * dbu) + y1, round(right * dbu) + x1, round(top * dbu) + y1]
+        if any(box[0] < s[2] and box[2] > s[0] and box[1] < s[3] and box[3] > s[1] for s in stripes):
+            across.append((kind, left, right))
+    report("abstract M7 obstructions: %d, on the %d reserved stripes: %d%s"
+           % (obstructions, len(stripes), len(across),
+              "".join("; %s across a stripe at x %.3f to %.3f um" % shape for shape in across[:3])),
+           bool(obstructions and stripes) and not across)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("floorplan")
@@ -555,6 +627,7 @@ def main():
     parser.add_argument("--lef", action="append")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--limits", default=os.path.join(root, "signoff", "jimma_scl.limits.toml"))
+    parser.add_argument("--abstract", default=os.path.join(root, "views", "jimma_scl.lef"))
     args = parser.parse_args()
 
     lef = args.lef
@@ -574,7 +647,7 @@ def main():
         with open(args.limits, "rb") as handle:
             routing = tomllib.load(handle)["routing"]
         top_layer, top_supply_layer = routing["top_layer"], routing["top_supply_layer"]
-        sizes, directions, lef_vias, widths = read_lef(lef)
+        sizes, directions, lef_vias, widths, routing = read_lef(lef)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
         core = check_outline(floorplan, sizes, report)
@@ -583,6 +656,7 @@ def main():
         check_pins(placed, report, top_layer)
         check_chains(placed, directions, report)
         check_layers(placed, lef_vias, widths, report, top_layer, top_supply_layer)
+        check_abstract(args.abstract, floorplan, routing, report)
     except (OSError, KeyError, ValueError, IndexError, Failure) as error:
         report("cannot check: %s: %s" % (type(error).__name__, error), False)
     print("%d passed, %d failed" % (len(passes), len(failures)))

@@ -129,3 +129,17 @@ build = "python3 tests/faults/scan_chain_fault.py two-clocks build/pnr/final.def
 command = "python3 scripts/check_floorplan.py build/pnr/floorplan.def build/pnr/final.def"
 says = "spans clocks ['clk', 'src_clk']"
 needs = ["build/pnr/floorplan.def", "build/pnr/final.def"]
+
+[[fault]]
+name = "abstract_obstructs_reserved_stripe"
+build = "python3 tests/faults/abstract_fault.py stripe views/jimma_scl.lef"
+command = "python3 scripts/check_floorplan.py build/pnr/floorplan.def build/pnr/final.def --abstract views/jimma_scl.lef"
+says = "OBS across a stripe at x"
+needs = ["build/pnr/floorplan.def", "build/pnr/final.def"]
+
+[[fault]]
+name = "abstract_shape_on_implant"
+build = "python3 tests/faults/abstract_fault.py implant views/jimma_scl.lef"
+command = "python3 scripts/check_floorplan.py build/pnr/floorplan.def build/pnr/final.def --abstract views/jimma_scl.lef"
+says = "on non-routing layer RVTN"
+needs = ["build/pnr/floorplan.def", "build/pnr/final.def"]

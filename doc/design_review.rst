@@ -98,7 +98,8 @@ First review
      - Reserved stripes carry no block shape. M8 straps lie over pairs of M6
        straps and join them through M7 only in the unreserved two thirds.
      - the floorplan check (no shape on a reserved M7 stripe: 0 of 14,152
-       M7 shapes on the final layout); the abstract shows the stripes open
+       M7 shapes on the final layout), which also fails on an M7
+       obstruction of the committed abstract over a stripe
    * - R11
      - The macros' early clock lead shrank at the fast corner, below their
        50 ps hold time.

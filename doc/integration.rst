@@ -24,7 +24,7 @@ layout in ``build/pnr/``:
      - File in ``build/handoff/``
    * - Layout, merged with the kit's cells
      - jimma_scl.gds
-   * - LEF abstract, from the real shapes
+   * - LEF abstract: the pins over merged obstructions on the routing layers
      - jimma_scl.lef
    * - Liberty timing models of functional mode, one per corner
      - jimma_scl_SS.lib, jimma_scl_TT.lib, jimma_scl_FF.lib
@@ -182,11 +182,114 @@ table gives each pin's position.
    * - Supply
      - M9
      - 14 VDD and 15 VSS straps, 1.6 um wide, alternating every 10.8 um over
-       the full height
+       the height of the core (2.151 um to 156.609 um)
 
 No block signal uses a layer above M7. The top's own nets cross the block on
 the reserved M7 stripes only, since M8 and M9 carry the block's power. The top
 connects VDD and VSS to the block's M9 straps, which are its supply pins.
+
+The abstract
+------------
+
+The abstract (``views/jimma_scl.lef``) has the pins as the router placed them
+and, for the rest, only what the top may not use. Every routing layer from M1
+to M9 is obstructed over the whole die, except where the top needs to reach a
+pin or cross the block. There are no shapes on cut, implant or well layers.
+``scripts/abstract_lef.py`` writes it in ``make views``, from the router's own
+abstract and the floorplan's M7 blockages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Left open to the top
+   * - M1, M2, M3, M6, M8
+     - nothing
+   * - M4
+     - a channel at each west and east pin
+   * - M5
+     - a channel at each south pin
+   * - M7
+     - the 104 reserved stripes, each widened by 0.072 um on both sides
+   * - M9
+     - a full-height column over each supply pin, 1.0 um wider than the pin
+       on both sides
+   * - Pad
+     - everything (not obstructed)
+
+Each gap is the kit's spacing from a wire to a wide shape, because the
+technology LEF sets USEMINSPACING OBS OFF and the top's router then spaces
+its wires from an obstruction by the obstruction's own width. That is
+0.072 um on M4, M5 and M7 and 1.0 um on M9 beside a strap longer than 1.8 um.
+The margin at each stripe lets the top use the outer tracks of the stripe. On
+the layout of run 10 the nearest M7 shape of the block is 0.096 um from a
+stripe, so the margin hides no metal.
+
+The top reaches a signal pin from outside the die, along the pin's track and
+on its layer. The channel is 0.168 um wide (the 0.024 um pin and 0.072 um on
+either side) and runs 0.168 um into the die: the 0.084 um pin, 0.012 um for
+the end of a wire that stops on the pin's inner edge, and 0.072 um of
+spacing ahead of that end. A wire end anywhere on the pin is therefore legal.
+
+The top's grid meets the supply pins on M9. Each of the top's M9 straps that
+crosses the block lies exactly on a block pin of its own net, 1.6 um wide,
+and runs on over the die from edge to edge. Over the block the top's M9
+straps must therefore follow the block's pins, VDD and VSS alternating every
+10.8 um, from the pin table or the abstract, and nothing else of the top may
+use M9 or M8 there. A strap wider than the pin would come closer than 1.0 um
+to the obstruction. Pad is not obstructed, so the pins can also be reached
+from above through V9.
+
+The top's nets cross the block on M7 from the north edge to the south edge.
+M6 and M8 are obstructed over the whole block, so a top net cannot change
+layer inside it.
+
+.. list-table:: Size of the abstract, layout of run 10
+   :header-rows: 1
+
+   * - Figure
+     - Router's abstract
+     - Hand-off abstract
+   * - Bytes
+     - 6,133,392
+     - 33,751
+   * - Pins (rectangles)
+     - 143 (170)
+     - 143 (170)
+   * - Obstruction rectangles, M1 to M9
+     - 124,488
+     - 286
+   * - Obstruction rectangles, LVTN, LVTP, RVTN, RVTP
+     - 21,817
+     - none
+
+.. list-table:: Obstruction rectangles of the hand-off abstract by layer, run 10
+   :header-rows: 1
+
+   * - M1
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - M8
+     - M9
+   * - 1
+     - 1
+     - 1
+     - 80
+     - 66
+     - 1
+     - 105
+     - 1
+     - 30
+
+``make check-place`` and ``make check-final`` read the committed abstract
+with ``scripts/check_floorplan.py``. They fail on any shape on a layer that is
+not a routing layer of the technology LEF, on any M7 shape over a reserved
+stripe of the floorplan, and on any line of the abstract that they cannot
+read.
 
 Clocks and resets
 -----------------

@@ -449,7 +449,7 @@ Signals route on M1 to M7. A third of the M7 tracks is kept free over the
 whole block for the top's own nets: the middle 16 of every 48 tracks, 104
 stripes of 0.992 um at a 3.072 um period, 1,664 of 4,992 tracks. Each stripe
 is an M7 routing blockage, and no shape of the block, power included, lies on
-one. The LEF abstract is written from the real shapes, so the stripes show
+one. The LEF abstract obstructs M7 everywhere but on the stripes, so they show
 open to the top.
 
 The grid has M1 and M2 followpin rails, M5 straps (0.216 um, VDD and VSS

@@ -230,6 +230,10 @@ on its layer. The channel is 0.168 um wide (the 0.024 um pin and 0.072 um on
 either side) and runs 0.168 um into the die: the 0.084 um pin, 0.012 um for
 the end of a wire that stops on the pin's inner edge, and 0.072 um of
 spacing ahead of that end. A wire end anywhere on the pin is therefore legal.
+In a trial top in OpenROAD the router took seven nets onto pins on the west,
+east and south edges with no violation. With the channels cut at the plain
+minimum spacing (0.024 um) instead, its detailed router found no access point
+for clk.
 
 The top's grid meets the supply pins on M9. Each of the top's M9 straps that
 crosses the block lies exactly on a block pin of its own net, 1.6 um wide,
@@ -242,7 +246,14 @@ from above through V9.
 
 The top's nets cross the block on M7 from the north edge to the south edge.
 M6 and M8 are obstructed over the whole block, so a top net cannot change
-layer inside it.
+layer inside it. OpenROAD's detailed router, given the abstract's M7
+obstructions alone, took two top nets straight across on the outer and on
+an inner track of a stripe with no violation. Its global router, however,
+counts a layer of a block as blocked wherever the layers above and below are
+both obstructed, so with the whole abstract it gives the stripes no capacity
+at all. A top that is routed with OpenROAD cannot use the stripes until that
+is resolved. Another router's handling of the stripes must be checked at the
+top.
 
 .. list-table:: Size of the abstract, layout of run 10
    :header-rows: 1

@@ -257,13 +257,16 @@ set_max_delay of 1.0 ns with no hold check, and there are no multicycle or
 false paths inside one clock.
 
 The macros' clock branch leads the register tree. The lead is set at FF,
-where the fakeram needs 50 ps of hold on every input, with a floor of 45 ps
-there; it then comes out at about twice that at SS. A lead moves setup slack
-from the inputs (address, write data, write and chip enable) to the read
-data, picosecond for picosecond. On the final layout both sides keep many
-times the block's worst slack, so the lead stays as built. The worst slack
-over the twelve macros, from the router's timing of the layout of commit
-e749558 with the functional constraints:
+where the fakeram needs 50 ps of hold on every input, aiming at 60 ps with a
+floor of 45 ps there; it then comes out at about twice that at SS. Each third
+of the row takes its branch from the register tree's net within 100 um that
+brings its lead nearest the aim. Where even the clock root leaves a third
+more than 10 ps early at FF, its branch gets one more buffer. A lead moves
+setup slack from the inputs (address, write data, write and chip enable) to
+the read data, and hold slack the other way, picosecond for picosecond. On
+the final layout both sides keep many times the block's worst slack. The
+worst slack over the twelve macros, from the router's timing of the release
+1.1 layout (run 13, variant G) with the functional constraints:
 
 .. list-table::
    :header-rows: 1
@@ -271,33 +274,34 @@ e749558 with the functional constraints:
    * - Figure (ps)
      - SS
      - FF
-   * - Macro lead over the register mean (west and middle groups, east group)
-     - 132, 185
-     - 70, 91
+   * - Macro lead over the register mean (west, middle and east thirds)
+     - 147, 130, 123
+     - 80, 66, 60
    * - Setup, address into the macros
-     - 556.6
-     - 795.3
+     - 522.5
+     - 790.3
    * - Setup, write data
-     - 274.5
-     - 672.8
+     - 375.5
+     - 722.0
    * - Setup, write enable / chip enable
-     - 600.4 / 585.7
-     - 817.8 / 816.2
+     - 573.0 / 588.1
+     - 815.5 / 812.2
    * - Setup, read data out of the macros
-     - 452.7
-     - 648.8
+     - 664.9
+     - 745.0
    * - Hold, inputs of the macros (worst pin group)
-     - 178.1
-     - 60.3
+     - 162.6
+     - 44.9
    * - Hold, read data
-     - 36.0
-     - 108.8
+     - 58.4
+     - 117.2
 
-The write data of stage 1's fifth macro is the tightest macro path (275 ps).
-Taking the lead back to the planned 90 ps at SS would give it about 40 ps
-more and take the same from the read side, whose worst is 453 ps, and the
-inputs' hold slack at FF would fall by about 25 ps. Neither side limits the
-block, so nothing is gained by moving it.
+With the units placed by plan no register net lay within reach of the west
+and middle thirds, so all three take the root and one more buffer each. The
+west third still leads by 80 ps at FF, since one buffer was all that the rule
+adds. Release 1.0's leads were 132 and 185 ps at SS (70 and 91 ps at FF),
+and its tightest macro path was stage 1's fifth macro's write data (275 ps);
+here it is 376 ps, and the read data's hold at SS rose from 36.0 to 58.4 ps.
 
 Scan and threshold voltage
 --------------------------
@@ -314,13 +318,20 @@ location alone, 1,866 of the block's 1,942 hold buffers sat on scan inputs,
 where a hop ran from an early leaf to a late one (24 to 34 ps of skew at FF).
 
 Hold is repaired at FF with 8 ps in hand, at the tree and again on the
-global routes. The margin covers two differences that the block's own
+global routes, and once more with 10 ps in hand on the extracted wires of
+the routed layout (the eco stage), which then routes again only the nets
+that it touched. The margin covers two differences that the block's own
 timing does not see. The sign-off extraction reads hold about 1 ps worse than
 the router's (7.5 against 8.5 ps on the layout of run 9), and a copy timed
 inside the transcoder can see its clock pin with the top's slew and a few
-picoseconds more on-chip variation than the block alone. Most of the
-padding lands on scan hops between runs and on short paths near 8 ps, about
-570 buffers at the route stage.
+picoseconds more on-chip variation than the block alone. The last repair is
+on the extracted wires because detailed routing took the worst hold at FF 2
+to 4 ps below what the global routes promised once the units were placed by
+plan (run 13). Most of the padding lands on scan hops between runs, between
+clock-gate branches and on short paths near the margin: 414 buffers at the
+tree, about 650 on the global routes and 788 in the eco stage of run 13. The
+eco stage also repairs setup, 70 ps clear on the extracted wires, ahead of
+hold.
 
 The four DFFASRHQNx1 flops of the reset synchronizers
 have no scan twin and stay out of the chains, and no chain ends on a

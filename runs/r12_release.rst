@@ -26,4 +26,4 @@ The clean checkout of run 11 was moved to commit f416166, which differs from
 report.json gives the verdict PASS with release true and no check left out.
 Every figure equals run 11's, so runs/signoff.csv, which run 11 wrote, holds
 this run's figures too, and the record check compared all 20 of them. Commit
-f416166 is tagged v1.0.
+f416166 is release 1.0.

@@ -33,8 +33,56 @@ foreach port [all_inputs -no_clocks] {
     }
 }
 set_dont_touch [get_cells $port_buffers]
-detailed_placement
 puts "cts: [llength $port_buffers] input ports each drive one kept buffer"
+
+# output port buffers
+# An output whose net also feeds gates inside the block lets the top's load
+# slow those gates. src_ready's net fed the ingress FIFO's write enable, so
+# src_valid's setup depended on the load on src_ready, and the timing model,
+# which takes every output at its largest load, read it 13 ps later than the
+# layout at SS (run 13). Each such output therefore gets a kept buffer that
+# drives the port alone; its driver keeps the gates inside.
+set output_buffers {}
+set port_master [[ord::get_db] findMaster $tech_port_buffer]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {![llength $loads]} {
+        continue
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    set inside [odb::dbNet_create $block port_$name]
+    foreach iterm [concat $driver $loads] {
+        $iterm disconnect
+        $iterm connect $inside
+    }
+    set buffer [odb::dbInst_create $block $port_master port_buffer_$name]
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $net
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend output_buffers [$buffer getName]
+}
+if {[llength $output_buffers]} {
+    set_dont_touch [get_cells $output_buffers]
+}
+detailed_placement
+puts "cts: [llength $output_buffers] outputs that also feed the block get a kept buffer: [join $output_buffers {, }]"
 
 # test control trees
 # Both modes hold scan_en and test_mode constant, so timing repair sees no

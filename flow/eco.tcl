@@ -18,6 +18,15 @@ source $root/flow/modes.tcl
 read_modes
 source $tech_rc
 
+# The shift mode's reset paths, from rst_n and src_rst_n through the
+# synchronizers' bypass into the synchronous resets, keep their 1000 ps bound
+# at sign-off. Their sizing is left to chance below it, and their slack went
+# from 284 to 202 ps between two layouts of run 13, so this repair aims them
+# at 750 ps.
+set_mode shift
+set_max_delay 750 -ignore_clock_latency -from [get_ports {rst_n src_rst_n}]
+set_mode func
+
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25

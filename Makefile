@@ -89,7 +89,8 @@ eco: $(PNR_DIR)/eco.odb
 final: $(PNR_DIR)/final.odb
 
 # pictures of the placed and the routed layout for the README, the final
-# cells by unit, and the global-route congestion of the final placement
+# cells by unit with the planned unit areas, and the global-route congestion
+# of the final placement
 # OpenROAD can't read the router's database, so it routes the final DEF
 # again for the congestion map, and the router's own report marks its edges.
 PICTURE_DIR := $(BUILD)/pictures
@@ -98,7 +99,7 @@ pictures: $(PNR_DIR)/place.odb $(PNR_DIR)/final.odb
 	PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(PNR_DIR)/picture_place.log 2>&1
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(PNR_DIR)/picture_final.log 2>&1
 	mkdir -p $(PICTURE_DIR)
-	$(PYTHON) scripts/layout_maps.py units $(PNR_DIR)/final.def runs/jimma_scl_units.png
+	$(PYTHON) scripts/layout_maps.py units $(PNR_DIR)/final.def runs/jimma_scl_units.png $(PNR_DIR)/unit_areas.txt
 	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_GRID=$(PICTURE_DIR)/congestion_grid.txt \
 	    openroad -exit -no_init -threads $(THREADS) scripts/congestion_grid.tcl > $(PICTURE_DIR)/congestion_grid.log 2>&1 \
 	    || (tail -n 20 $(PICTURE_DIR)/congestion_grid.log; exit 1)

@@ -145,5 +145,75 @@ The ECO therefore repairs setup first, 70 ps clear on the extracted wires:
 it resized 120 cells (96 up, 23 to LVT, 1 down), the router's worst rose
 from 47.6 to 64.7 ps and sign-off's to 71.7 ps.
 
-G is the layout of release 1.1. Its figures against release 1.0 are in run
-14, the whole sign-off of a clean checkout.
+The model check. On G, every model figure agreed with the flat layout within
+0.5 ps but one: the setup of src_valid against src_clk, 284.3 ps in the model
+and 271.2 ps in the layout at SS (204.0 and 197.4 at TT, 164.5 and 159.8 at
+FF). The worst path from src_valid ran through a NAND2 whose other input was
+src_ready's own net: the net that drives the output port also fed the
+ingress FIFO's write enable. The timer keeps one slew per pin, so the load on
+src_ready set the slew behind that gate and slowed src_valid's path. The
+layout was timed with the constraints' 10 fF on src_ready; the model writer
+takes every output at its largest load (92 fF) and reads 13 ps more. With
+91 fF on src_ready the flat figure was 284.4 ps, and with that gate's arc
+cut both views agreed within 0.01 ps. The model was right about the block:
+a top with a heavier load on src_ready slows a path inside it. The clock tree
+stage now gives each output whose net also feeds the block a kept buffer
+that drives the port alone (src_ready, rend2_sof and rend2_chroma).
+
+.. list-table:: The output buffers, from D's placement, sign-off
+   :header-rows: 1
+
+   * - Variant
+     - Setup at SS, func (ps)
+     - Setup at SS, shift (ps)
+     - Setup at FF, func (ps)
+     - Hold at FF (ps)
+     - Hold at SS (ps)
+     - Model check
+   * - G
+     - +71.7
+     - +283.7
+     - +310.0
+     - +14.0
+     - +46.2
+     - src_valid setup 13.0 ps over
+   * - H: G with the three output buffers
+     - +72.3
+     - +201.5
+     - +308.8
+     - +13.8
+     - +47.0
+     - passes
+   * - I: H with the shift reset paths aimed at 750 ps in the ECO
+     - +74.3
+     - +328.5
+     - +308.5
+     - +13.8
+     - +47.0
+     - passes
+   * - J: I with setup aimed 80 ps clear in the ECO
+     - +71.9
+     - +327.4
+     - +309.5
+     - +13.8
+     - +47.0
+     - passes
+
+H's worst shift path was rst_n through the reset bypass into the synchronous
+resets of stage 1's horizontal filter, 757 ps against its 1000 ps bound:
+repair had left an INVx1 driving 13 loads (202 ps slew) and a NAND2xp5
+driving 12 on it, where G's tree had larger cells. Nothing aims repair at a
+path that meets its bound by 200 ps, so the sizing of these paths is left to
+chance. The ECO now times the shift mode's reset paths against 750 ps
+instead of 1000 ps, which gave them 70 ps in hand there (I).
+
+Setup at FF in the functional mode stays 1 to 2 ps under release 1.0's
+310.6 ps in every variant. Its worst paths are the ready network's port
+paths, whose slack at FF is set by the 500 ps input budget against the
+capture flops' early clock. A setup margin in the ECO applies to every
+corner, and at SS these paths already met 70 ps; aiming at 80 ps (J) moved
+FF by 1 ps and cost 2.4 ps at SS, so the ECO keeps 70 ps.
+
+I is the layout of release 1.1. Its figures against release 1.0 are in run
+15, the whole sign-off of a clean checkout. Run 14 was the same whole
+sign-off of G, before the model check's miss was traced.

@@ -126,3 +126,21 @@ first column.
      - 0
      - 0
      - 9,374
+   * - r13_placement_by_plan
+     - f322f94
+     - unit areas, ten variants to final layout, slack sign-off (kept: I)
+     - +74.3
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - \-
+   * - r14_units_signoff
+     - 254bb07
+     - clean rebuild and sign-off of variant G, PASS
+     - +71.7
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 9,326

@@ -8,8 +8,11 @@ on the source port and feeds the channel's three encoders (1440p, 1080p and
 720p) on the rendition ports. No signal runs between the copies, so the top
 makes the same connection four times. These notes say what the top must
 provide and what it can rely on. Each figure names the run or the layout that
-it comes from. Run 10 built the layout that is handed off, with the flow of
-commit e749558 (``runs/r10_closure.rst``).
+it comes from. The layout that is handed off is that of release 1.1. Run 13
+built it as variant I with the flow of commit f322f94
+(``runs/r13_placement_by_plan.rst``), and run 15, the sign-off of a clean
+checkout of that flow, builds it again. The previous release, 1.0 (commit
+f416166), handed off the layout of run 10 (``runs/r10_closure.rst``).
 
 Views
 -----
@@ -61,12 +64,21 @@ mode's constraints on the final layout at all three corners and writes them
 out as the timer resolved them. There each port delay names the register
 clock pin that it counts from, the one nearest the mean arrival at SS, TT and
 FF together, and the file sources nothing. Sign-off picks that register at
-each corner alone, so a port's slack can differ from sign-off's by a fraction
-of a picosecond. On the layout of run 10 the resolved files read back in the
-router without the helper and gave the same worst setup and hold slack as the
-committed ones in both modes at SS. At FF they gave functional setup 0.12 ps
-less on a rendition input and, in both modes, hold 0.04 ps less on a source
-input.
+each corner alone, so a port's slack can differ from sign-off's. The
+difference is largest at the outputs, because the timer gives back the clock
+path that an output's own register shares with the named one, and that
+depends on which register is named.
+
+On the layout of release 1.1 (run 13, variant I; rebuilt by run 15) we read
+each mode's committed and resolved files in the router on the final
+database, with the SPEF of SS and then of FF, so that the helper picked its
+register at that corner alone. The two gave the same worst setup and hold
+slack in both modes at both corners, except functional setup at FF, which the
+resolved file reads 0.61 ps less on a rendition input (308.76 ps against
+309.37 ps). Port by port the inputs differ by 0.76 ps at most. The outputs
+differ either way, by up to 25.4 ps at SS (the hold of scan_out[16], smaller
+in the resolved file) and by up to 7.1 ps at FF. The worst output hold at FF
+is 42.8 ps in the resolved file and 39.8 ps in the committed one.
 
 Four copies in the transcoder
 -----------------------------
@@ -79,7 +91,7 @@ copy's clock pin earlier than the encoder or decoder registers that talk to
 it, by the copy's insertion delay. The copies have the same layout and so the
 same insertion delays, and the top balances them as four equal sinks.
 
-.. list-table:: Insertion delay from the clock pin, in ps (Layout column of the model tables below, run 10)
+.. list-table:: Insertion delay from the clock pin, in ps (Layout column of the model tables below, release 1.1)
    :header-rows: 1
 
    * - Corner
@@ -88,26 +100,28 @@ same insertion delays, and the top balances them as four equal sinks.
      - src_clk, earliest
      - src_clk, latest
    * - SS, 0.63 V, 100 C
-     - 186.4
-     - 384.6
-     - 142.5
-     - 154.0
+     - 219.4
+     - 371.3
+     - 104.2
+     - 116.7
    * - TT, 0.7 V, 25 C
-     - 138.5
-     - 274.8
-     - 100.9
-     - 109.0
+     - 159.7
+     - 266.5
+     - 72.0
+     - 81.1
    * - FF, 0.77 V, 0 C
-     - 109.6
-     - 212.1
-     - 77.4
-     - 83.7
+     - 124.6
+     - 206.9
+     - 54.0
+     - 61.3
 
 The earliest clk pins are the macros', whose branch leads the registers on
-purpose. Most registers sit near the latest figure: in run 10 the mean
-arrival at the registers was 373 ps for clk and 149 ps for src_clk at SS, and
-205 ps and 81 ps at FF. The large hold times at the inputs in the model
-tables come from this insertion delay.
+purpose. Most registers sit near the latest figure. On the layout of release
+1.1 the mean arrival at the registers is 353 ps for clk and 110 ps for
+src_clk at SS, and 196 ps and 58 ps at FF. We measured it in the router on
+the final database and its SPEF with the helper's ``mean_clock_arrival``,
+which takes each register's arrival midway between early and late. The large
+hold times at the inputs in the model tables come from this insertion delay.
 
 Placement on the top's grid
 ---------------------------
@@ -222,8 +236,9 @@ technology LEF sets USEMINSPACING OBS OFF and the top's router then spaces
 its wires from an obstruction by the obstruction's own width. That is
 0.072 um on M4, M5 and M7 and 1.0 um on M9 beside a strap longer than 1.8 um.
 The margin at each stripe lets the top use the outer tracks of the stripe. On
-the layout of run 10 the nearest M7 shape of the block is 0.096 um from a
-stripe, so the margin hides no metal.
+the layout of release 1.1 the nearest M7 shape of the block (a wire on the
+second track beside a stripe) is 0.096 um from it, both in
+``build/pnr/final.def`` and in the GDS, so the margin hides no metal.
 
 The top reaches a signal pin from outside the die, along the pin's track and
 on its layer. The channel is 0.168 um wide (the 0.024 um pin and 0.072 um on
@@ -255,26 +270,30 @@ at all. A top that is routed with OpenROAD cannot use the stripes until that
 is resolved. Another router's handling of the stripes must be checked at the
 top.
 
-.. list-table:: Size of the abstract, layout of run 10
+The hand-off abstract of release 1.1 is the same file, byte for byte, as the
+one written from the layout of run 10, which the trial top read. It holds
+only the pins, the stripes and the supply straps, and none of these moved.
+
+.. list-table:: Size of the abstract, layout of release 1.1
    :header-rows: 1
 
    * - Figure
      - Router's abstract
      - Hand-off abstract
    * - Bytes
-     - 6,133,392
+     - 5,587,826
      - 33,751
    * - Pins (rectangles)
      - 143 (170)
      - 143 (170)
    * - Obstruction rectangles, M1 to M9
-     - 124,488
+     - 110,647
      - 286
    * - Obstruction rectangles, LVTN, LVTP, RVTN, RVTP
-     - 21,817
+     - 22,243
      - none
 
-.. list-table:: Obstruction rectangles of the hand-off abstract by layer, run 10
+.. list-table:: Obstruction rectangles of the hand-off abstract by layer, release 1.1
    :header-rows: 1
 
    * - M1
@@ -343,13 +362,14 @@ Power and IR drop
 -----------------
 
 On the workload (one 960 x 540 frame with all renditions on) at TT, 0.70 V, a
-copy takes 76.4 mW in run 10, about 109 mA from the supply. The twelve SRAM
-macros account for 54.8 mW of it, counting what their Liberty states plus
-the 2.0 mW each that the specification adds, the registers for 12.7 mW, the
-clock tree for 6.7 mW and the other logic for 2.2 mW. The four copies take
-about 306 mW together.
+copy of release 1.1 takes @POWER@76.4 mW in run 15, about @POWER@109 mA from
+the supply. The twelve SRAM macros account for @POWER@54.8 mW of it, counting
+what their Liberty states plus the 2.0 mW each that the specification adds,
+the registers for @POWER@12.7 mW, the clock tree for @POWER@6.7 mW and the
+other logic for @POWER@2.2 mW. The four copies take about @POWER@306 mW
+together.
 
-.. list-table:: Static IR drop inside the block, run 10, TT 0.70 V, from the M9 pins
+.. list-table:: Static IR drop inside the block, run 15, TT 0.70 V, from the M9 pins
    :header-rows: 1
 
    * - Rail
@@ -357,13 +377,13 @@ about 306 mW together.
      - Share of the supply
      - Where
    * - VDD
-     - 5.18 mV
-     - 0.74%
-     - a stage 3 line-buffer macro at (308.9, 114.7) um
+     - @IR@5.18 mV
+     - @IR@0.74%
+     - @IR@a stage 3 line-buffer macro at (308.9, 114.7) um
    * - VSS
-     - 2.90 mV
-     - 0.41%
-     - a clk tree buffer at (50.5, 29.7) um
+     - @IR@2.90 mV
+     - @IR@0.41%
+     - @IR@a clk tree buffer at (50.5, 29.7) um
 
 Both the power and the drop are estimates, because the SRAM has a
 typical-only view and its power is what that view states plus 2.0 mW. The
@@ -381,7 +401,7 @@ and scan_en at 1 and rst_n and src_rst_n released, and shifts the 30 chains
 from scan_in[i] to scan_out[i]. Every chain stays inside one clock domain, so
 the clocks need no relation to each other.
 
-.. list-table:: Scan chains, layout of run 10
+.. list-table:: Scan chains, layout of release 1.1
    :header-rows: 1
 
    * - Chains
@@ -413,9 +433,13 @@ operation.
 Sign-off holds test_mode and scan_en constant in both modes by case analysis,
 so it times no path from them. They must settle before the next clock edge,
 and the shift models give the top their setup and hold against both clocks.
-On the layout of run 10, at SS, scan_en reaches its last scan flop or clock
-gate 1.33 ns after the pin and test_mode its last register 0.73 ns after it,
-so changing them a whole shift period before the next edge is safe.
+On the layout of release 1.1, at SS, scan_en reaches its last scan flop or
+clock gate 1.49 ns after the pin and test_mode its last register 0.71 ns
+after it, so changing them a whole shift period before the next edge is safe.
+These are the router's latest arrivals with the shift constraints and both
+pins free, from the pin to every SE pin of a scan flop or clock gate and to
+every register pin that test_mode reaches. The same measure gives 1.33 ns
+and 0.74 ns on the layout of release 1.0.
 
 test_mode holds the chip enable of every line-buffer macro low
 (``rtl/scl_sram.sv``, used by ``rtl/scl_linebuf.sv``), so in test mode the
@@ -429,9 +453,9 @@ Not checked
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and found no short or open, but extracted no device.
 - The kit has no antenna rules, so antennas were not checked.
-- The DRC deck ran on a sample of 103 of the die's 512 windows in run 10.
-  Its 43,487 markers lie in 14 rules that stock blocks break too, and were not
-  judged.
+- The DRC deck ran on a sample of 103 of the die's 512 windows in run 15.
+  Its @DRC@43,487 markers lie in @DRC@14 rules that stock blocks break too,
+  and were not judged.
 - The SRAM has a typical-only Liberty view. Its delays get 10% of derate
   either way at every corner, and the power and IR drop above rest on it.
 - The kit has no layout of fakeram_256x128, so its cell is empty in
@@ -477,10 +501,11 @@ takes src_rst_n into the clk domain, so src_rst_n has a setup arc to each
 clock there.
 
 With the pins free, a shift model also keeps the paths that only a 0 on them
-would open. At SS we compared jimma_scl_shift_SS with a model written with both pins held at 1.
-The hold and clock-to-output arcs are the same, and the setup arcs of rst_n,
-src_rst_n and src_valid are larger by up to 10.6 ps (src_rst_n), so the shift
-model errs on the safe side.
+would open. On the layout of release 1.1 we compared jimma_scl_shift_SS with
+a model written at SS with both pins held at 1, each timed as in the check
+below. The hold and clock-to-output arcs are the same, and the setup arcs of
+rst_n and src_rst_n are larger by up to 6.7 ps (src_rst_n to clk), so the
+shift model errs on the safe side.
 
 The models' delay arcs carry no on-chip-variation derate, while their setup
 and hold times already hold the block's own. The top must therefore time the
@@ -509,19 +534,27 @@ Setup and hold are the worst over every bit and port of a row. The check
 fails when a figure of any port differs by more than 1% or 0.5 ps, when a
 figure is found in one view only, when an arc of the model has no figure, and
 when a figure falls in no row of the tables. Every figure agrees on the layout
-of run 10 in both modes. The largest difference is 0.88 ps (0.14%), on the
-latest clock to output of scan_out[25] at SS. A copy of jimma_scl_shift_SS
+of release 1.1 in both modes. The largest difference is 0.84 ps (0.13%), on
+the latest clock to output of scan_out[5] at SS. A copy of jimma_scl_shift_SS
 with scan_en's setup arc to clk raised by 20 ps failed the check (model
-1110.8 ps, layout 1090.9 ps), and so did a model written at SS with scan_en
+1367.6 ps, layout 1348.0 ps), and so did a model written at SS with scan_en
 and test_mode held at 1, whose figures for those pins were in the layout only.
+
+src_ready, rend2_sof and rend2_chroma each drive their port through a buffer
+of their own, which the clock tree stage inserts and keeps. On the first
+layout of release 1.1 (run 13, variant G) the net of src_ready also fed the
+ingress FIFO's write enable, so the load on src_ready slowed a gate on
+src_valid's path. The model is written with every output at its largest
+load (92 fF), and it read the setup of src_valid 13 ps later than the layout,
+which is timed with 10 fF. Now no output's net feeds the block, so the top's
+load on an output no longer changes timing inside it. The setup of src_valid
+at SS reads 270.7 ps in the model and 270.9 ps in the layout.
 
 After a new layout the tables below are made again with ``make model-check``
 (``build/handoff/timing/model_check.rst``) and replace these.
 
-Made by ``make model-check`` on today's layout, which is run 10's, with the
-flow of commit 2f10c7b and the shift models added. The final stage was run
-again on the routed layout of run 10 and gave the same netlist, DEF and
-functional models.
+Made by ``make model-check`` at commit f322f94, on the layout of release 1.1
+(run 13, variant I; rebuilt by run 15), written 2026-12-21 04:41 UTC.
 
 .. list-table:: Functional mode, SS, 0.63 V, 100 C
    :header-rows: 1
@@ -531,101 +564,101 @@ functional models.
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 252.1
-     - 252.1
-     - -0.05 (src_valid)
+     - 270.7
+     - 270.9
+     - -0.12 (src_data[18])
    * - Hold, src_* inputs to src_clk (ps)
-     - 100.6
-     - 100.5
-     - +0.11 (src_data[16])
+     - 36.1
+     - 35.8
+     - +0.25 (src_eof)
    * - Setup, rendN_ready to clk (ps)
-     - 150.1
-     - 150.2
-     - -0.08 (rend2_ready)
+     - 159.7
+     - 159.7
+     - -0.04 (rend1_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 278.4
-     - 278.3
-     - +0.14 (rend2_ready)
+     - 272.8
+     - 272.7
+     - +0.10 (rend1_ready)
    * - Setup, rst_n to clk (ps)
-     - -239.2
-     - -239.1
+     - -256.6
+     - -256.5
      - -0.06
    * - Setup, src_rst_n to src_clk (ps)
-     - -20.3
-     - -20.3
-     - -0.02
+     - -23.4
+     - -23.3
+     - -0.11
    * - Setup, scan_in to clk (ps)
-     - -64.9
-     - -64.8
-     - -0.09 (scan_in[3])
+     - -31.0
+     - -30.9
+     - -0.10 (scan_in[2])
    * - Hold, scan_in to clk (ps)
-     - 289.9
-     - 289.8
-     - +0.16 (scan_in[21])
+     - 253.7
+     - 253.6
+     - +0.14 (scan_in[6])
    * - Setup, scan_in to src_clk (ps)
-     - 36.6
-     - 36.7
-     - -0.03
+     - 92.0
+     - 92.1
+     - -0.11
    * - Hold, scan_in to src_clk (ps)
-     - 81.8
-     - 81.7
-     - +0.11
+     - 25.1
+     - 24.9
+     - +0.23
    * - src_clk to src_ready, latest (ps)
-     - 410.5
-     - 409.8
+     - 321.5
+     - 320.8
      - +0.69
    * - src_clk to src_ready, earliest (ps)
-     - 335.1
-     - 335.1
-     - -0.08
+     - 258.9
+     - 258.8
+     - +0.18
    * - clk to rendition outputs, latest (ps)
-     - 716.1
-     - 715.4
-     - +0.84 (rend2_data[2])
+     - 625.6
+     - 624.9
+     - +0.79 (rend2_data[9])
    * - clk to rendition outputs, earliest (ps)
-     - 477.9
-     - 478.2
-     - -0.59 (rend1_data[7])
+     - 464.9
+     - 465.0
+     - -0.31 (rend2_valid)
    * - clk to scan_out, latest (ps)
-     - 624.1
-     - 623.5
-     - +0.88 (scan_out[25])
+     - 673.7
+     - 672.9
+     - +0.84 (scan_out[5])
    * - clk to scan_out, earliest (ps)
-     - 491.3
-     - 491.4
-     - -0.26 (scan_out[4])
+     - 491.6
+     - 491.8
+     - -0.32 (scan_out[2])
    * - src_clk to scan_out, latest (ps)
-     - 374.2
-     - 373.8
-     - +0.43
+     - 316.2
+     - 315.9
+     - +0.37
    * - src_clk to scan_out, earliest (ps)
-     - 317.7
-     - 317.6
-     - +0.08
+     - 271.0
+     - 270.9
+     - +0.18
    * - clk pin capacitance (fF)
-     - 1.97
-     - 1.97
+     - 1.46
+     - 1.46
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 1.42
-     - 1.42
+     - 2.74
+     - 2.74
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 186.7
-     - 186.4
-     - +0.22
+     - 219.6
+     - 219.4
+     - +0.18
    * - clk insertion delay, latest (ps)
-     - 384.9
-     - 384.6
-     - +0.23
+     - 371.5
+     - 371.3
+     - +0.18
    * - src_clk insertion delay, earliest (ps)
-     - 142.7
-     - 142.5
-     - +0.18
+     - 104.4
+     - 104.2
+     - +0.26
    * - src_clk insertion delay, latest (ps)
-     - 154.2
-     - 154.0
-     - +0.18
+     - 117.0
+     - 116.7
+     - +0.30
 
 .. list-table:: Functional mode, TT, 0.7 V, 25 C
    :header-rows: 1
@@ -635,101 +668,101 @@ functional models.
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 181.1
-     - 181.1
-     - -0.04 (src_valid)
+     - 197.4
+     - 197.6
+     - -0.18 (src_valid)
    * - Hold, src_* inputs to src_clk (ps)
-     - 77.2
-     - 77.1
-     - +0.08 (src_data[16])
+     - 32.3
+     - 32.0
+     - +0.32 (src_data[18])
    * - Setup, rendN_ready to clk (ps)
-     - 109.6
-     - 109.7
-     - -0.08 (rend2_ready)
+     - 115.0
+     - 115.1
+     - -0.04 (rend2_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 203.8
-     - 203.7
-     - +0.14 (rend2_ready)
+     - 201.0
+     - 201.0
+     - +0.07 (rend1_ready)
    * - Setup, rst_n to clk (ps)
-     - -163.6
-     - -163.5
+     - -178.5
+     - -178.4
      - -0.07
    * - Setup, src_rst_n to src_clk (ps)
-     - -8.2
-     - -8.1
-     - -0.04
+     - -9.4
+     - -9.2
+     - -0.17
    * - Setup, scan_in to clk (ps)
-     - -54.1
-     - -54.1
-     - -0.08 (scan_in[9])
+     - -33.5
+     - -33.5
+     - -0.06 (scan_in[2])
    * - Hold, scan_in to clk (ps)
-     - 216.6
-     - 216.4
-     - +0.15 (scan_in[18])
+     - 192.3
+     - 192.2
+     - +0.10 (scan_in[2])
    * - Setup, scan_in to src_clk (ps)
-     - 29.4
-     - 29.4
-     - -0.03
+     - 68.1
+     - 68.3
+     - -0.17
    * - Hold, scan_in to src_clk (ps)
-     - 65.3
-     - 65.3
-     - +0.08
+     - 23.8
+     - 23.5
+     - +0.31
    * - src_clk to src_ready, latest (ps)
-     - 277.6
-     - 277.1
-     - +0.47
+     - 214.0
+     - 213.5
+     - +0.43
    * - src_clk to src_ready, earliest (ps)
-     - 230.3
-     - 230.3
-     - -0.02
+     - 176.3
+     - 176.0
+     - +0.22
    * - clk to rendition outputs, latest (ps)
-     - 494.7
-     - 494.4
-     - +0.67 (rend2_data[0])
+     - 430.3
+     - 430.0
+     - +0.59 (rend2_data[0])
    * - clk to rendition outputs, earliest (ps)
-     - 337.2
-     - 337.3
-     - -0.53 (rend1_data[6])
+     - 328.8
+     - 328.8
+     - -0.28 (rend2_valid)
    * - clk to scan_out, latest (ps)
-     - 429.6
-     - 429.2
-     - +0.61 (scan_out[4])
+     - 467.0
+     - 466.5
+     - +0.64 (scan_out[17])
    * - clk to scan_out, earliest (ps)
-     - 343.9
-     - 343.9
-     - -0.19 (scan_out[8])
+     - 343.1
+     - 343.0
+     - -0.22 (scan_out[20])
    * - src_clk to scan_out, latest (ps)
-     - 253.5
-     - 253.2
-     - +0.36
+     - 210.6
+     - 210.2
+     - +0.43
    * - src_clk to scan_out, earliest (ps)
-     - 217.2
-     - 217.2
-     - +0.02
+     - 181.7
+     - 181.5
+     - +0.22
    * - clk pin capacitance (fF)
-     - 2.05
-     - 2.05
+     - 1.54
+     - 1.54
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 1.50
-     - 1.50
+     - 2.82
+     - 2.82
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 138.7
-     - 138.5
-     - +0.18
+     - 159.8
+     - 159.7
+     - +0.14
    * - clk insertion delay, latest (ps)
-     - 275.0
-     - 274.8
-     - +0.20
+     - 266.6
+     - 266.5
+     - +0.13
    * - src_clk insertion delay, earliest (ps)
-     - 101.1
-     - 100.9
-     - +0.13
+     - 72.3
+     - 72.0
+     - +0.28
    * - src_clk insertion delay, latest (ps)
-     - 109.2
-     - 109.0
-     - +0.13
+     - 81.5
+     - 81.1
+     - +0.35
 
 .. list-table:: Functional mode, FF, 0.77 V, 0 C
    :header-rows: 1
@@ -739,101 +772,101 @@ functional models.
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 146.1
-     - 146.1
-     - -0.04 (src_data[16])
+     - 161.6
+     - 161.8
+     - -0.21 (src_eof)
    * - Hold, src_* inputs to src_clk (ps)
-     - 65.0
-     - 65.0
-     - +0.08 (src_data[14])
+     - 31.9
+     - 31.6
+     - +0.30 (src_data[12])
    * - Setup, rendN_ready to clk (ps)
-     - 86.2
-     - 86.3
-     - -0.10 (rend1_ready)
+     - 90.6
+     - 90.7
+     - -0.04 (rend1_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 162.2
-     - 162.0
-     - +0.18 (rend2_ready)
+     - 160.7
+     - 160.6
+     - +0.07 (rend0_ready)
    * - Setup, rst_n to clk (ps)
-     - -116.7
-     - -116.5
-     - -0.10
+     - -130.0
+     - -130.0
+     - -0.05
    * - Setup, src_rst_n to src_clk (ps)
-     - 2.0
-     - 2.0
-     - -0.03
+     - 1.9
+     - 2.1
+     - -0.21
    * - Setup, scan_in to clk (ps)
-     - -44.2
-     - -44.1
-     - -0.10 (scan_in[5])
+     - -30.1
+     - -30.0
+     - -0.05 (scan_in[6])
    * - Hold, scan_in to clk (ps)
-     - 174.7
-     - 174.5
-     - +0.19 (scan_in[13])
+     - 158.3
+     - 158.2
+     - +0.09 (scan_in[6])
    * - Setup, scan_in to src_clk (ps)
-     - 24.4
-     - 24.4
-     - -0.03
+     - 54.6
+     - 54.8
+     - -0.21
    * - Hold, scan_in to src_clk (ps)
-     - 57.3
-     - 57.3
-     - +0.07
+     - 24.2
+     - 23.9
+     - +0.30
    * - src_clk to src_ready, latest (ps)
-     - 203.0
-     - 202.7
-     - +0.33
+     - 154.2
+     - 153.8
+     - +0.40
    * - src_clk to src_ready, earliest (ps)
-     - 170.7
-     - 170.7
-     - -0.03
+     - 129.5
+     - 129.2
+     - +0.27
    * - clk to rendition outputs, latest (ps)
-     - 370.6
-     - 370.3
-     - +0.43 (rend2_data[6])
+     - 319.8
+     - 319.5
+     - +0.38 (rend0_data[4])
    * - clk to rendition outputs, earliest (ps)
-     - 256.5
-     - 256.5
-     - -0.34 (rend1_data[2])
+     - 249.1
+     - 249.1
+     - -0.23 (rend2_valid)
    * - clk to scan_out, latest (ps)
-     - 318.9
-     - 318.6
-     - +0.42 (scan_out[6])
+     - 349.3
+     - 349.0
+     - +0.41 (scan_out[5])
    * - clk to scan_out, earliest (ps)
-     - 257.8
-     - 257.7
-     - +0.13 (scan_out[8])
+     - 257.5
+     - 257.6
+     - -0.17 (scan_out[20])
    * - src_clk to scan_out, latest (ps)
-     - 185.6
-     - 185.4
-     - +0.26
+     - 151.4
+     - 151.0
+     - +0.41
    * - src_clk to scan_out, earliest (ps)
-     - 160.0
-     - 159.9
-     - +0.05
+     - 131.1
+     - 130.9
+     - +0.27
    * - clk pin capacitance (fF)
-     - 2.18
-     - 2.18
+     - 1.67
+     - 1.67
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 1.63
-     - 1.63
+     - 2.96
+     - 2.96
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 109.8
-     - 109.6
-     - +0.18
-   * - clk insertion delay, latest (ps)
-     - 212.4
-     - 212.1
-     - +0.23
-   * - src_clk insertion delay, earliest (ps)
-     - 77.5
-     - 77.4
+     - 124.7
+     - 124.6
      - +0.11
-   * - src_clk insertion delay, latest (ps)
-     - 83.8
-     - 83.7
+   * - clk insertion delay, latest (ps)
+     - 207.0
+     - 206.9
      - +0.12
+   * - src_clk insertion delay, earliest (ps)
+     - 54.3
+     - 54.0
+     - +0.29
+   * - src_clk insertion delay, latest (ps)
+     - 61.6
+     - 61.3
+     - +0.33
 
 .. list-table:: Shift mode, SS, 0.63 V, 100 C
    :header-rows: 1
@@ -843,137 +876,137 @@ functional models.
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 252.1
-     - 252.1
-     - -0.05 (src_valid)
+     - 270.7
+     - 270.9
+     - -0.11 (src_data[15])
    * - Hold, src_* inputs to src_clk (ps)
-     - 100.6
-     - 100.5
-     - +0.11 (src_data[16])
+     - 36.1
+     - 35.8
+     - +0.25 (src_eof)
    * - Setup, rendN_ready to clk (ps)
-     - 150.1
-     - 150.2
-     - -0.08 (rend2_ready)
+     - 159.7
+     - 159.7
+     - -0.04 (rend1_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 273.7
-     - 273.6
-     - +0.14 (rend2_ready)
+     - 272.8
+     - 272.7
+     - +0.08 (rend0_ready)
    * - Setup, rst_n to clk (ps)
-     - 430.8
-     - 430.8
-     - +0.06
+     - 377.7
+     - 377.7
+     - +0.01
    * - Setup, src_rst_n to src_clk (ps)
-     - 117.4
-     - 117.4
-     - -0.01
+     - 99.7
+     - 99.8
+     - -0.11
    * - Setup, src_rst_n to clk (ps)
-     - -79.3
-     - -79.2
-     - -0.06
-   * - Setup, scan_en to clk (ps)
-     - 1090.8
-     - 1090.9
-     - -0.08
-   * - Hold, scan_en to clk (ps)
-     - 368.8
-     - 368.6
-     - +0.16
-   * - Setup, scan_en to src_clk (ps)
-     - 680.5
-     - 680.5
-     - -0.03
-   * - Hold, scan_en to src_clk (ps)
-     - -84.5
-     - -84.6
-     - +0.10
-   * - Setup, test_mode to clk (ps)
-     - 457.3
-     - 457.4
-     - -0.07
-   * - Hold, test_mode to clk (ps)
-     - 247.5
-     - 247.3
-     - +0.14
-   * - Setup, test_mode to src_clk (ps)
-     - 152.1
-     - 152.1
+     - -113.8
+     - -113.8
      - -0.04
-   * - Hold, test_mode to src_clk (ps)
-     - 53.5
-     - 53.4
-     - +0.08
-   * - Setup, scan_in to clk (ps)
-     - -64.9
-     - -64.8
-     - -0.09 (scan_in[10])
-   * - Hold, scan_in to clk (ps)
-     - 289.9
-     - 289.8
-     - +0.16 (scan_in[21])
-   * - Setup, scan_in to src_clk (ps)
-     - 36.6
-     - 36.7
-     - -0.03
-   * - Hold, scan_in to src_clk (ps)
-     - 81.8
-     - 81.7
+   * - Setup, scan_en to clk (ps)
+     - 1347.6
+     - 1348.0
+     - -0.36
+   * - Hold, scan_en to clk (ps)
+     - 305.7
+     - 305.5
+     - +0.23
+   * - Setup, scan_en to src_clk (ps)
+     - 772.7
+     - 773.1
+     - -0.44
+   * - Hold, scan_en to src_clk (ps)
+     - -149.8
+     - -150.2
+     - +0.36
+   * - Setup, test_mode to clk (ps)
+     - 432.2
+     - 432.2
+     - -0.04
+   * - Hold, test_mode to clk (ps)
+     - 259.3
+     - 259.2
      - +0.11
+   * - Setup, test_mode to src_clk (ps)
+     - 231.5
+     - 231.6
+     - -0.12
+   * - Hold, test_mode to src_clk (ps)
+     - -31.4
+     - -31.6
+     - +0.22
+   * - Setup, scan_in to clk (ps)
+     - -31.0
+     - -30.9
+     - -0.10 (scan_in[2])
+   * - Hold, scan_in to clk (ps)
+     - 253.7
+     - 253.6
+     - +0.14 (scan_in[6])
+   * - Setup, scan_in to src_clk (ps)
+     - 92.0
+     - 92.1
+     - -0.11
+   * - Hold, scan_in to src_clk (ps)
+     - 25.1
+     - 24.9
+     - +0.23
    * - src_clk to src_ready, latest (ps)
-     - 410.5
-     - 409.8
-     - +0.69
+     - 321.5
+     - 320.8
+     - +0.68
    * - src_clk to src_ready, earliest (ps)
-     - 335.1
-     - 335.1
-     - -0.08
+     - 258.9
+     - 258.8
+     - +0.18
    * - clk to rendition outputs, latest (ps)
-     - 716.1
-     - 715.4
-     - +0.84 (rend2_data[2])
+     - 625.6
+     - 624.9
+     - +0.79 (rend2_data[9])
    * - clk to rendition outputs, earliest (ps)
-     - 477.9
-     - 478.2
-     - -0.59 (rend1_data[7])
+     - 464.9
+     - 465.0
+     - -0.31 (rend2_valid)
    * - clk to scan_out, latest (ps)
-     - 624.1
-     - 623.5
-     - +0.88 (scan_out[25])
+     - 673.7
+     - 672.9
+     - +0.84 (scan_out[5])
    * - clk to scan_out, earliest (ps)
-     - 491.3
-     - 491.4
-     - -0.26 (scan_out[4])
+     - 491.6
+     - 491.8
+     - -0.32 (scan_out[2])
    * - src_clk to scan_out, latest (ps)
-     - 374.2
-     - 373.8
-     - +0.43
+     - 316.2
+     - 315.9
+     - +0.37
    * - src_clk to scan_out, earliest (ps)
-     - 317.6
-     - 317.6
-     - -0.01
+     - 271.0
+     - 270.9
+     - +0.18
    * - clk pin capacitance (fF)
-     - 1.97
-     - 1.97
+     - 1.46
+     - 1.46
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 1.42
-     - 1.42
+     - 2.74
+     - 2.74
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 186.7
-     - 186.4
-     - +0.22
+     - 219.6
+     - 219.4
+     - +0.18
    * - clk insertion delay, latest (ps)
-     - 384.9
-     - 384.6
-     - +0.23
+     - 371.5
+     - 371.3
+     - +0.18
    * - src_clk insertion delay, earliest (ps)
-     - 142.7
-     - 142.5
-     - +0.18
+     - 104.4
+     - 104.2
+     - +0.26
    * - src_clk insertion delay, latest (ps)
-     - 154.2
-     - 154.0
-     - +0.18
+     - 117.0
+     - 116.7
+     - +0.30
 
 .. list-table:: Shift mode, FF, 0.77 V, 0 C
    :header-rows: 1
@@ -983,134 +1016,134 @@ functional models.
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 146.1
-     - 146.1
-     - -0.04 (src_data[7])
+     - 161.6
+     - 161.8
+     - -0.22 (src_eof)
    * - Hold, src_* inputs to src_clk (ps)
-     - 65.0
-     - 65.0
-     - +0.08 (src_data[14])
+     - 31.9
+     - 31.6
+     - +0.30 (src_data[12])
    * - Setup, rendN_ready to clk (ps)
-     - 86.2
-     - 86.3
-     - -0.10 (rend1_ready)
+     - 90.6
+     - 90.7
+     - -0.04 (rend1_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 160.5
-     - 160.3
-     - +0.18 (rend2_ready)
+     - 160.7
+     - 160.6
+     - +0.08 (rend1_ready)
    * - Setup, rst_n to clk (ps)
-     - 236.4
-     - 236.5
-     - -0.02
+     - 211.1
+     - 211.2
+     - -0.05
    * - Setup, src_rst_n to src_clk (ps)
-     - 70.4
-     - 70.5
-     - -0.02
+     - 63.8
+     - 64.0
+     - -0.20
    * - Setup, src_rst_n to clk (ps)
-     - -42.1
-     - -42.0
-     - -0.09
-   * - Setup, scan_en to clk (ps)
-     - 513.8
-     - 513.9
-     - -0.10
-   * - Hold, scan_en to clk (ps)
-     - 209.2
-     - 209.0
-     - +0.18
-   * - Setup, scan_en to src_clk (ps)
-     - 335.9
-     - 336.0
+     - -65.3
+     - -65.2
      - -0.03
+   * - Setup, scan_en to clk (ps)
+     - 629.2
+     - 629.5
+     - -0.31
+   * - Hold, scan_en to clk (ps)
+     - 180.9
+     - 180.7
+     - +0.16
+   * - Setup, scan_en to src_clk (ps)
+     - 379.3
+     - 379.7
+     - -0.34
    * - Hold, scan_en to src_clk (ps)
-     - -38.6
-     - -38.7
-     - +0.07
+     - -74.7
+     - -75.1
+     - +0.39
    * - Setup, test_mode to clk (ps)
-     - 245.2
-     - 245.2
+     - 232.4
+     - 232.5
      - -0.04
    * - Hold, test_mode to clk (ps)
-     - 150.8
-     - 150.6
-     - +0.18
+     - 156.6
+     - 156.6
+     - +0.08
    * - Setup, test_mode to src_clk (ps)
-     - 87.9
-     - 87.9
-     - -0.03
+     - 136.7
+     - 136.9
+     - -0.21
    * - Hold, test_mode to src_clk (ps)
-     - 40.1
-     - 40.0
-     - +0.07
+     - -9.1
+     - -9.4
+     - +0.30
    * - Setup, scan_in to clk (ps)
-     - -44.2
-     - -44.1
-     - -0.10 (scan_in[18])
+     - -30.1
+     - -30.0
+     - -0.05 (scan_in[6])
    * - Hold, scan_in to clk (ps)
-     - 174.7
-     - 174.5
-     - +0.19 (scan_in[13])
+     - 158.3
+     - 158.2
+     - +0.09 (scan_in[6])
    * - Setup, scan_in to src_clk (ps)
-     - 24.4
-     - 24.4
-     - -0.03
+     - 54.6
+     - 54.8
+     - -0.21
    * - Hold, scan_in to src_clk (ps)
-     - 57.3
-     - 57.3
-     - +0.07
+     - 24.2
+     - 23.9
+     - +0.30
    * - src_clk to src_ready, latest (ps)
-     - 203.0
-     - 202.7
-     - +0.33
+     - 154.2
+     - 153.8
+     - +0.40
    * - src_clk to src_ready, earliest (ps)
-     - 170.7
-     - 170.7
-     - -0.03
+     - 129.5
+     - 129.2
+     - +0.27
    * - clk to rendition outputs, latest (ps)
-     - 370.6
-     - 370.3
-     - +0.43 (rend2_data[6])
+     - 319.8
+     - 319.5
+     - +0.38 (rend0_data[4])
    * - clk to rendition outputs, earliest (ps)
-     - 256.5
-     - 256.5
-     - -0.34 (rend1_data[2])
+     - 249.1
+     - 249.1
+     - -0.23 (rend2_valid)
    * - clk to scan_out, latest (ps)
-     - 318.9
-     - 318.6
-     - +0.42 (scan_out[6])
+     - 349.3
+     - 349.0
+     - +0.41 (scan_out[5])
    * - clk to scan_out, earliest (ps)
-     - 257.8
-     - 257.7
-     - +0.13 (scan_out[8])
+     - 257.5
+     - 257.6
+     - -0.17 (scan_out[20])
    * - src_clk to scan_out, latest (ps)
-     - 185.6
-     - 185.4
-     - +0.26
+     - 151.4
+     - 151.0
+     - +0.41
    * - src_clk to scan_out, earliest (ps)
-     - 160.0
-     - 159.9
-     - +0.05
+     - 131.1
+     - 130.9
+     - +0.27
    * - clk pin capacitance (fF)
-     - 2.18
-     - 2.18
+     - 1.67
+     - 1.67
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 1.63
-     - 1.63
+     - 2.96
+     - 2.96
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 109.8
-     - 109.6
-     - +0.18
-   * - clk insertion delay, latest (ps)
-     - 212.4
-     - 212.1
-     - +0.23
-   * - src_clk insertion delay, earliest (ps)
-     - 77.5
-     - 77.4
+     - 124.7
+     - 124.6
      - +0.11
-   * - src_clk insertion delay, latest (ps)
-     - 83.8
-     - 83.7
+   * - clk insertion delay, latest (ps)
+     - 207.0
+     - 206.9
      - +0.12
+   * - src_clk insertion delay, earliest (ps)
+     - 54.3
+     - 54.0
+     - +0.29
+   * - src_clk insertion delay, latest (ps)
+     - 61.6
+     - 61.3
+     - +0.33

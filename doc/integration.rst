@@ -362,11 +362,11 @@ Power and IR drop
 -----------------
 
 On the workload (one 960 x 540 frame with all renditions on) at TT, 0.70 V, a
-copy of release 1.1 takes @POWER@76.4 mW in run 15, about @POWER@109 mA from
-the supply. The twelve SRAM macros account for @POWER@54.8 mW of it, counting
+copy of release 1.1 takes 75.8 mW in run 15, about 108 mA from
+the supply. The twelve SRAM macros account for 54.8 mW of it, counting
 what their Liberty states plus the 2.0 mW each that the specification adds,
-the registers for @POWER@12.7 mW, the clock tree for @POWER@6.7 mW and the
-other logic for @POWER@2.2 mW. The four copies take about @POWER@306 mW
+the registers for 12.7 mW, the clock tree for 6.2 mW and the
+other logic for 2.1 mW. The four copies take about 303 mW
 together.
 
 .. list-table:: Static IR drop inside the block, run 15, TT 0.70 V, from the M9 pins
@@ -377,13 +377,13 @@ together.
      - Share of the supply
      - Where
    * - VDD
-     - @IR@5.18 mV
-     - @IR@0.74%
-     - @IR@a stage 3 line-buffer macro at (308.9, 114.7) um
+     - 5.18 mV
+     - 0.74%
+     - a register of the rend2 FIFO at (316.5, 3.5) um
    * - VSS
-     - @IR@2.90 mV
-     - @IR@0.41%
-     - @IR@a clk tree buffer at (50.5, 29.7) um
+     - 3.64 mV
+     - 0.52%
+     - a clk tree buffer at (313.4, 30.2) um
 
 Both the power and the drop are estimates, because the SRAM has a
 typical-only view and its power is what that view states plus 2.0 mW. The
@@ -454,7 +454,7 @@ Not checked
   cells' pins and found no short or open, but extracted no device.
 - The kit has no antenna rules, so antennas were not checked.
 - The DRC deck ran on a sample of 103 of the die's 512 windows in run 15.
-  Its @DRC@43,487 markers lie in @DRC@14 rules that stock blocks break too,
+  Its 45,980 markers lie in 16 rules that stock blocks break too,
   and were not judged.
 - The SRAM has a typical-only Liberty view. Its delays get 10% of derate
   either way at every corner, and the power and IR drop above rest on it.

@@ -1,13 +1,142 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of jimma_scl is commit f416166, tagged v1.0. It is the block
+Release 1.1
+-----------
+
+Release 1.1 of jimma_scl keeps release 1.0's RTL, outline, macro row, pins
+and power grid. It changes how the logic is placed and closed, and what the
+top is handed. Release 1.0 is commit f416166; checking it out rebuilds
+release 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+- Each unit is placed in its own area of the logic band, as the
+  specification's floorplan section plans it (``flow/unit_areas.tcl``): the
+  ingress in the west column beside the source pins, stage 1 and stage 2
+  along the top of the band under their macros, stage 3 over the full band
+  height west of the rate matcher, and the three rendition FIFOs in one
+  column at the east end, in rendition order beside their pins. Each area
+  holds its unit's cell area at the placement's 0.60 target density. The
+  placer takes any region as a fence, so the areas hold for global placement
+  only. Stage 3 lies mostly under stage 2's last macros, not its own, since
+  the FIFO column takes the east end (the specification says why).
+- The over-capacity gcell edges over stage 1's first macro are gone at their
+  cause: stage 1's logic no longer fills the west column and routes over the
+  macro. No gcell edge is over the cut capacity anywhere.
+- An eco stage repairs setup (70 ps clear) and hold (10 ps) on the routed
+  layout's extracted wires and routes again only the nets it touched, and
+  times the shift mode's reset paths against 750 ps there instead of their
+  1000 ps bound.
+- Where even the clock root leaves a third of the macro row more than 10 ps
+  early at FF, its branch gets one more buffer (least lead 60 ps at FF).
+- The outputs whose nets also fed gates inside the block (src_ready,
+  rend2_sof, rend2_chroma) drive their ports through kept buffers, so the
+  top's load no longer changes timing inside the block.
+- The LEF abstract has routing layers only: M1 to M6 and M8 obstructed as
+  merged shapes except a channel at each edge pin, M7 obstructed except the
+  104 reserved stripes, M9 obstructed except over the supply pins
+  (``scripts/abstract_lef.py``). It is 33,751 bytes against 6.1 MB. The
+  floorplan check reads the committed abstract and fails on an M7
+  obstruction over a stripe or a shape on any other layer; two project
+  faults show it.
+- Timing models of the shift mode at SS and FF (jimma_scl_shift_SS.lib,
+  jimma_scl_shift_FF.lib), with scan_en and test_mode free so that the top
+  can time them against the 100 MHz shift clock. The model check compares
+  both modes.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's figures are run 11's, release 1.1's run 15's (a clean checkout
+of commit 019b407, the same RTL and flow as the release commit). The whole
+table is in ``runs/r15_release_1_1_signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup at SS, func / shift (ps)
+     - +69.0 / +278.4
+     - +74.3 / +328.5
+   * - Setup at FF, func / shift (ps)
+     - +310.6 / +608.3
+     - +308.5 / +639.2
+   * - Hold at FF / SS, both modes (ps)
+     - +10.6 / +34.9
+     - +13.8 / +47.0
+   * - Power on the workload at TT (mW)
+     - 76.38
+     - 75.84
+   * - Routed wire (um)
+     - 476,656
+     - 454,832
+   * - Placed cells; hold buffers
+     - 57,705; 721
+     - 56,746; 1,759
+   * - Gcell edges over the 0.25-cut capacity
+     - 73
+     - 0
+   * - Cells inside their unit's area
+     - 2.5% to 45.1%
+     - 99.2% to 99.8%
+   * - LEF abstract
+     - 6.1 MB, implant layers
+     - 33.8 kB, routing layers only
+   * - Timing models
+     - functional mode
+     - functional and shift modes, within 0.84 ps
+
+Setup at FF in the functional mode is the one target of the job that was
+missed, by 2.1 ps (run 15's record gives the cause).
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command, in a clean checkout
+     - Verdict
+   * - 15 (commit 019b407)
+     - ``make signoff SIGNOFF_ARGS=--record``: synthesis to GDS, the whole
+       sign-off run, the project's own checks
+     - SIGNOFF PASS, 30 checks passed; frozen, antenna, levels and record
+       not applicable; own checks pass
+   * - 16 (the release commit)
+     - ``signoff run signoff/jimma_scl.toml --release``, on the build of run
+       15
+     - recorded in ``runs/r16_release.rst``
+
+Known limits of the evidence, besides release 1.0's below
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- With M6 and M8 obstructed over the whole block, OpenROAD's global router
+  gives the open M7 stripes no capacity over the block; its detailed router
+  crossed them without violations in a trial top (:doc:`integration`).
+- The resolved constraints name other reference registers than sign-off
+  picks, and their output hold figures at SS differ from the committed
+  constraints' by up to 25 ps either way (:doc:`integration`).
+- The unit areas are fences during global placement and nothing after; the
+  share of each unit inside its area is counted by the units picture's rule
+  for cells with generated names.
+- Hold buffers more than doubled (1,759 against 721), most of them on scan
+  hops and found on the extracted wires; the power did not rise.
+
+Release 1.0
+-----------
+
+Release 1.0 of jimma_scl is commit f416166. It is the block
 as chip integration takes it: the frozen RTL, the layout that the flow of
 that commit builds from it, and the views of that layout. A clean checkout
 builds it with ``make handoff`` and signs it off with ``make signoff``.
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` writes the set into ``build/handoff/``. The small text views
 are also committed in ``views/``, each under a first line that names
@@ -53,7 +182,7 @@ has just built (the rebuilt check).
 The integration notes (:doc:`integration`) say how the top uses them.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +206,7 @@ The two commits differ only in the run records, the renewed
 ``runs/r11_clean_signoff.rst`` and ``runs/r12_release.rst``.
 
 Own checks
-----------
+~~~~~~~~~~
 
 These targets are measured by the project's own scripts, which run after
 the whole sign-off run in ``make signoff``. Each has been seen to fail on a
@@ -111,7 +240,7 @@ bad input.
      - every figure within 1% or 0.5 ps; largest difference 0.84 ps (0.1%)
 
 Known limits of the evidence
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The kit has no LVS deck and no antenna rules. LVS traces the GDS's metal
   to the cells' pins and extracts no device, and no antenna check is made.

@@ -328,8 +328,9 @@ picoseconds more on-chip variation than the block alone. The last repair is
 on the extracted wires because detailed routing took the worst hold at FF 2
 to 4 ps below what the global routes promised once the units were placed by
 plan (run 13). Most of the padding lands on scan hops between runs, between
-clock-gate branches and on short paths near the margin: 414 buffers at the
-tree, about 650 on the global routes and 788 in the eco stage of run 13. The
+clock-gate branches and on short paths near the margin: 421 buffers at the
+tree, 570 on the global routes and 766 in the eco stage of release 1.1 (run
+15). The
 eco stage also repairs setup, 70 ps clear on the extracted wires, ahead of
 hold.
 

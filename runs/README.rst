@@ -144,3 +144,12 @@ first column.
      - 0
      - 0
      - 9,326
+   * - r15_release_1_1_signoff
+     - 019b407
+     - clean rebuild and sign-off of release 1.1, PASS
+     - +74.3
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 9,319

@@ -18,47 +18,67 @@ The specification is in [doc/](doc/): [specification](doc/specification.rst)
 
 ## Targets and results
 
-Every figure comes from run 11, the whole sign-off run of `make signoff` in a
-clean checkout of commit 871b06c (flow and RTL as at commit e749558), and from
-the project's own checks that `make signoff` runs after it, unless the row
-says otherwise. The release run (run 12, commit f416166) measured the same
-figures. Timing is at SS 0.63 V 100 C with 5% OCV and the uncertainty,
-hold also at FF, on extracted parasitics, in both modes.
+Release 1.1 is the commit that renews runs/signoff.csv from run 15; its
+release run (run 16) is recorded in the commit after it. Its figures come
+from run 15, the whole sign-off of `make signoff` in a clean checkout of
+commit 019b407 (the same RTL and flow), and from the project's own checks
+that `make signoff` runs after it, unless the row says otherwise. Timing is at SS 0.63 V 100 C with 5% OCV and the
+uncertainty, hold also at FF, on extracted parasitics, in both modes.
 
-| Target | Required | Measured |
-| --- | --- | --- |
-| Core clock, setup | 900 MHz (1.111 ns), 33 ps uncertainty | +69.0 ps worst slack (func), +278.4 ps (shift) |
-| Hold | 10 ps uncertainty, SS and FF | +10.6 ps worst slack at FF, +34.9 ps at SS |
-| Source port budgets (src_clk) | 1,000 ps in, 1,000 ps out | met (sign-off sdc, constrained, slack) |
-| Rendition port budgets (clk) | 500 ps in, 440 ps out | met; port skew 6.1 ps at SS |
-| Stall to last ingress read | within 4 core cycles | RTL assertion, never fired in the 12 bench runs; a fifth register makes it fire (project fault) |
-| Throughput, all renditions on | at least 0.9 samples per cycle | 0.9797 (960 x 540 frame, bench); 0.9949 (3840 x 2160 frame, `make long-sim` on the RTL of 7d27b49) |
-| SLVT instances | none in any database | 0 in the synthesized netlist, the placed and the final DEF |
-| RVT share | at least 30% of cells | 84.8% of 57,705 placed cells (94.5% after synthesis) |
-| Starting utilization | 52% | 52.50% at the floorplan |
-| Die area | at most 51,040 um2 (the outline fixed at RTL freeze) | 51,036 um2: die 319.488 x 159.744 um, core 315.144 x 154.44 um |
-| Static IR drop | at most 2.5% per rail, 2.0 mW per SRAM | 0.74% on VDD (5.2 mV at TT), an estimate since the SRAM model is typical only |
-| M7 kept for the top | a third of the tracks | 1,664 of 4,992 tracks (33.3%), no block shape on them |
-| Size | about 50,000 cells, 12 macros | 50,976 cells after synthesis, 57,705 placed |
-| Scan | chains of at most 500 flops | 30 chains, longest 488, shifted end to end on the final netlist |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.9% of lines, 97.7% of branches; 90% of all and 90% of control mutants caught |
-| DRC, LVS | clean | 0 DRC and router violations; LVS passes |
-| Power | (recorded) | 76.4 mW on the workload at TT |
+| Target | Required | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Core clock, setup | 900 MHz (1.111 ns), 33 ps uncertainty | +74.3 ps worst slack (func), +328.5 ps (shift) | 15, 019b407 |
+| Hold | 10 ps uncertainty, SS and FF | +13.8 ps worst slack at FF, +47.0 ps at SS | 15, 019b407 |
+| Source port budgets (src_clk) | 1,000 ps in, 1,000 ps out | met (sign-off sdc, constrained, slack) | 15, 019b407 |
+| Rendition port budgets (clk) | 500 ps in, 440 ps out | met; port skew 11.5 ps at SS | 15, 019b407 |
+| Stall to last ingress read | within 4 core cycles | RTL assertion, never fired in the 12 bench runs; a fifth register makes it fire (project fault) | 15, 019b407 |
+| Throughput, all renditions on | at least 0.9 samples per cycle | 0.9797 (960 x 540 frame, bench); 0.9949 (3840 x 2160 frame, `make long-sim` on the RTL of 7d27b49, which is the RTL of both releases) | 15, 019b407; 11, 871b06c |
+| SLVT instances | none in any database | 0 in the synthesized netlist, the placed and the final DEF | 15, 019b407 |
+| RVT share | at least 30% of cells | 85.3% of 56,746 placed cells (94.5% after synthesis) | 15, 019b407 |
+| Starting utilization | 52% | 52.50% at the floorplan | 15, 019b407 |
+| Die area | at most 51,040 um2 (the outline fixed at RTL freeze) | 51,036 um2: die 319.488 x 159.744 um, core 315.144 x 154.44 um | 15, 019b407 |
+| Static IR drop | at most 2.5% per rail, 2.0 mW per SRAM | 0.74% on VDD (5.2 mV at TT), an estimate since the SRAM model is typical only | 15, 019b407 |
+| M7 kept for the top | a third of the tracks | 1,664 of 4,992 tracks (33.3%), no block shape on them, open in the abstract | 15, 019b407 |
+| Size | about 50,000 cells, 12 macros | 50,976 cells after synthesis, 56,746 placed | 15, 019b407 |
+| Scan | chains of at most 500 flops | 30 chains, longest 488, shifted end to end on the final netlist | 15, 019b407 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.9% of lines, 97.7% of branches; 90% of all and 90% of control mutants caught | 15, 019b407 |
+| DRC, LVS | clean | 0 DRC and router violations; LVS passes | 15, 019b407 |
+| Power | (recorded) | 75.8 mW on the workload at TT | 15, 019b407 |
 
-## Release 1.0
+Release 1.1's own targets, against release 1.0 (run 11): the full table is in
+[runs/r15_release_1_1_signoff.rst](runs/r15_release_1_1_signoff.rst).
 
-Release 1.0 is commit f416166, tagged v1.0. Its release run
-(`signoff run signoff/jimma_scl.toml --release`, run 12) gave SIGNOFF PASS
-(31 checks passed; frozen, antenna and levels not applicable), after `make
-signoff` in the same clean checkout gave SIGNOFF PASS (run 11). The commits
-after it add only the record of that run.
-[doc/release.rst](doc/release.rst) lists what it contains: the hand-off set
-that `make handoff` builds (merged GDS, LEF abstract, Liberty at SS, TT and
-FF, the netlist with scan, SPEF per corner, constraints by mode, pin table),
-of which `views/` keeps the LEF, the Liberty models and the pin table, the
-sign-off verdicts, the project's own checks and the known limits of the
-evidence. [doc/integration.rst](doc/integration.rst) is written for the
-chip's integrators.
+| Target of release 1.1 | Release 1.0 (run 11, 871b06c) | Release 1.1 (run 15, 019b407) | |
+| --- | --- | --- | --- |
+| Every locked limit and goal | met | met | met |
+| Setup at SS, func / shift | +69.0 / +278.4 ps | +74.3 / +328.5 ps | met |
+| Setup at FF, func / shift | +310.6 / +608.3 ps | +308.5 / +639.2 ps | missed by 2.1 ps at FF in func (the ready network's port paths, run 13) |
+| Hold at FF and SS, both modes | +10.6 and +34.9 ps | +13.8 and +47.0 ps | met |
+| Power on the workload at TT | 76.4 mW | 75.8 mW | met |
+| Gcell edges over the 0.25-cut capacity over the macro row | 73 | 0 | met |
+| Each unit's cells inside its planned area | 2.5% to 45.1% (counted in the 1.1 areas) | 99.2% to 99.8% | met |
+| Timing models within 1% or 0.5 ps of the layout | functional mode only | functional and shift modes, largest difference 0.84 ps | met |
+| LEF abstract | 5.9 MB, implant layers | 33.8 kB, routing layers only, merged | met |
+
+## Releases
+
+Release 1.1 keeps release 1.0's RTL and outline. Each unit is placed in
+its planned area of the logic band, an ECO stage works on the routed
+layout, the outputs that also feed the block get kept buffers, and the
+hand-off gains a LEF abstract of merged obstructions on the routing layers
+only and timing models of the shift mode at SS and FF. [doc/release.rst](doc/release.rst) gives what
+changed, the figures before and after, and the known limits of the evidence.
+Run records 13 to 16 are in [runs/](runs/).
+
+Release 1.0 is commit f416166 (runs 11 and 12). Checking out commit f416166
+and running `make handoff` and `make signoff` rebuilds release 1.0; the
+commits from f322f94 on build release 1.1's layout.
+
+Both releases hand on the set that `make handoff` builds (merged GDS, LEF
+abstract, Liberty models, the netlist with scan, SPEF per corner,
+constraints by mode, pin table), of which `views/` keeps the LEF, the
+Liberty models and the pin table. [doc/integration.rst](doc/integration.rst)
+is written for the chip's integrators.
 
 The RTL has been frozen since commit 0825e8e. It changed once since, at
 7d27b49, to remove the two x sources that the equivalence reference
@@ -66,6 +86,8 @@ reported, with no change of function (proven both ways).
 
 ## Open or not checked
 
+- Setup at FF in the functional mode is 2.1 ps under release 1.0's (+308.5
+  against +310.6 ps); see the table above.
 - The kit has no LVS deck and no antenna rules, so LVS traces the GDS's
   metal to the cells' pins and extracts no device, and antennas are not
   checked. The DRC deck runs on 103 of the die's 512 windows.
@@ -76,14 +98,15 @@ reported, with no change of function (proven both ways).
 - No bench run reaches the worst case that a rendition FIFO's threshold
   guards, so a threshold one entry too high is not caught; a missing one is.
 - Five mutant survivors are argued as unobservable at the ports, not killed.
-- Global routing is over the 0.25-reduced capacity on 76 gcell edges over
-  stage 1's first macro (no overflow against the real capacity, and detailed
-  routing is clean). The units picture shows the ingress and the first
-  rendition FIFO away from where the floorplan plans them; the floorplan was
-  left as it is.
-- The hold margin at FF is 10.6 ps; hold inside the transcoder was not timed
-  flat. Release 1.0's timing models cover the functional mode only; shift
-  models at SS and FF came after it.
+- The abstract obstructs M6 and M8 over the whole block, as integrators
+  expect; OpenROAD's global router then gives the open M7 stripes no
+  capacity over the block (its detailed router crossed them cleanly in a
+  trial top), see the integration notes.
+- The resolved constraints (for tops without the sign-off helper) name other
+  reference registers than sign-off picks, and their output hold figures at
+  SS differ from the committed constraints' by up to 25 ps, both ways.
+- Hold inside the transcoder was not timed flat. The units' areas hold for
+  global placement only; the placer takes any region as a fence.
 - Output under a configuration outside the specified range is unspecified
   and not tested, beyond the barrier falling.
 
@@ -100,7 +123,8 @@ OpenROAD and ImageMagick (pictures), the ASAP7 platform of OpenROAD-flow-scripts
 | --- | --- |
 | `make ci` | the test command: sign-off function and bench checks with coverage and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off check, the floorplan, Vt, scan shift and reset checks |
 | `make synth` | flat synthesis at SS into `build/syn/` |
-| `make place`, `make cts`, `make route`, `make final` | layout stages, each saving a database in `build/pnr/` |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | layout stages, each saving a database in `build/pnr/`; eco repairs setup and hold on the routed layout's extracted wires |
+| `make place-review` | the placed layout's global-route congestion, ten worst setup paths at SS, units picture with the planned areas and congestion map, in `build/review/` |
 | `make signoff` | everything to GDS from a clean checkout, then the whole sign-off run and the project's own checks |
 | `make sim`, `make scan-sim`, `make reset-sim` | bench runs, scan shift through every chain, four-state reset check |
 | `make views` | the LEF abstract, Liberty models and pin table of the final layout in `build/handoff/`, which `views/` keeps committed |

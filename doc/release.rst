@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of jimma_scl keeps release 1.0's RTL, outline, macro row, pins
+Release 1.1 of jimma_scl is commit ea56fed. It keeps release 1.0's RTL, outline, macro row, pins
 and power grid. It changes how the logic is placed and closed, and what the
 top is handed. Release 1.0 is commit f416166; checking it out rebuilds
 release 1.0.
@@ -45,6 +45,9 @@ What changed
   jimma_scl_shift_FF.lib), with scan_en and test_mode free so that the top
   can time them against the 100 MHz shift clock. The model check compares
   both modes.
+- No macro position, channel, halo, pin position or the west column
+  changed, so no design review of the plan was due; the specification's
+  floorplan section now gives the unit areas as built.
 
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -107,10 +110,15 @@ Sign-off of release 1.1
        sign-off run, the project's own checks
      - SIGNOFF PASS, 30 checks passed; frozen, antenna, levels and record
        not applicable; own checks pass
-   * - 16 (the release commit)
+   * - 16 (commit ea56fed)
      - ``signoff run signoff/jimma_scl.toml --release``, on the build of run
        15
-     - recorded in ``runs/r16_release.rst``
+     - SIGNOFF PASS, 31 checks passed, release true; frozen, antenna and
+       levels not applicable
+
+The two commits differ only in the run records, the renewed
+``runs/signoff.csv`` and the documents. The records are
+``runs/r15_release_1_1_signoff.rst`` and ``runs/r16_release.rst``.
 
 Known limits of the evidence, besides release 1.0's below
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -559,7 +559,7 @@ What is not checked
 Project faults
 --------------
 
-Seven faults of the design's own are planted by the sign-off faults check, each
+Nine faults of the design's own are planted by the sign-off faults check, each
 in a copy of the project, and each must fail a check or a test that passes on
 the clean copy. The patches and scripts are in ``tests/faults/``, and the
 entries are at the end of ``signoff/jimma_scl.toml``.
@@ -611,6 +611,14 @@ entries are at the end of ``signoff/jimma_scl.toml``.
        src_clk chain.
      - ``scripts/check_floorplan.py``: "chain 29 spans clocks ['clk',
        'src_clk']".
+   * - abstract_obstructs_reserved_stripe
+     - A copy of the committed LEF abstract with one M7 obstruction across a
+       reserved stripe (``tests/faults/abstract_fault.py``).
+     - ``scripts/check_floorplan.py``: "OBS across a stripe at x 0.952 to
+       2.088 um".
+   * - abstract_shape_on_implant
+     - A copy of the committed abstract with one obstruction on RVTN.
+     - ``scripts/check_floorplan.py``: "on non-routing layer RVTN".
 
 The crossing search reads only the netlist, so the reset fault needs no
 layout. Its build synthesizes the faulty RTL (about 20 s) and writes the
@@ -641,6 +649,8 @@ The record run was ``signoff run signoff/jimma_scl.toml --only faults --out
 build/h_stall/so-faults`` on 2026-12-20, at commit aee6fcf with the fill run
 and its fault added and the layout then in ``build/pnr``. It printed PASS for
 the faults check, 7 of 7 items, in 324 s on a loaded machine.
+The two abstract faults came with release 1.1; run 15 caught all nine
+(faults, 9 of 9 items, 219 s).
 
 Before test=fill no run depended on the thresholds. With every threshold
 raised to its FIFO's depth all 11 earlier runs still passed, and their

@@ -153,3 +153,12 @@ first column.
      - 0
      - 0
      - 9,319
+   * - r16_release
+     - ea56fed
+     - release run of release 1.1 (--release), PASS
+     - +74.3
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 9,319

@@ -18,8 +18,10 @@ The specification is in [doc/](doc/): [specification](doc/specification.rst)
 
 ## Targets and results
 
-Release 1.1 is the commit that renews runs/signoff.csv from run 15; its
-release run (run 16) is recorded in the commit after it. Its figures come
+Release 1.1 is commit ea56fed. Its release run (`signoff run
+signoff/jimma_scl.toml --release`, run 16) gave SIGNOFF PASS (31 checks
+passed; frozen, antenna and levels not applicable), on the build of run 15
+in the same clean checkout. Its figures come
 from run 15, the whole sign-off of `make signoff` in a clean checkout of
 commit 019b407 (the same RTL and flow), and from the project's own checks
 that `make signoff` runs after it, unless the row says otherwise. Timing is at SS 0.63 V 100 C with 5% OCV and the
@@ -62,7 +64,7 @@ Release 1.1's own targets, against release 1.0 (run 11): the full table is in
 
 ## Releases
 
-Release 1.1 keeps release 1.0's RTL and outline. Each unit is placed in
+Release 1.1 (commit ea56fed) keeps release 1.0's RTL and outline. Each unit is placed in
 its planned area of the logic band, an ECO stage works on the routed
 layout, the outputs that also feed the block get kept buffers, and the
 hand-off gains a LEF abstract of merged obstructions on the routing layers

@@ -36,7 +36,12 @@ read_rtl {*}$rtl_options {*}$sources
 
 # constraints
 if {$top eq "jimma_scl"} {
-    read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+    # the layout's functional constraints, as the Makefile exports them
+    set sdc $root/constraints/func.sdc
+    if {[info exists ::env(SDC_FUNC)]} {
+        set sdc [file normalize $::env(SDC_FUNC)]
+    }
+    read_sdc -read_dir /opt/signoff $sdc
 } else {
     # A module alone, for its size: ports at a fifth of the clk period, and
     # src_clk paths bounded as in the design.

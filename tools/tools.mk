@@ -28,26 +28,27 @@ $(SYN_DIR)/units/%.v: tools/synth.tcl tools/tech.tcl $(RTL)
 	grep -h "FLOW-040" $(SYN_DIR)/units/$*.log
 	$(PYTHON) tools/cell_mix.py $@ > $(SYN_DIR)/units/$*.mix.txt
 
-# simulation: every run of the bench, with the first clock's period last
+# simulation: every run of the bench at one grade, with its clk period last
 # A run passes when the simulator exits 0 and its last line is BENCH PASS.
 BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
-$(SIM_DIR)/pass: tb/bench.f design.json $(RTL) $(wildcard tb/*.sv tb/*.v)
-	mkdir -p $(SIM_DIR)
+$(SIM_DIR)/%/pass: tb/bench.f $(LEVEL_JSON) $(RTL) $(wildcard tb/*.sv tb/*.v)
+	mkdir -p $(@D)
 	rm -f $@
-	$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
-	test -s $(SIM_DIR)/runs.txt
+	$(PYTHON) -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+	    $(LEVEL_JSON_$*) > $(@D)/runs.txt
+	test -s $(@D)/runs.txt
 	while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',_'); \
-	    $(POPPY) sim -f tb/bench.f --top $(BENCH_TOP) $$plusargs +period_ns=$(PERIOD_NS) \
-	        < /dev/null > $(SIM_DIR)/$$name.log 2>&1; \
+	    $(POPPY) sim -f tb/bench.f --top $(BENCH_TOP) $$plusargs +period_ns=$(PERIOD_NS_$*) \
+	        < /dev/null > $(@D)/$$name.log 2>&1; \
 	    status=$$?; \
-	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then \
-	        echo "pass $$plusargs"; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(@D)/$$name.log)" = "BENCH PASS" ]; then \
+	        echo "pass $* $$plusargs"; \
 	    else \
-	        echo "FAIL $$plusargs (exit $$status, $(SIM_DIR)/$$name.log)"; exit 1; \
+	        echo "FAIL $* $$plusargs (exit $$status, $(@D)/$$name.log)"; exit 1; \
 	    fi; \
-	done < $(SIM_DIR)/runs.txt
+	done < $(@D)/runs.txt
 	touch $@
 
 # one 3840 x 2160 frame in Verilator, outside CI: make long-sim
@@ -55,7 +56,6 @@ $(SIM_DIR)/pass: tb/bench.f design.json $(RTL) $(wildcard tb/*.sv tb/*.v)
 VERILATOR ?= verilator
 LONG_CASE := $(LONG_DIR)/frame2160.plan.hex
 LONG_BENCH := $(LONG_DIR)/obj/long_bench
-.PHONY: $(LONG_DIR)/pass
 
 $(LONG_CASE): tests/cases/make_cases.py $(wildcard model/*.py)
 	$(PYTHON) tests/cases/make_cases.py --long $(LONG_DIR) frame2160
@@ -66,15 +66,17 @@ $(LONG_BENCH): tb/bench.f $(RTL) $(wildcard tb/*.sv tb/*.v)
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
 	    -f tb/bench.f > $(LONG_DIR)/build.log 2>&1 || (tail -n 20 $(LONG_DIR)/build.log; exit 1)
 
-$(LONG_DIR)/pass: $(LONG_CASE) $(LONG_BENCH)
+$(LONG_DIR)/%/pass: $(LONG_CASE) $(LONG_BENCH)
+	mkdir -p $(@D)
 	rm -f $@
-	/usr/bin/time -f "run time %e s" -o $(LONG_DIR)/frame2160.time \
-	    $(LONG_BENCH) +test=frame2160 +cases=$(LONG_DIR) +period_ns=$(PERIOD_NS) +verilator+quiet \
-	    < /dev/null > $(LONG_DIR)/frame2160.log 2>&1; \
+	/usr/bin/time -f "run time %e s" -o $(@D)/frame2160.time \
+	    $(LONG_BENCH) +test=frame2160 +cases=$(LONG_DIR) +src_period_ns=$(SOURCE_PERIOD_NS) \
+	    +period_ns=$(PERIOD_NS_$*) +verilator+quiet < /dev/null > $(@D)/frame2160.log 2>&1; \
 	status=$$?; \
-	grep -h "^FIGURE\|^BENCH" $(LONG_DIR)/frame2160.log; cat $(LONG_DIR)/frame2160.time; \
-	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(LONG_DIR)/frame2160.log)" != "BENCH PASS" ]; then \
-	    echo "FAIL: frame2160 (exit $$status, $(LONG_DIR)/frame2160.log)"; exit 1; \
+	echo "frame2160 at $*: clk $(PERIOD_NS_$*) ns, src_clk $(SOURCE_PERIOD_NS) ns"; \
+	grep -h "^FIGURE\|^BENCH" $(@D)/frame2160.log; cat $(@D)/frame2160.time; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(@D)/frame2160.log)" != "BENCH PASS" ]; then \
+	    echo "FAIL: frame2160 at $* (exit $$status, $(@D)/frame2160.log)"; exit 1; \
 	fi
 	touch $@
 

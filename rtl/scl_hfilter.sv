@@ -5,7 +5,8 @@
 // The luma line is HALF + 1 samples longer than its window, so a luma row leaves as late after its input as a
 // chroma row does, and the idle gap between input rows carries over to the output.
 // The window and the phase-selected coefficient set are registered, the products are kept in carry-save form,
-// one carry-propagate add sums them with the rounding constant, and the clamp has its own stage.
+// the tree reduces them with the rounding constant to two rows, which are registered ahead of one carry-propagate
+// add, and the clamp has its own stage.
 module scl_hfilter #(
   parameter int H_TAPS = 8
 ) (
@@ -438,7 +439,9 @@ module scl_hfilter #(
 
   logic [(2*H_TAPS+1)*ACC_W-1:0] addends;
   logic [ACC_W-1:0]              tree_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ACC_W-1:0]              tree_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar k = 0; k < H_TAPS; k++) begin : g_addend
     assign addends[(2*k)*ACC_W +: ACC_W] = product_sum[k];
@@ -455,6 +458,40 @@ module scl_hfilter #(
     .carry (tree_carry)
   );
 
+  // Reduced rows
+  // The tree's two rows get a register of their own ahead of the final add.
+  // Bit 0 of the carry row is always 0, so it is not registered.
+
+  logic             reduced_valid;
+  logic             reduced_eol;
+  logic             reduced_chroma;
+  logic             reduced_frame_end;
+  logic [ACC_W-1:0] reduced_sum;
+  logic [ACC_W-1:1] reduced_carry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reduced_valid <= 1'b0;
+      reduced_eol <= 1'b0;
+      reduced_chroma <= 1'b0;
+      reduced_frame_end <= 1'b0;
+    end else begin
+      reduced_valid <= product_valid;
+      reduced_eol <= product_eol;
+      reduced_chroma <= product_chroma;
+      reduced_frame_end <= product_frame_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      reduced_sum <= tree_sum;
+      reduced_carry <= tree_carry[ACC_W-1:1];
+    end
+  end
+
+  // Final add
+
   logic             total_valid;
   logic             total_eol;
   logic             total_chroma;
@@ -468,10 +505,10 @@ module scl_hfilter #(
       total_chroma <= 1'b0;
       total_frame_end <= 1'b0;
     end else begin
-      total_valid <= product_valid;
-      total_eol <= product_eol;
-      total_chroma <= product_chroma;
-      total_frame_end <= product_frame_end;
+      total_valid <= reduced_valid;
+      total_eol <= reduced_eol;
+      total_chroma <= reduced_chroma;
+      total_frame_end <= reduced_frame_end;
     end
   end
 
@@ -480,10 +517,10 @@ module scl_hfilter #(
   logic [ACC_W-1:0] rounded;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign rounded = tree_sum + tree_carry;
+  assign rounded = reduced_sum + {reduced_carry, 1'b0};
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
+    if (reduced_valid) begin
       scaled <= rounded[ACC_W-1:8];
     end
   end

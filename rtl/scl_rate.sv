@@ -5,16 +5,16 @@
 // threshold, and the last beat brings one more sample, so a FIFO takes at most
 // LATENCY + 5 writes above its threshold. We set THRESHOLD = DEPTH - (LATENCY + 6),
 // which must be at least 1. LATENCY is the most edges from an ingress read to a
-// write here, taken from the stage depths (25 edges behind the sample that
-// completes a column, and up to 34 behind a row's last sample), plus 2.
+// write here, taken from the stage depths (26 edges behind the sample that
+// completes a column, and up to 35 behind a row's last sample), plus 2.
 
 module scl_rate #(
-  parameter int LATENCY0 = 40,
-  parameter int LATENCY1 = 74,
-  parameter int LATENCY2 = 108,
-  parameter int DEPTH0 = 54,
-  parameter int DEPTH1 = 88,
-  parameter int DEPTH2 = 122
+  parameter int LATENCY0 = 41,
+  parameter int LATENCY1 = 76,
+  parameter int LATENCY2 = 111,
+  parameter int DEPTH0 = 55,
+  parameter int DEPTH1 = 90,
+  parameter int DEPTH2 = 125
 ) (
   input  logic       clk,
   input  logic       rst,

@@ -11,7 +11,7 @@ module scl_rend_fifo #(
   input  logic [WIDTH-1:0] write_data,
   input  logic             read,
   output logic [WIDTH-1:0] head_data,
-  output logic             not_empty,
+  output logic             readable,
   output logic             at_threshold
 );
 
@@ -72,11 +72,16 @@ module scl_rend_fifo #(
 
   assign head_data = read_word[read_address];
 
-  assign not_empty = count != '0;
+  // a word is there to read at the next edge
+  assign readable = write | (count > COUNT_BITS'(1)) | ((count == COUNT_BITS'(1)) & ~read);
   assign at_threshold = count >= COUNT_BITS'(THRESHOLD);
 
   no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (write & ~read) |-> (count != COUNT_BITS'(DEPTH)))
     else $error("rendition FIFO written while full");
+
+  no_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    read |-> (count != '0))
+    else $error("rendition FIFO read while empty");
 
 endmodule

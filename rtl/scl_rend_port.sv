@@ -36,7 +36,7 @@ module scl_rend_port #(
   logic        write;
   logic [13:0] write_data;
   logic [13:0] head_data;
-  logic        not_empty;
+  logic        readable;
   logic        at_threshold;
   logic        pop;
 
@@ -64,18 +64,74 @@ module scl_rend_port #(
     .write_data   (write_data),
     .read         (pop),
     .head_data    (head_data),
-    .not_empty    (not_empty),
+    .readable     (readable),
     .at_threshold (at_threshold)
   );
 
-  // output register
-  assign pop = not_empty & (~rend_valid | rend_ready);
+  // prefetch buffer and output register
+  // The FIFO is read on a registered decision, one that leaves room for the
+  // word in the buffer even if the encoder takes nothing, so rend_ready only
+  // selects what the output register loads. A word read at an edge where the
+  // buffer is empty can go straight to the output register.
+  logic [13:0] buffer [2];
+  logic [1:0]  buffer_count;
+  logic        read_pending;
+  logic        load;
+  logic        take;
+  logic        have_word;
+  logic [13:0] next_word;
+  logic [1:0]  queued;
+
+  assign pop = read_pending;
+  assign load = ~rend_valid | rend_ready;
+  assign have_word = (buffer_count != 2'd0) | read_pending;
+  assign take = load & have_word;
+  assign next_word = (buffer_count != 2'd0) ? buffer[0] : head_data;
+  assign queued = buffer_count + {1'b0, read_pending};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= readable & (queued <= 2'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_count <= '0;
+    end else if (take) begin
+      buffer_count <= queued - 2'd1;
+    end else begin
+      buffer_count <= queued;
+    end
+  end
+
+  // Entry 0 is the older word. A word read while the output register takes
+  // one moves up behind it, else it waits in the first free entry.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      if (buffer_count == 2'd2) begin
+        buffer[0] <= buffer[1];
+      end else if (read_pending) begin
+        buffer[0] <= head_data;
+      end
+    end else if (read_pending & (buffer_count == 2'd0)) begin
+      buffer[0] <= head_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~take & read_pending & (buffer_count == 2'd1)) begin
+      buffer[1] <= head_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rend_valid <= 1'b0;
     end else begin
-      rend_valid <= pop | (rend_valid & ~rend_ready);
+      rend_valid <= have_word | (rend_valid & ~rend_ready);
     end
   end
 
@@ -86,14 +142,18 @@ module scl_rend_port #(
       rend_eol <= 1'b0;
       rend_eof <= 1'b0;
       rend_chroma <= 1'b0;
-    end else if (pop) begin
-      rend_data <= head_data[9:0];
-      rend_sof <= head_data[10];
-      rend_eol <= head_data[11];
-      rend_eof <= head_data[12];
-      rend_chroma <= head_data[13];
+    end else if (take) begin
+      rend_data <= next_word[9:0];
+      rend_sof <= next_word[10];
+      rend_eol <= next_word[11];
+      rend_eof <= next_word[12];
+      rend_chroma <= next_word[13];
     end
   end
+
+  no_buffer_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    queued <= 2'd2)
+    else $error("rendition prefetch buffer written while full");
 
   // port stall register
   always_ff @(posedge clk) begin

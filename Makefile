@@ -10,10 +10,20 @@ EQ_DIR := $(BUILD)/eq
 PNR_DIR := $(BUILD)/pnr
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC_FUNC := constraints/func.sdc
+# The layout is built once, with the 1 GHz grade's constraints; each grade is
+# signed off with its own (constraints/func.sdc at 900 MHz).
+SDC_FUNC := constraints/func_1ghz.sdc
+SDC_FUNC_900 := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 NETLIST := $(SYN_DIR)/$(DESIGN).v
-PERIOD_NS := 1.111
+# the two speed grades of the one layout, each a sign-off level of its own
+LEVELS := $(DESIGN) $(DESIGN)_1ghz
+LEVEL_JSON_$(DESIGN) := design.json
+LEVEL_JSON_$(DESIGN)_1ghz := design_1ghz.json
+LEVEL_JSON := $(foreach level,$(LEVELS),$(LEVEL_JSON_$(level)))
+PERIOD_NS_$(DESIGN) := 1.111
+PERIOD_NS_$(DESIGN)_1ghz := 1.0
+SOURCE_PERIOD_NS := 2.222
 THREADS ?= 4
 # checks that one sign-off run makes side by side; CI runs alone on its machine
 # and gives them 8
@@ -25,7 +35,7 @@ export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth units sim scan-sim reset-sim long-sim equiv equiv-place equiv-final
-.PHONY: floorplan place cts route eco final early signoff clean ci ci-function ci-scan check-place check-final pictures
+.PHONY: floorplan place cts route eco final early signoff clean ci ci-function ci-function-1ghz ci-scan check-place check-final pictures
 all: final
 
 .DELETE_ON_ERROR:
@@ -45,10 +55,10 @@ UNIT_rate := scl_rate
 units: $(foreach unit,$(UNITS),$(SYN_DIR)/units/$(unit).v)
 
 # simulation of every bench run
-sim: $(SIM_DIR)/pass
+sim: $(LEVELS:%=$(SIM_DIR)/%/pass)
 scan-sim: $(SIM_DIR)/scan/pass
 reset-sim: $(SIM_DIR)/reset/pass
-long-sim: $(LONG_DIR)/pass
+long-sim: $(LEVELS:%=$(LONG_DIR)/%/pass)
 
 # equivalence with the RTL: synthesized, placed and final netlists
 EQ_NETLIST_synth := $(NETLIST)
@@ -121,14 +131,18 @@ check-final: $(PNR_DIR)/final.odb
 
 # sign-off
 early: $(PNR_DIR)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/place.def -j $(SIGNOFF_JOBS)
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --early $(PNR_DIR)/place.def -j $(SIGNOFF_JOBS) \
+	        --out $(BUILD)/signoff/early_$$level || exit 1; \
+	done
 
-# Continuous integration: function and bench with coverage and mutants, the
-# flow through placement, equivalence of the placed netlist, the early
-# sign-off check, and the floorplan, threshold-voltage, scan and reset checks.
+# Continuous integration: function and bench with coverage and mutants at
+# 900 MHz, design and bench at 1 GHz, the flow through placement, equivalence
+# of the placed netlist, the early sign-off check at both grades, and the
+# floorplan, threshold-voltage, scan and reset checks.
 # Every step runs and prints its time, and the last line counts the steps that
 # passed and failed.
-CI_STEPS := ci-function place equiv-place early check-place ci-scan reset-sim
+CI_STEPS := ci-function ci-function-1ghz place equiv-place early check-place ci-scan reset-sim
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -147,13 +161,21 @@ ci:
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
+ci-function-1ghz:
+	signoff run signoff/$(DESIGN)_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_1ghz
+
 ci-scan:
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/place.v
 
-# The whole sign-off run, then the project's own checks of what it leaves out
-# SIGNOFF_ARGS (--record, --release) go to the sign-off run
+# The whole sign-off run of each grade, then the project's own checks of what
+# it leaves out. Both grades run even if the first fails.
+# SIGNOFF_ARGS (--record, --release) go to the sign-off runs
 signoff: $(NETLIST) $(PNR_DIR)/final.odb
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
+	failed=""; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
+	done; \
+	test -z "$$failed" || { echo "sign-off failed at:$$failed"; exit 1; }
 	$(MAKE) check-final
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) reset-sim
@@ -176,7 +198,7 @@ clean:
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 SHIFT_CORNERS := SS FF
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func func_1ghz shift
 MODEL_VIEWS := $(HANDOFF_CORNERS) $(SHIFT_CORNERS:%=shift_%)
 VIEWS := $(HANDOFF_DIR)/$(DESIGN).lef $(MODEL_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) \
     $(HANDOFF_DIR)/$(DESIGN)_pins.csv

@@ -64,6 +64,16 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[29]}]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[29]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[29]}]
 
+# scan_en and test_mode reach the flops of both clocks, so each gets its
+# budget against src_clk as well. A flop is timed only against its own clock's
+# delay on these pins: the pairs across the clocks would otherwise fall under
+# the crossing bound below, which is meant for register paths.
+set scan_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 3000 -add_delay $scan_controls
+set_input_delay {*}$outside -min 0 -add_delay $scan_controls
+set_false_path -from [get_clocks clk] -through $scan_controls -to [get_clocks src_clk]
+set_false_path -from [get_clocks src_clk] -through $scan_controls -to [get_clocks clk]
+
 # resets
 # rst_n and src_rst_n stay asynchronous in shift too: the tester holds them
 # released, so their paths keep the 1000 ps crossing bound and no hold check.

@@ -23,6 +23,12 @@ def setup_kind(start, end):
         return "horizontal product behind the coefficient mux"
     if "u_hfilter.product" in start and "u_hfilter.scaled" in end:
         return "horizontal sum of the products, rounding"
+    if "u_hfilter.window" in start and "u_hfilter.product" in end:
+        return "horizontal product behind the window register"
+    if "u_hfilter.product" in start and "u_hfilter.reduced" in end:
+        return "horizontal adder tree, to the reduced rows"
+    if "u_hfilter.reduced" in start and "u_hfilter.scaled" in end:
+        return "horizontal final add, rounding"
     if "u_vfilter.tap" in start and "u_vfilter.product" in end:
         return "vertical split product"
     if "u_linebuf" in start or "u_ram" in start:

@@ -5,10 +5,11 @@ jimma_scl is the video scaler of one 2160p60 input channel of the live
 transcoder. It reads a 4:2:0 stream from the decoder once and makes three
 renditions, 1440p, 1080p and 720p, with three scaler stages in cascade: each
 stage reads the previous stage's output. It is hardened flat on ASAP7 with
-LVT and RVT cells only (no SLVT mask), at 900 MHz, with twelve
-fakeram_256x128 macros as line buffers. What is seen at the ports is in
-:doc:`interface`. This page gives the structure, the clocking and the
-floorplan, and derives the main sizes and margins.
+LVT and RVT cells only (no SLVT mask), with twelve fakeram_256x128 macros as
+line buffers. One layout is signed off at two speed grades, 900 MHz and
+1 GHz. What is seen at the ports is in :doc:`interface`. This page gives the
+structure, the clocking and the floorplan, and derives the main sizes and
+margins.
 
 Clocks, resets and modes
 ------------------------
@@ -17,14 +18,34 @@ Clocks, resets and modes
    :header-rows: 1
 
    * - Clock
-     - Period
+     - 900 MHz grade
+     - 1 GHz grade
      - Drives
    * - clk
-     - 1.111 ns (900 MHz)
+     - 1.111 ns
+     - 1.000 ns
      - everything behind the ingress FIFO's read port
    * - src_clk
-     - 2.222 ns (450 MHz), asynchronous to clk
+     - 2.222 ns (450 MHz)
+     - 2.222 ns (450 MHz)
      - the source port and the write side of the ingress FIFO
+
+src_clk is asynchronous to clk at both grades. Each grade is a sign-off level
+of its own: ``jimma_scl`` at 900 MHz, with the limits of the requirements, and
+``jimma_scl_1ghz`` at 1 GHz. The 1 GHz level keeps the same limits except for
+the clk period, 2.22 mW per SRAM in the IR-drop check (the macros are accessed
+11% more often), a throughput floor of 0.81 samples per cycle and a power goal
+of its own.
+
+There is one layout. It is built, synthesis included, with the 1 GHz
+constraints (``constraints/func_1ghz.sdc``), and each level is signed off with
+its own functional constraints, ``constraints/func.sdc`` at 900 MHz. The two
+files differ only in the clk period and in the budget of the scan ports on
+clk, which is 30% of the period (334 and 300 ps). The port budgets stay in
+picoseconds, because they describe the neighbours' delays and not a share of
+our period, and so do the setup and hold uncertainty (33 and 10 ps) and the
+1.0 ns bound on the crossings between the clocks. The shift constraints
+(``constraints/shift.sdc``) serve both grades.
 
 There are two modes. In ``func`` the clocks run at their rates, with scan_en
 and test_mode at 0. In ``shift`` both clock ports run at 10 ns (100 MHz),
@@ -76,8 +97,8 @@ Units
      - 3
    * - Rate matcher
      - u_rate
-     - three rendition FIFOs, the port registers and the first two
-       ready-network registers
+     - three rendition FIFOs with their prefetch buffers, the port
+       registers and the first two ready-network registers
      - none
 
 The stage is one module, scl_stage, with its macro count and maximum output
@@ -94,12 +115,15 @@ and chroma. The stages never stall inside a frame.
 The horizontal filter keeps H_TAPS samples per component (Y, Cb and Cr). A
 phase accumulator with a 16-bit fraction steps once per output position, and
 on a chroma row once per Cb/Cr pair. Its top four fraction bits pick one of 16
-phases, which are stored as eight mirror-symmetric sets. The selected set is
-registered before the multipliers, the products stay in carry-save form
-until the adder tree, and the adder tree does the one carry-propagate add,
-so the coefficient mux, the multipliers, the adder tree and the round/clamp
-each have their own register stage. H_TAPS is the sizing parameter, planned
-at 6 and allowed from 4 to 8.
+phases, which are stored as eight mirror-symmetric sets. The window and the
+selected set are registered before the multipliers. Each product is kept in
+carry-save form, as a sum row and a carry row. The adder tree reduces the
+products' rows and the rounding constant to two rows again, and these reduced
+rows are registered ahead of the one carry-propagate add. The coefficient
+mux, the multipliers, the adder tree, the final add and the clamp therefore
+each end in a register. The reduced-row register came with the 1 GHz grade
+and adds one cycle to every stage. H_TAPS is the sizing parameter, planned at
+6 and allowed from 4 to 8.
 
 The vertical filter has 4 taps and the same 16-phase, 8-set table. Its line
 buffer stores, for each group of four output columns, the three earlier rows
@@ -170,19 +194,86 @@ register at the east edge, a register at mid-die, the OR register beside the
 ingress and the read-enable register. A stall therefore stops the reads within
 four clk cycles, which an RTL assertion checks.
 
+Rendition port
+~~~~~~~~~~~~~~
+
+Each port has an input register, its FIFO, a two-entry prefetch buffer, the
+output register and the port stall register. rendN_ready may arrive 500 ps
+after the clock edge (the port's input budget). At 1 GHz that leaves too
+little of the cycle for release 1.1's port, in which rendN_ready decided the
+FIFO read and the output register loaded the word read (15 levels). The FIFO
+is therefore read on a decision registered one edge ahead, and the word read
+either goes straight to the output register or waits in the buffer. A read is
+decided only when the buffer and the word being read now hold at most one
+word together, so the buffer has room for the word in flight even if the
+encoder takes nothing. rendN_ready then only selects what the output
+register and the buffer load. The output register loads whenever it is empty
+or its beat is taken, with the older buffered word, or with the word being
+read if the buffer is empty. The port stall register still samples
+rendN_valid and rendN_ready at the pins, so the ready network keeps its four
+registers.
+
+.. list-table:: Registers of one rendition port
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Register
+     - Bits
+     - Next value
+   * - write, write_data
+     - 1 + 14
+     - the stage's sample and flags, written while the rendition is enabled
+   * - FIFO storage and count
+     - DEPTH x 14
+     - written by the input register, read by read_pending
+   * - read_pending
+     - 1
+     - a word is readable at the next edge, and buffer_count + read_pending
+       is at most 1
+   * - buffer[0], buffer[1]
+     - 2 x 14
+     - the words read ahead, entry 0 the older; a word read while the output
+       register takes one moves up behind it
+   * - buffer_count
+     - 2
+     - words in the buffer, 0 to 2
+   * - rend_valid, rend_data and flags
+     - 1 + 14
+     - loaded when rend_valid is low or rendN_ready is high; valid is high
+       after an edge at which a word was buffered or being read, or the beat
+       was not taken
+   * - port_stall
+     - 1
+     - rend_valid and not rendN_ready, or the FIFO at its threshold
+
+The FIFO reports a word readable at the next edge, counting the write and the
+read at this one (``readable`` in ``scl_rend_fifo.sv``). A word written into
+the empty FIFO of an idle port therefore reaches rendN_valid at the next
+edge, as it did before the buffer, which was checked in every bench run at
+both grades. A beat
+is taken at every edge with rendN_valid and rendN_ready high, never twice, and
+an encoder that is always ready gets one word per cycle. Assertions check that
+the buffer never holds more than two words and that the FIFO is never read
+while empty.
+
+FIFO depths
+~~~~~~~~~~~
+
 Each rendition FIFO must absorb everything in flight when stall rises. Its
 depth is the latency from an ingress FIFO read to that FIFO's write, plus the
 four ready-network cycles, plus two.
 
-The latency is counted in cycles from an ingress FIFO read to a write of any
-sample of that beat into rendition FIFO N, or of a sample that the beat
-releases. It was measured by stopping the reads at random points in every
-bench run, and derived from the pipeline: three cycles from the read to the
-beat's last sample into stage 1, at most 34 cycles per stage from a row's last
-sample to its last output, and one cycle into the rate matcher. The larger
-figure plus two is used. A FIFO takes at most LATENCY + 5 writes after its
+The latency is counted in cycles from an ingress FIFO read to the write into
+rendition FIFO N of any sample of that beat, or of a sample that the beat
+releases. It is derived from the pipeline: three cycles from the read to the
+beat's last sample into stage 1, at most 35 cycles per stage from a row's last
+sample to its last output, and one cycle into the rate matcher. The 35 cycles
+were 34 before the horizontal filter's reduced-row register. LATENCY is the
+derived figure plus two. A FIFO takes at most LATENCY + 5 writes after its
 threshold is crossed (four ready-network cycles and the second sample of the
-last beat), so its threshold is DEPTH - (LATENCY + 6).
+last beat), so its threshold is DEPTH - (LATENCY + 6). The depths are set so
+that every threshold is 8, and an elaboration check in ``scl_rate.sv`` stops
+a depth that leaves a threshold below 1.
 
 .. list-table:: Rendition FIFOs (14 bits: sample, sof, eol, eof, chroma)
    :header-rows: 1
@@ -194,67 +285,117 @@ last beat), so its threshold is DEPTH - (LATENCY + 6).
      - DEPTH
      - Threshold
    * - 0
-     - 37
      - 38
-     - 40
-     - 54
+     - 39
+     - 41
+     - 55
      - 8
    * - 1
-     - 62
-     - 72
+     - 64
      - 74
-     - 88
+     - 76
+     - 90
      - 8
    * - 2
-     - 87
-     - 106
-     - 108
-     - 122
+     - 90
+     - 109
+     - 111
+     - 125
      - 8
 
-The bound counts samples, and every sample in flight sits in one pipeline
-register, so the held row-end samples that a frame end releases while stall
-is high are inside it too. The most writes seen after a forced stall over all
-bench runs were 30, 39 and 35.
+The measured figures come from the simulator, with a copy of the testbench
+that forced the stall register high for 250 cycles at random points of all
+twelve bench runs and took the cycles from the last ingress read before each
+stop to the last write into each FIFO during it. More than half of the stops
+were made right after the read of a line's last beat, which releases the
+longest tail. The earlier measurement stopped the reads at random points
+only. A stop counts only if the ingress was reading a frame up to it (its last
+read at most two cycles earlier), because during a flush or across a reset
+the writes would be charged to an old read. About 3,600 stops at 900 MHz and
+2,500 at 1 GHz (src_clk at 2.222 ns) gave the same figures at both grades,
+and the same probe on release 1.1's RTL gives that release's 37, 62 and 87.
+
+A frame end is the one case that takes longer. The vertical filter holds a
+row's last sample until another emitting row starts or the frame is over. At
+a frame end that needs no flush rows, the flush sequencer's two waits of 16
+cycles, which stall does not pause, release it. In test=config a stop right
+after an eof beat saw that sample reach rend0 61 cycles after the read, and
+stage 2's row that it completed reach rend1 95 cycles after it. The bound
+counts samples, and every sample in flight sits in one pipeline register, so
+the held row-end samples that a frame end releases while stall is high are
+inside it too. The most writes seen after a forced stall, counted from the
+edge at which it holds the reads, were 39, 64 and 83 at 900 MHz and 39, 64
+and 82 at 1 GHz, below LATENCY + 5 (46, 81 and 116). test=fill gave the most
+for rend1 and rend2, because its steps of 1.0 keep a sample in nearly every
+pipeline register. The 30, 39 and 35 given here before were taken before
+test=fill existed.
 
 Timing budget
 -------------
 
-At the slow corner (SS, 0.63 V, 100 C) with 5% OCV, one pipeline stage of
-logic has about 820 ps:
+The budget of one pipeline stage is worked out the same way at both grades,
+at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Every term but one is a
+fixed number of picoseconds and adds up to 261 ps. The late derate on the data
+path is 5% of the logic itself, so the logic left is (period - 261) / 1.05:
 
 .. list-table::
    :header-rows: 1
 
-   * - Term
-     - ps
+   * - Term (ps)
+     - 900 MHz
+     - 1 GHz
    * - clk period
      - 1,111
+     - 1,000
    * - setup uncertainty
      - -33
-   * - RVT scan flop: clock to QN (about 100) and setup (about 30)
-     - -130
+     - -33
+   * - RVT scan flop (SDFHx1): clock to QN (about 105) and setup (about 35)
+     - -140
+     - -140
    * - clock skew at the leaves
      - -30
-   * - late derate, 5% of about 800 ps of data path
+     - -30
+   * - late derate on the data path, 5% of the logic
      - -40
+     - -35
    * - derate on the non-common clock path (5% of about 300 ps insertion,
        both sides)
      - -30
+     - -30
    * - wire allowance after placement
      - -28
+     - -28
    * - left for logic
-     - 820
+     - 810
+     - 704
+
+Up to release 1.1 the 900 MHz budget took 130 ps for the flop (clock to QN
+about 100, setup about 30) and left 820 ps. That was low for a flop that stays
+RVT. For clock and data slews of 20 to 40 ps and loads of 3 to 6 fF the
+kit's SS library gives SDFHx1 95 to 125 ps from clock to QN and 27 to 37 ps
+of setup, and the first review (R9) had counted 135 to 145 ps. Both columns
+now take 140 ps, so the 900 MHz column loses 10 ps.
+
+A path's delay does not depend on the period, so at 1 GHz every single-cycle
+path in clk has exactly 111 ps less slack than at 900 MHz. The logic budget
+shrinks by only 106 ps, because the derate shrinks with the logic. Release 1.1
+met 900 MHz with +74.3 ps, and its two known tight paths were within about
+10 ps of that, both already on LVT. Each got an RTL change for the 1 GHz
+grade: the rendition port reads its FIFO on a registered decision, so
+rendN_ready drives only the load selects of the output register and the
+buffer, and the horizontal adder tree ends in the reduced-row register ahead
+of the final add.
 
 A 10 x 10 product with its carry-propagate add takes about 800 ps at SS with
-LVT cells, so each product is kept in carry-save form and the one
-carry-propagate add of each filter sits in the adder-tree stage. The
-coefficient mux, the multipliers, the adder tree and the round/clamp each
-have their own register stage. Macro read data (218 ps clock to output,
-derated 10% because the macro has a typical view only) reaches a register
-right after the bank mux. Crossings between clk and src_clk are bounded by
-set_max_delay of 1.0 ns with no hold check, and there are no multicycle or
-false paths inside one clock.
+LVT cells, so each product is kept in carry-save form. The horizontal filter's
+one carry-propagate add has its own stage after the reduced rows, and the
+coefficient mux, the multipliers and the clamp have theirs. Macro read data
+(218 ps clock to output, derated 10% because the macro has a typical view
+only) reaches a register right after the bank mux. Crossings between clk and
+src_clk are bounded by set_max_delay of 1.0 ns with no hold check, which is
+still within one clk period at 1 GHz, and there are no multicycle or false
+paths inside one clock.
 
 The macros' clock branch leads the register tree. The lead is set at FF,
 where the fakeram needs 50 ps of hold on every input, aiming at 60 ps with a
@@ -475,5 +616,5 @@ their own M5 grid joined to their M4 supply pins. Vias between M6 and M7 use a
 need.
 
 Static IR drop is held to 2.5% per rail at the power corner, with 2.0 mW added
-for each SRAM. The block takes the whole 2.5% from its M9 pins down; the drop
+for each SRAM at 900 MHz and 2.22 mW at 1 GHz. The block takes the whole 2.5% from its M9 pins down; the drop
 of the chip grid above the block adds to it and must be budgeted by the top.

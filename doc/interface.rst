@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      - \-
-     - core clock, 900 MHz
+     - core clock, 900 MHz or 1 GHz (speed grade)
    * - rst_n
      - in
      - 1
@@ -395,7 +395,11 @@ raises ready.
 Every rendition port always drains what its FIFO holds, whatever its enable.
 
 With all renditions enabled and every encoder always ready, the block reads
-at least 0.9 source samples per clk cycle over a frame.
+at least 810 M source samples per second over a frame. That is 0.9 samples
+per clk cycle at 900 MHz and 0.81 at 1 GHz. The source port (450 MHz, two
+samples a beat) caps intake at 0.9 samples per clk cycle at 1 GHz, and the
+frame barrier brings a 2160p frame to about 0.899, so the bound is stated in
+samples per second and not per cycle.
 
 Resets
 ------

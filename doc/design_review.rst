@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice before and during the design work, by reading it
-against the requirements and working concrete cases through it. Each fault
-that was shown with a failing case is listed here with its fix and the test or
-run that covers it. Bench runs are named by their plusargs (see
-:doc:`verification`).
+against the requirements and working concrete cases through it, and once more
+when release 1.2 added the 1 GHz grade. Each fault that was shown with a
+failing case is listed here with its fix and the test or run that covers it.
+Bench runs are named by their plusargs (see :doc:`verification`).
 
 First review
 ------------
@@ -149,3 +149,86 @@ Second review
        the barrier is never set.
      - test=core_reset (a frame with no packet after the reset, then a packet
        and a frame that must match the model)
+
+Speed-grade review
+------------------
+
+The plan's 1 GHz grade (release 1.2) was read against the requirements and
+the whole plan, with the budgets and limits at the new grade worked through
+again. Levels are named by their sign-off names, ``jimma_scl`` at 900 MHz and
+``jimma_scl_1ghz`` at 1 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Registering rendN_ready at the pin breaks valid/ready. With ready high
+       at edges k and k + 1, beat A is taken at k, but a port that sees only
+       the registered ready still shows A, and the encoder takes it again at
+       k + 1. Avoiding that means valid every other cycle (0.5 a cycle at
+       the port, about 0.82 end to end). Feeding the registered ready to the
+       stall register too would make the ready network five deep.
+     - high
+     - A two-entry prefetch buffer, filled from the FIFO on a registered
+       decision that always leaves room for the word in flight. rendN_ready
+       drives only the load selects of the output register and the buffer,
+       and the stall register, which still samples valid and ready at the
+       pin. The network stays four registers deep, and the four-cycle bound
+       is checked again, not derived again.
+     - every bench run at both levels (test=stalls: random encoder ready and
+       an encoder that waits for valid; bit-exact streams at every port);
+       the RTL assertion stall_bound; the fault beat_taken_twice
+       (``tests/faults/beat_taken_twice.patch``), caught by test=stalls
+       +seed=1 at both levels
+   * - G2
+     - The IR drop at 1 GHz counted the SRAMs at their 900 MHz power. Each is
+       accessed 11% more often, about 2.22 mW, so 2.0 mW understates the drop
+       along the macro row.
+     - medium
+     - The 1 GHz level counts 2.22 mW per SRAM. Release 1.1's 0.74% per rail
+       gives about 0.86% expected, against 2.5%.
+     - sign-off ir at jimma_scl_1ghz, with 2.22 mW per SRAM
+   * - G3
+     - The added latency could leave a threshold of zero. A depth of at least
+       LATENCY + 6 allows a threshold of 0, which holds the source for good,
+       and the extra adder-tree register adds 1, 2 and 3 cycles to the
+       bounds of rend0 to rend2.
+     - medium
+     - Depths of 55, 90 and 125 for LATENCY of 41, 76 and 111, so every
+       threshold stays 8. The elaboration check stays, and the latency table
+       is derived and measured again.
+     - the elaboration check g_depth_check in ``rtl/scl_rate.sv``;
+       test=fill, highest fills 40, 65 and 92 at jimma_scl and 40, 67 and 92
+       at jimma_scl_1ghz (sign-off bench runs); the latency table of the
+       specification
+   * - G4
+     - The throughput bound does not carry over to 1 GHz, and the bench
+       cannot time the source right. With a 450 MHz source intake is at most
+       0.9 samples per 1 ns cycle, and the frame barrier brings a 2160p frame
+       to about 0.899. The bench derived src_clk from the clk period, so at
+       1 GHz it ran the source at 500 MHz.
+     - low
+     - The requirement is 810 M samples/s, 0.9 per cycle at 900 MHz and 0.81
+       at 1 GHz. The bench takes the source period as +src_period_ns (twice
+       the clk period plus 2 ps without it) and checks 810 M samples/s, and
+       the 1 GHz level runs every bench run at 1.0 and 2.222 ns.
+     - the bench and power checks at jimma_scl_1ghz and its throughput goal
+       of 0.81 (test=workload: 0.8968 at 1 GHz, 0.9797 at 900 MHz)
+   * - G5
+     - The budget understated the flop overhead. The grade's budget took
+       130 ps, as the specification's 900 MHz table did, while an RVT scan
+       flop costs about 140 ps at SS. 704 ps are left and not 715, so a path
+       planned at 710 ps would fail.
+     - low
+     - A budget of 704 ps with 140 ps for the flop, which the 900 MHz table
+       of the specification now takes too (810 ps left there). Both known tight paths got their
+       RTL change from the start: the prefetch buffer at the rendition port
+       and the reduced-row register in the horizontal filter.
+     - placed timing at SS before routing; sign-off setup slack at
+       jimma_scl_1ghz

@@ -3,8 +3,9 @@ Verification
 
 jimma_scl is verified at its ports by one self-checking testbench
 (``tb/jimma_scl_tb.sv``) against a reference model written from the interface
-specification (``model/scl_model.py``). The model turns a sequence of source
-beats and resets into the exact sample stream of each rendition. A generator
+specification (``model/scl_model.py``), at each of its two speed grades.
+The model turns a sequence of source beats and resets into the exact sample
+stream of each rendition. A generator
 runs the model and writes, for each bench run, the source beats, a plan of
 resets and encoder behaviour, and the expected streams. The bench drives the
 design from these files and compares every transfer at the three rendition
@@ -70,9 +71,22 @@ Test plan
 ---------
 
 A run is selected with ``+test=NAME`` and ``+seed=N`` (1 when not given). The
-seed changes the random encoder behaviour and the phase of src_clk against
-clk. The expected streams do not depend on either. The bench reads the files
-of the run from ``tests/cases`` unless ``+cases=DIR`` names another folder.
+seed moves the phase of src_clk against clk. It was meant to change the random
+encoder behaviour too, but the encoder model seeds the random generator of its
+initial block, while its draws come from another process, whose generator the
+seed never reaches. The simulator and Verilator both behave so, as
+SystemVerilog specifies, and the random ready pattern is the same for every
+seed. The expected streams do
+not depend on the seed. The bench reads the files of the run from
+``tests/cases`` unless ``+cases=DIR`` names another folder.
+
+``+period_ns=NS`` sets the clk period (1.111 when not given) and
+``+src_period_ns=NS`` that of src_clk. Without the second, src_clk runs at
+twice the clk period plus 2 ps, so that the phase drifts, as it did before
+the setting existed. Each half period is rounded to whole picoseconds
+(1.111 ns is simulated as 1.112 ns), so the throughput bound is taken at the
+nominal period. The 1 GHz level runs every run with ``+period_ns=1.0
++src_period_ns=2.222``, so the source port keeps its own 450 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +100,9 @@ of the run from ``tests/cases`` unless ``+cases=DIR`` names another folder.
      - One 960 x 540 frame through all three stages with every encoder
        always ready and the source at full rate. Prints
        FIGURE source_samples_per_cycle, from the first accepted beat of the
-       frame to its last eof, and fails below 0.9.
+       frame to its last eof, and fails below 810 M samples/s: 0.9 per
+       cycle at 1.111 ns and 0.81 at 1.0 ns. A failure gives the per-cycle
+       figure and the rate.
      - R1, R6, R12
      -
    * - test=fullwidth
@@ -157,15 +173,17 @@ of the run from ``tests/cases`` unless ``+cases=DIR`` names another folder.
        source. Near the point where the fill crosses the threshold with the
        pipeline full, ready is held low for 400 cycles, so everything in
        flight lands in the FIFO, and then kept high until the port runs
-       dry. That burst, less the sample in the output register, is the
-       FIFO's fill at the release. The run prints
-       FIGURE rendN_fifo_fill and fails above THRESHOLD + LATENCY + 5 of the
-       specification (53, 87 and 121).
+       dry. That burst, less the sample in the output register, is what the
+       FIFO and the port's prefetch buffer held at the release. The run
+       prints FIGURE rendN_fifo_fill and fails above 53, 87 and 121, the
+       bench's own bounds (THRESHOLD + LATENCY + 5 of release 1.1's FIFOs).
      -
      -
 
-R9, R10 and R11 are timing and layout findings. They are covered by the
-sign-off runs, not by this bench.
+Of the speed-grade review, G1 is covered by test=stalls and by the
+bit-exact compare of every run, G3 by test=fill and G4 by test=workload, each
+at both levels. R9, R10, R11, G2 and G5 are timing and layout findings. They
+are covered by the sign-off runs, not by this bench.
 
 What is checked
 ---------------
@@ -221,8 +239,14 @@ Runs
 The twelve runs below are those of the sign-off bench check, which builds the
 bench in Verilator and requires BENCH PASS as the last line of each run.
 Verilator prints its own summary after that line, and the check does not read
-it. The times were taken in Verilator on one thread, with the build (about
-20 s) not counted.
+it. Each level has its own set: ``design.json`` runs them at 1.111 ns with
+src_clk derived from clk, and ``design_1ghz.json`` adds
+``+src_period_ns=2.222`` to every run, which the 1 GHz level runs at 1.0 ns.
+``make sim`` runs both sets in the simulator, in a folder per level.
+
+The cycles and times in the table are release 1.1's at 900 MHz and were
+taken in Verilator on one thread, with the build (about 20 s) not counted.
+They have not been taken again for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -270,19 +294,31 @@ it. The times were taken in Verilator on one thread, with the build (about
 Together they take about 35 s on an idle machine, against the 40 s that the
 sign-off bench check allows for all runs; under a full load they came to
 39 s. Twelve is the most runs that the check takes. The workload run prints
-FIGURE source_samples_per_cycle 0.9797.
+FIGURE source_samples_per_cycle 0.9797 at 900 MHz and 0.8968 at 1 GHz on
+release 1.2's RTL.
+
+At 1 GHz the runs are longer in clk cycles, because the source is slower
+against clk. In the simulator on release 1.2's RTL the workload takes 869,473
+cycles against 796,066 at 900 MHz, and test=fullwidth 186,964 against
+171,185, both about 9% more, while the other runs grow by 4% or less. The
+1 GHz set therefore has the least room in the check's 40 s.
 
 Continuous integration
 ----------------------
 
-``make ci``, which ``.ci/run`` calls, runs seven steps and ends with a count
-of those that passed and failed. From RTL freeze on, the first step judges
-coverage too. Sign-off runs side by side the checks of one step, and CI gives
-them 8 jobs (``SIGNOFF_JOBS``), while the flow through placement keeps its
+``make ci``, which ``.ci/run`` calls, runs eight steps and ends with a count
+of those that passed and failed. The first step checks lock, design, bench
+and mutants at 900 MHz, and coverage too from RTL freeze on. The second
+(ci-function-1ghz) checks lock, design and bench at 1 GHz, and the early
+sign-off check of the placement runs at both levels. Sign-off runs side by
+side the checks of one step, and CI gives them 8 jobs (``SIGNOFF_JOBS``),
+while the flow through placement keeps its
 pinned 4 threads. Mutants are most of the time: every mutant repeats the
 bench runs. Nothing ran twice, so no check was dropped to save time. Times
 are wall-clock seconds in a fresh clone with an empty HOME, on a shared
-machine (the second also ran beside a whole sign-off run).
+machine (the second also ran beside a whole sign-off run). They are release
+1.1's, from before the 1 GHz step and the second early check, and CI has not
+been timed again for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +356,10 @@ Full-size frame
 
 One 3840 x 2160 frame is run outside CI with ``make long-sim``. The target
 writes the case into ``build/long/``, builds the same bench in Verilator there
-and runs it with ``+test=frame2160 +cases=build/long``. As in the workload run,
-every rendition is enabled, every encoder is always ready and the source runs
-at full rate. The stages scale the frame to 2560 x 1440, 1920 x 1080 and
+and runs it with ``+test=frame2160 +cases=build/long`` once for each grade,
+with that grade's clk period and src_clk at 2.222 ns, in a folder per level.
+As in the workload run, every rendition is enabled, every encoder is always
+ready and the source runs at full rate. The stages scale the frame to 2560 x 1440, 1920 x 1080 and
 1280 x 720, with steps of 1.5, 4/3 and 1.5 and centred phases. The frame has
 6,220,800 source beats, and the three expected streams hold 5.5, 3.1 and 1.4
 million samples. Its watchdog allows one clk cycle per source sample and per
@@ -331,8 +368,11 @@ other runs allow four.
 
 The run below was made on commit 6e8b346 and made again on the RTL of commit
 7d27b49, the RTL of release 1.0, with the same figures and cycle count (450 s
-the second time). Times are from a shared machine, on which the workload run
-took 30 s instead of 19.2 s.
+the second time), at 900 MHz with src_clk derived from clk. Times are from a
+shared machine, on which the workload run took 30 s instead of 19.2 s. The
+frame has not been run on release 1.2's RTL, at either grade. At 1 GHz the
+source port caps intake at 0.9 samples per cycle, and the frame barrier is
+expected to bring the frame to about 0.899.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +402,10 @@ six survivors. Each was followed to the ports. One is now caught. The other
 five change nothing that the specification fixes at the ports, or nothing
 that a two-state simulation can show. Run 11, on the release RTL of commit
 7d27b49 with the fill run added, left the same five, with 109 now numbered
-110 (90% of all mutants and 90% of control mutants caught).
+110 (90% of all mutants and 90% of control mutants caught). Neither the
+mutant check nor the coverage check has been run on release 1.2's RTL, whose
+rendition port and horizontal filter are new, so these figures and the
+mutant numbers below are run 11's. CI runs both at 900 MHz only.
 
 .. list-table::
    :header-rows: 1
@@ -456,9 +499,10 @@ before it):
      - Source
      - Change
    * - x MemRead
-     - ``scl_rend_fifo.sv`` line 60. The rendition FIFOs hold 54, 88 and
-       122 entries behind a 6- or 7-bit read address, and a read past the
-       end was x until the guard behind it gave 0.
+     - ``scl_rend_fifo.sv`` line 60. The rendition FIFOs held 54, 88 and
+       122 entries (55, 90 and 125 since release 1.2) behind a 6- or 7-bit
+       read address, and a read past the end was x until the guard behind it
+       gave 0.
      - The read goes through a mux over every address code, with 0 past the
        last entry.
    * - x Const
@@ -553,16 +597,26 @@ What is not checked
   and the bench source always holds it.
 - src_ready after a core reset is not checked beyond the normal flow, since
   it falls only by backpressure.
-- The clocks run at one ratio (src_clk at twice the clk period plus 2 ps, so
-  the phase drifts). The scan ports are held at 0.
+- The clocks run at one ratio per level: at 900 MHz src_clk runs at twice
+  the clk period plus 2 ps, so the phase drifts, and at 1 GHz at 2.222 ns
+  against 1.0 ns. The scan ports are held at 0.
+- The seed moves only the phase of src_clk, so the two seeds of test=stalls
+  give the encoders the same random ready pattern.
+- The rendition port's prefetch buffer is seen only through the ports. Its
+  two assertions (no more than two words queued, no read of an empty FIFO)
+  hold in every run, and the fill that test=fill measures counts the buffer
+  together with the FIFO.
 
 Project faults
 --------------
 
-Nine faults of the design's own are planted by the sign-off faults check, each
-in a copy of the project, and each must fail a check or a test that passes on
-the clean copy. The patches and scripts are in ``tests/faults/``, and the
-entries are at the end of ``signoff/jimma_scl.toml``.
+Ten faults of the design's own are planted by the sign-off faults check at
+each level, each in a copy of the project, and each must fail a check or a
+test that passes on the clean copy. The patches and scripts are in
+``tests/faults/``. The four bench faults stand at the end of each level's
+configuration (``signoff/jimma_scl.toml`` and
+``signoff/jimma_scl_1ghz.toml``), each naming that level's run, and the
+other six in ``signoff/jimma_scl_layout.toml``, which both include.
 
 .. list-table::
    :header-rows: 1
@@ -577,6 +631,14 @@ entries are at the end of ``signoff/jimma_scl.toml``.
      - bench, test=stalls +seed=1: the RTL assertion stall_bound, "ingress
        FIFO read more than four cycles after a rendition port stall". It
        fired in 8 of the 11 runs that stood before test=fill.
+   * - beat_taken_twice
+     - The output register of each rendition port loads on a registered
+       copy of rendN_ready, so a beat taken at one edge is still presented
+       at the next and taken again (``rtl/scl_rend_port.sv``).
+     - bench, test=stalls +seed=1 at both levels. At 900 MHz "rend0: valid
+       or sample changed before ready (had 0493, now valid 1 0071)". At
+       1 GHz the repeated beat itself fails first: "rend0: got data 147 sof
+       1 ... expected data 113 sof 0 ... at position 1 of the frame".
    * - barrier_never_falls
      - The ingress stays in its barrier state after all three stages have
        reported their flush (``rtl/scl_ingress.sv``).
@@ -650,54 +712,77 @@ build/h_stall/so-faults`` on 2026-12-20, at commit aee6fcf with the fill run
 and its fault added and the layout then in ``build/pnr``. It printed PASS for
 the faults check, 7 of 7 items, in 324 s on a loaded machine.
 The two abstract faults came with release 1.1; run 15 caught all nine
-(faults, 9 of 9 items, 219 s).
+(faults, 9 of 9 items, 219 s). The faults check has not been run on release
+1.2, with its ten faults at each level. The failures of beat_taken_twice
+quoted above were seen in the simulator, on a patched copy of the RTL.
 
 Before test=fill no run depended on the thresholds. With every threshold
 raised to its FIFO's depth all 11 earlier runs still passed, and their
-fullest FIFOs held 27 of 54, 25 of 88 and 20 of 122 entries. In test=fill a
-paced encoder drains one sample in two while samples arrive at the source
-rate, so without a threshold rend0's FIFO overflows within its first output
-row. Through the ports the run reaches the fills below. An edited copy of the
-testbench that read the FIFO counts inside the design saw the same figures as
-the highest of the whole run.
+fullest FIFOs held 27, 25 and 20 entries (of 54, 88 and 122 then). In
+test=fill a paced encoder drains one sample in two while samples arrive at
+the source rate, so without a threshold rend0's FIFO overflows within its
+first output row. Through the ports the run reaches the fills below.
+
+On release 1.1's RTL an edited copy of the testbench that read the FIFO
+counts inside the design saw the same figures as the highest of the whole
+run. Since release 1.2 the burst that the bench counts also holds the words
+in the port's prefetch buffer. The same copy now sees the FIFOs at most at
+38, 63 and 90 entries at 900 MHz (38, 65 and 90 at 1 GHz), and the FIFO and
+buffer together at the fills below, so the bench's figure can read up to two
+above the FIFO's own fill, which errs on the safe side.
 
 .. list-table::
    :header-rows: 1
 
    * - Rendition
-     - Highest fill
-     - Bound (THRESHOLD + LATENCY + 5)
+     - Highest fill, 900 MHz
+     - Highest fill, 1 GHz
+     - Bench bound
+     - THRESHOLD + LATENCY + 5
      - DEPTH
    * - 0
      - 40
+     - 40
      - 53
      - 54
+     - 55
    * - 1
      - 65
+     - 67
      - 87
-     - 88
-   * - 2
+     - 89
      - 90
+   * - 2
+     - 92
+     - 92
      - 121
-     - 122
+     - 124
+     - 125
 
-The hold points were chosen by trying offsets across the first two output
-rows and keeping the one with the highest fill for each rendition. The fills
-stay 13, 22 and 31 below the bound. The bound allows for LATENCY + 5 writes
-above the threshold, with LATENCY taken from a row's last samples behind the
-longest tail of every stage plus two edges, and a steady row at step 1.0 has
-fewer samples in flight than that.
+The bench's bounds are constants of the testbench, set from release 1.1's
+FIFOs (LATENCY of 40, 74 and 108), and did not change with the deeper
+FIFOs. The specification's bound is now higher by 1, 2 and 3, so the bench's
+is the tighter one. The hold points were chosen on release 1.1's RTL by
+trying offsets across the first two output rows and keeping the one with the
+highest fill for each rendition, and were not chosen again for release 1.2.
+The fills stay 13, 22 and 29 below the bench's bounds at 900 MHz, and 13, 20
+and 29 at 1 GHz. The bound allows for LATENCY + 5 writes above the
+threshold, with LATENCY taken from a row's last samples behind the longest
+tail of every stage plus two edges, and a steady row at step 1.0 has fewer
+samples in flight than that.
 
 A threshold one entry too high (THRESHOLD + 1 on rend0, the rendition nearest
 its bound) has no entry, because no run catches it. It would overfill only
 if LATENCY + 5 writes came right after the crossing, and the data flow can't
 produce that at the rendition's rate. With the fault, test=fill still passes,
-and rend0's highest fill stays at 40, 13 below the bound. The bench's bound
-check was seen to fail on the clean RTL with rend0's bound set to 39 in an
-edited copy of the testbench ("FIFO held 40 samples at the release of a
-hold, above its bound of 39").
+and rend0's highest fill stays at 40, 13 below the bench's bound. The bench's
+bound check was seen to fail on the clean RTL with rend0's bound set to 39 in
+an edited copy of the testbench ("FIFO held 40 samples at the release of a
+hold, above its bound of 39"). Both were repeated on release 1.2's RTL in the
+simulator, the fault at both grades, with the same outcome.
 
-The four-cycle bound rests on the RTL assertion alone. With assertions off,
-the extra register above passes all 11 runs, and the bench's own count of
-beats taken during a stall reaches 15 of its 16 with and without it, because
-the ingress FIFO fills before the extra read matters.
+The four-cycle bound rests on the RTL assertion alone. On the RTL before
+test=fill, with assertions off, the extra register above passed all 11 runs,
+and the bench's own count of beats taken during a stall reached 15 of its 16
+with and without it, because the ingress FIFO fills before the extra read
+matters.

@@ -41,14 +41,15 @@ if {[llength $macros] != 12} {
 # The die is a 2:1 rectangle whose width is a whole number of M7 reservation
 # periods, so the stripes below take exactly a third of the tracks. The core
 # keeps the same margin on every side but the top (see below).
-set utilization 0.52
+# The outline was sized from the first synthesis at 52% and frozen at 104
+# periods (319.488 um). Both speed grades keep it, so that the block drops
+# into the top unchanged; the utilization it gives is reported below.
 set margin 2.16
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_period_tracks 48
 set m7_period [expr {[$m7 getPitch] * $m7_period_tracks / double($dbu)}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$margin + sqrt($margin * $margin + 2.0 * $core_target)}]
-set die_width [expr {round(($core_width + 2 * $margin) / $m7_period) * $m7_period}]
+set m7_periods 104
+set die_width [expr {$m7_periods * $m7_period}]
 set die_height [expr {$die_width / 2.0}]
 
 # The macros stand flush with the core's top edge, and their pins, which are

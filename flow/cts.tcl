@@ -300,13 +300,14 @@ proc report_macro_lead {macros} {
 set lead [report_macro_lead $macros]
 
 # setup at SS, hold at FF
-# Every corner is loaded, so each repair works on its worst one. The hold
-# margin covers the few picoseconds that timing of the block inside its top
-# loses against the block alone.
+# Every corner is loaded, so each repair works on its worst one. Hold is only
+# mended where it fails: with a margin of 0 or more the repair also pads every
+# endpoint that meets hold narrowly, and the ECO stage pads them again on the
+# extracted wires, to 10 ps (run 17).
 set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 10
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin -0.001
 set hold_buffers [expr {[llength [$block getInsts]] - $after_setup}]
 detailed_placement
 check_placement

@@ -67,12 +67,13 @@ puts "route: congested gcell edges, row [dict get $congested row], mouth [dict g
 
 # timing on global routes
 # Repairs here are placed and routed again within one incremental session.
+# As at the clock tree, hold is mended only where it fails.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin -0.001
 detailed_placement
 file delete $results/congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt

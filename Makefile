@@ -84,7 +84,7 @@ equiv-final: $(EQ_DIR)/final/pass
 STAGES := floorplan place cts route eco final
 FLOW_VIEWS := flow/views.tcl
 FLOW_HELPERS := $(filter-out $(STAGES:%=flow/%.tcl) $(FLOW_VIEWS),$(wildcard flow/*.tcl))
-$(PNR_DIR)/floorplan.odb: $(NETLIST) $(SDC_FUNC) $(SDC_SHIFT) tools/tech.tcl $(FLOW_HELPERS)
+$(PNR_DIR)/floorplan.odb: $(NETLIST) $(SDC_FUNC) $(SDC_SHIFT) tools/tech.tcl $(FLOW_HELPERS) flow/pins.csv
 $(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb
 $(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb

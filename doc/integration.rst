@@ -49,7 +49,9 @@ layout in ``build/pnr/``:
 ``views/`` keeps committed copies of the LEF abstract, the five Liberty
 models and the pin table, which ``make views`` builds. Sign-off checks that
 the copies match the layout, so they are taken again from ``build/handoff/``
-after every new layout. The pins are placed by ``flow/pin_order.tcl``.
+after every new layout. The floorplan places every signal pin from
+``flow/pins.csv``, the pin table of release 1.1, so both grades and release
+1.1 share one pin plan.
 
 Each timing model is written in a session that has only its own corner
 loaded, from its mode's constraints without driving cells, so that the fast

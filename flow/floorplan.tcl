@@ -153,8 +153,35 @@ foreach inst $macros {
 create_blockage -region [list [expr {$row_x - $halo}] [expr {$row_y - $halo}] $core_urx $core_ury]
 
 # pins
-source $root/flow/pin_order.tcl
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.24
+# Every signal pin stands where release 1.1 placed it, so that both grades
+# drop into the top's channels unchanged. Pins on the east and west edges are
+# M4 and those on the south edge M5, each 0.084 um deep into the die.
+set pin_depth 0.084
+set pin_table [open $root/flow/pins.csv]
+set placed_pins 0
+while {[gets $pin_table line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin,*" $line]} {
+        continue
+    }
+    lassign [split $line ,] name direction edge layer x y width
+    if {$edge in {E W}} {
+        set size [list $pin_depth $width]
+    } else {
+        set size [list $width $pin_depth]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+    incr placed_pins
+}
+close $pin_table
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+    }
+}
+if {$placed_pins != $signal_pins} {
+    error "flow/pins.csv places $placed_pins pins, the netlist has $signal_pins"
+}
 
 # M7 reservation for the top
 # Each period of 48 M7 tracks gives its middle 16 to the top. The obstruction

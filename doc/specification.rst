@@ -547,38 +547,41 @@ band, so that the buffer tree of the synchronous resets grows from the
 centre; the src_clk one sits in the ingress area.
 
 The plan had stage 3 under its own three macros. At 0.60 the FIFO column is
-49.6 um wide at the band's full 68.4 um, which leaves 14.5 um under stage 3's
+51.7 um wide at the band's full 68.4 um, which leaves 12.5 um under stage 3's
 macros west of it, so stage 3 lies mostly under stage 2's last two macros
-and stage 3's first (x from 216.6 to 267.7 um). Its read and write buses
-reach its other two macros' channel over the FIFO column.
+and stage 3's first (x from 213.6 to 265.6 um). Its read and write buses
+reach its other two macros' channel over the FIFO column. The areas follow
+the units' cell areas, so release 1.2's larger FIFOs and prefetch buffers
+widened the FIFO column by 2.1 um against release 1.1 (49.6 um) and moved
+stage 3 and stage 2 west by the same.
 
-.. list-table:: Unit areas of the 1.1 layout (um, lower left to upper right)
+.. list-table:: Unit areas of the 1.2 layout (um, lower left to upper right)
    :header-rows: 1
 
    * - Unit
      - Area
      - Cells at placement
    * - Ingress
-     - (2.16, 37.59) to (32.66, 54.60)
-     - 1,919
+     - (2.16, 37.58) to (32.66, 54.60)
+     - 1,923
    * - Stage 1
-     - (32.66, 40.93) to (152.26, 70.60)
-     - 13,493
+     - (32.66, 40.50) to (152.26, 70.60)
+     - 13,720
    * - Stage 2
-     - (152.26, 15.77) to (216.62, 70.60)
-     - 13,263
+     - (152.26, 12.45) to (213.61, 70.60)
+     - 13,271
    * - Stage 3
-     - (216.62, 2.16) to (267.68, 70.60)
-     - 12,850
+     - (213.61, 2.16) to (265.57, 70.60)
+     - 13,212
    * - rend0 FIFO
-     - (267.68, 56.24) to (317.30, 70.60)
-     - 2,641
+     - (265.57, 56.10) to (317.30, 70.60)
+     - 2,708
    * - rend1 FIFO
-     - (267.68, 33.43) to (317.30, 56.24)
-     - 4,203
+     - (265.57, 33.26) to (317.30, 56.10)
+     - 4,221
    * - rend2 FIFO
-     - (267.68, 2.16) to (317.30, 33.43)
-     - 5,762
+     - (265.57, 2.16) to (317.30, 33.26)
+     - 5,663
 
 The placer takes any region as a fence, a guide as well: cells of the region
 stay inside and others are kept out. The areas therefore hold for global

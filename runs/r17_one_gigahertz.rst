@@ -109,3 +109,67 @@ rend1 and rend2 had moved by up to 2.2 um and one south pin by 0.24 um,
 because the pin placer spread each group afresh for the new netlist. The
 floorplan now places every signal pin from ``flow/pins.csv``, release 1.1's
 pin table, and fails if the netlist has a pin that the table lacks.
+
+The testbench
+-------------
+
+The lock opened tb/jimma_scl_tb.sv for two changes, made in commit f90a672:
+the source clock's period as a plusarg of its own, and the throughput bound
+in samples per second. Nothing else in tb/ changed. Its whole diff against
+release 1.1 (commit ea56fed):
+
+.. code-block:: diff
+
+   diff --git a/tb/jimma_scl_tb.sv b/tb/jimma_scl_tb.sv
+   index 57383a7..dc4129a 100644
+   --- a/tb/jimma_scl_tb.sv
+   +++ b/tb/jimma_scl_tb.sv
+   @@ -22,6 +22,7 @@ module jimma_scl_tb;
+      int seed;
+      real period_ns;
+      real half_ns;
+   +  real src_period_ns;
+      real src_half_ns;
+      real src_offset_ns;
+      realtime src_fall_time;
+   @@ -162,9 +163,12 @@ module jimma_scl_tb;
+        if (!$value$plusargs("test=%s", test)) test = "workload";
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+   -    // src_clk runs at twice the period plus 2 ps, so that the phase drifts
+        half_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+   -    src_half_ns = 2.0 * half_ns + 0.001;
+   +
+   +    // Without its own period, src_clk runs at twice the clk period plus 2 ps,
+   +    // so that the phase drifts.
+   +    if ($value$plusargs("src_period_ns=%f", src_period_ns)) src_half_ns = $rtoi(src_period_ns * 500.0 + 0.5) / 1000.0;
+   +    else src_half_ns = 2.0 * half_ns + 0.001;
+        src_offset_ns = 0.13 + 0.01 * (seed % 50);
+        running = 1'b1;
+      end
+   @@ -499,10 +503,19 @@ module jimma_scl_tb;
+    
+        if (measure && !failed && rend_failed == 3'b000) begin
+          real figure;
+   +      real rate_msps;
+          figure = 2.0 * frame_beats / (frame_last_cycle - frame_first_cycle);
+          $display("FIGURE source_samples_per_cycle %0.4f", figure);
+   +
+   +      // The 810 M samples/s bound is taken at the nominal period. The clock
+   +      // as simulated is rounded to whole ps (1.112 ns for 1.111), which would
+   +      // lift the bound above 0.9 per cycle.
+   +      rate_msps = figure / period_ns * 1.0e3;
+          if (!frame_measured) fail("workload frame not measured");
+   -      else if (figure < 0.9) fail($sformatf("source samples per cycle %0.4f below 0.9", figure));
+   +      else if (rate_msps < 810.0) begin
+   +        fail($sformatf("source samples per cycle %0.4f at %0.3f ns is %0.1f M samples/s, below 810", figure,
+   +                       period_ns, rate_msps));
+   +      end
+        end
+        $display("FIGURE cycles %0d", clk_cycle);
+        for (int n = 0; n < 3; n++) begin
+
+Without +src_period_ns, every bench run at 1.111 ns gives release 1.1's cycle
+counts and figures. The new bound was seen to fail: the workload at 1 GHz
+with the source slowed to 2.8 ns gave "source samples per cycle 0.7122 at
+1.000 ns is 712.2 M samples/s, below 810".

@@ -65,14 +65,10 @@ set_output_delay {*}$outside -max 3000 [get_ports {scan_out[29]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[29]}]
 
 # scan_en and test_mode reach the flops of both clocks, so each gets its
-# budget against src_clk as well. A flop is timed only against its own clock's
-# delay on these pins: the pairs across the clocks would otherwise fall under
-# the crossing bound below, which is meant for register paths.
+# budget against src_clk as well.
 set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 3000 -add_delay $scan_controls
 set_input_delay {*}$outside -min 0 -add_delay $scan_controls
-set_false_path -from [get_clocks clk] -through $scan_controls -to [get_clocks src_clk]
-set_false_path -from [get_clocks src_clk] -through $scan_controls -to [get_clocks clk]
 
 # resets
 # rst_n and src_rst_n stay asynchronous in shift too: the tester holds them
@@ -83,8 +79,11 @@ set_false_path -hold -from [get_ports {rst_n src_rst_n}]
 # clock domain crossings
 # The two shift clocks are treated as asynchronous, as in functional mode,
 # because no chain crosses between them. Functional crossings keep the same
-# 1000 ps bound and have no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks src_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks src_clk] -to [get_clocks clk]
+# 1000 ps bound and have no hold check. The bound starts at the registers:
+# scan_en's and test_mode's delay on one clock, seen by the other clock's
+# flops, is no crossing, and with the pins free (as the shift models are
+# written) it would miss the bound by some 2,900 ps.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks src_clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock src_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks src_clk]
 set_false_path -hold -from [get_clocks src_clk] -to [get_clocks clk]

@@ -80,6 +80,25 @@ repair_timing -setup -setup_margin 70
 set after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10
 set hold_buffers [expr {[llength [$block getInsts]] - $after_setup}]
+
+# test control slew
+# Both modes hold scan_en and test_mode constant, so no repair has seen the
+# slew on their nets, which sign-off checks all the same: test_mode's input
+# buffer drove 18 gates spread over 210 um of the band at 417 ps at SS, over
+# the 320 ps limit (run 18). With the two pins free for a moment, repair_design
+# buffers their nets like any other.
+foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set before_slew [llength [$block getInsts]]
+repair_design
+set slew_buffers [expr {[llength [$block getInsts]] - $before_slew}]
+foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports {scan_en test_mode}]
+}
+set_mode func
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -113,7 +132,7 @@ foreach net $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [expr {$after_setup - $before}] cells from setup repair, $hold_buffers hold buffers, [llength $touched] nets routed again"
+puts "eco: [expr {$after_setup - $before}] cells from setup repair, $hold_buffers hold buffers, $slew_buffers from slew repair, [llength $touched] nets routed again"
 
 detailed_route -output_drc $results/eco_drc.rpt -verbose 1
 set violations 0

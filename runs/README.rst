@@ -162,3 +162,23 @@ first column.
      - 0
      - 0
      - 9,319
+   * - r17_one_gigahertz
+     - 6d0be2b
+     - release 1.1's RTL and the new RTL placed at 1 GHz, layouts A to C,
+       slack sign-off at 1 GHz (WNS at 1 GHz, layout B)
+     - +68.4
+     - 0
+     - +14.2
+     - 0
+     - \-
+     - \-
+   * - r18_first_two_grade_signoff
+     - 6d0be2b
+     - clean rebuild of layout C, sign-off at 900 MHz FAIL (slew,
+       exceptions), 1 GHz stopped (WNS at 900 MHz)
+     - +173.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 9,504

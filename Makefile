@@ -130,11 +130,19 @@ check-final: $(PNR_DIR)/final.odb
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/final.def --abstract $(ABSTRACT)
 
 # sign-off
+# Both grades side by side, each with half the jobs, since each run spends
+# most of its time in one timer session.
 early: $(PNR_DIR)/place.odb
+	mkdir -p $(BUILD)/signoff
+	jobs=$$(( $(SIGNOFF_JOBS) / 2 > 1 ? $(SIGNOFF_JOBS) / 2 : 1 )); pids=""; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --early $(PNR_DIR)/place.def -j $(SIGNOFF_JOBS) \
-	        --out $(BUILD)/signoff/early_$$level || exit 1; \
-	done
+	    signoff run signoff/$$level.toml --early $(PNR_DIR)/place.def -j $$jobs \
+	        --out $(BUILD)/signoff/early_$$level > $(BUILD)/signoff/early_$$level.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in $(LEVELS); do cat $(BUILD)/signoff/early_$$level.log; done; \
+	test $$failed -eq 0
 
 # Continuous integration: function and bench with coverage and mutants at
 # 900 MHz, design and bench at 1 GHz, the flow through placement, equivalence

@@ -193,7 +193,8 @@ again. Levels are named by their sign-off names, ``jimma_scl`` at 900 MHz and
      - medium
      - The 1 GHz level counts 2.22 mW per SRAM. Release 1.1's 0.74% per rail
        gives about 0.86% expected, against 2.5%.
-     - sign-off ir at jimma_scl_1ghz, with 2.22 mW per SRAM
+     - sign-off ir at jimma_scl_1ghz, with 2.22 mW per SRAM: 0.82% on VDD
+       (5.73 mV), against 0.74% at 900 MHz (run 19)
    * - G3
      - The added latency could leave a threshold of zero. A depth of at least
        LATENCY + 6 allows a threshold of 0, which holds the source for good,
@@ -230,5 +231,5 @@ again. Levels are named by their sign-off names, ``jimma_scl`` at 900 MHz and
        of the specification now takes too (810 ps left there). Both known tight paths got their
        RTL change from the start: the prefetch buffer at the rendition port
        and the reduced-row register in the horizontal filter.
-     - placed timing at SS before routing; sign-off setup slack at
-       jimma_scl_1ghz
+     - placed timing at SS before routing (+52.6 ps on global routes, run
+       17); sign-off setup slack at jimma_scl_1ghz (+62.3 ps at SS, run 19)

@@ -1,6 +1,131 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of jimma_scl is commit e814cf3. It adds a 1 GHz speed grade. One
+layout is signed off
+at two levels, ``jimma_scl`` at 900 MHz with the limits of the requirements
+and ``jimma_scl_1ghz`` at 1 GHz, and drops into the top as release 1.1 did:
+the outline, macro row, pins, M7 stripes, M8 and M9 straps and the LEF
+abstract are unchanged, byte for byte in the abstract and the pin table.
+Release 1.1 is commit ea56fed and release 1.0 commit f416166; checking either
+out rebuilds it.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, for the 1 GHz timing budget (about 704 ps of logic a stage): each
+  rendition port reads its FIFO on a registered decision into a two-entry
+  prefetch buffer, so rendN_ready only selects what the output register and
+  the buffer load, while the stall register still samples the pins and the
+  ready network stays four registers deep. The horizontal filter's adder
+  tree gets a register on its two reduced rows. The added cycle per stage
+  raises the rendition FIFOs to 55, 90 and 125 entries, which keeps every
+  threshold at 8. These are the only RTL changes since the freeze besides
+  release 1.0's x-source fix.
+- The testbench takes the source clock's period as a plusarg of its own and
+  states its throughput bound as 810 M samples/s, as the lock allowed;
+  nothing else in tb/ changed.
+- A project fault (``beat_taken_twice``) loads the output register on a
+  registered copy of rendN_ready; the bench's stall run catches it at both
+  grades.
+- The layout is built with ``constraints/func_1ghz.sdc``. The outline is
+  now fixed at 104 M7 periods and every signal pin is placed from release
+  1.1's pin table (``flow/pins.csv``), since both followed the cell count
+  before. Hold is mended only where it fails at the clock tree and on global
+  routes, and padded once, in the ECO stage, on extracted wires. The ECO
+  stage also repairs the slew of the test controls' nets, which both modes
+  hold constant.
+- ``constraints/shift.sdc`` times scan_en and test_mode against both clocks,
+  and its crossing bounds start at the registers, which clears the 2,858 ps
+  max-delay miss that flat shift timing showed with the two pins free.
+- ``make signoff`` runs both levels and then the project's own checks; CI
+  runs lock, design and bench at both grades; ``make sim`` and ``make
+  long-sim`` run both grades, the frame with the source at 2.222 ns.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are run 15's, release 1.2's run 19's (a clean checkout
+of commit 62215e2, the same RTL, constraints and flow as the release commit).
+The whole table is in ``runs/r19_release_1_2_signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, 900 MHz
+     - Release 1.2, 900 MHz
+     - Release 1.2, 1 GHz
+   * - Setup at SS, func / shift (ps)
+     - +74.3 / +328.5
+     - +173.3 / +319.1
+     - +62.3 / +319.1
+   * - Setup at FF, func / shift (ps)
+     - +308.5 / +639.2
+     - +373.7 / +638.1
+     - +262.7 / +638.1
+   * - Hold at FF / SS, both modes (ps)
+     - +13.8 / +47.0
+     - +14.1 / +46.6
+     - +14.1 / +46.6
+   * - Power on the workload at TT (mW)
+     - 75.84
+     - 76.66
+     - 84.70
+   * - Static IR drop, VDD
+     - 0.74%
+     - 0.74%
+     - 0.82%
+   * - Routed wire (um)
+     - 454,832
+     - 451,330
+     - same layout
+   * - Placed cells; hold buffers
+     - 56,746; 1,759
+     - 57,504; 1,909
+     - same layout
+   * - Starting utilization
+     - 52.50%
+     - 52.87%
+     - same layout
+
+The count of hold buffers is the one target of the job that was missed: the
+best of run 17's attempts gave 1,884, and the layout of the release 1,909
+(``signoff/pending``). Release 1.1's miss, setup at FF in the functional
+mode 2.1 ps under release 1.0's, is gone (+373.7 ps at 900 MHz).
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command, in a clean checkout
+     - Verdict
+   * - 18 (commit 6d0be2b)
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF FAIL at 900 MHz (slew on test_mode's net, two shift
+       exceptions that matched no path); the 1 GHz level stopped
+   * - 19 (commit 62215e2)
+     - ``make signoff SIGNOFF_ARGS=--record``: synthesis to GDS, the whole
+       sign-off run of both levels, the project's own checks
+     - SIGNOFF PASS at both levels, 30 checks passed at each; frozen,
+       antenna, levels and record not applicable; own checks pass
+
+Known limits of the evidence, besides release 1.1's and 1.0's below
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The encoders' random ready in the locked testbench does not follow +seed,
+  so the two stall runs differ only in the source clock's phase.
+- The mutant survivors of the new RTL were not argued one by one; both
+  levels catch 90% of all and 95% of control mutants.
+- The unit areas follow each unit's cell area, so the FIFO column is 2.1 um
+  wider than release 1.1's and stage 3 and stage 2 moved west by as much.
+
 Release 1.1
 -----------
 

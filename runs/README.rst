@@ -182,3 +182,13 @@ first column.
      - 0
      - 0
      - 9,504
+   * - r19_release_1_2_signoff
+     - 62215e2
+     - clean rebuild and sign-off of release 1.2 at both grades, PASS (WNS
+       at 1 GHz; +173.3 at 900 MHz)
+     - +62.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 9,504

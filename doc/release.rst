@@ -121,8 +121,10 @@ Known limits of the evidence, besides release 1.1's and 1.0's below
 
 - The encoders' random ready in the locked testbench does not follow +seed,
   so the two stall runs differ only in the source clock's phase.
-- The mutant survivors of the new RTL were not argued one by one; both
-  levels catch 90% of all and 95% of control mutants.
+- The four mutant survivors (23, 28, 29 and 97) are release 1.0's argued
+  ones; the six mutants drawn in the new rendition port, FIFO and rate
+  matcher were caught. Both levels catch 90% of all and 95% of control
+  mutants (run 19).
 - The unit areas follow each unit's cell area, so the FIFO column is 2.1 um
   wider than release 1.1's and stage 3 and stage 2 moved west by as much.
 

@@ -369,10 +369,12 @@ other runs allow four.
 The run below was made on commit 6e8b346 and made again on the RTL of commit
 7d27b49, the RTL of release 1.0, with the same figures and cycle count (450 s
 the second time), at 900 MHz with src_clk derived from clk. Times are from a
-shared machine, on which the workload run took 30 s instead of 19.2 s. The
-frame has not been run on release 1.2's RTL, at either grade. At 1 GHz the
-source port caps intake at 0.9 samples per cycle, and the frame barrier is
-expected to bring the frame to about 0.899.
+shared machine, on which the workload run took 30 s instead of 19.2 s. On
+release 1.2's RTL ``make long-sim`` gave 0.9949 at 900 MHz (12,507,581
+cycles, 402 s) and 0.8993 at 1 GHz (13,836,812 cycles, 507 s), both with the
+source at 2.222 ns and both BENCH PASS. At 1 GHz the source port caps intake
+at 0.9 samples per cycle, and the frame barrier brings the frame just under
+it.
 
 .. list-table::
    :header-rows: 1
@@ -402,10 +404,15 @@ six survivors. Each was followed to the ports. One is now caught. The other
 five change nothing that the specification fixes at the ports, or nothing
 that a two-state simulation can show. Run 11, on the release RTL of commit
 7d27b49 with the fill run added, left the same five, with 109 now numbered
-110 (90% of all mutants and 90% of control mutants caught). Neither the
-mutant check nor the coverage check has been run on release 1.2's RTL, whose
-rendition port and horizontal filter are new, so these figures and the
-mutant numbers below are run 11's. CI runs both at 900 MHz only.
+110 (90% of all mutants and 90% of control mutants caught). These figures
+and the mutant numbers below are run 11's. CI runs both at 900 MHz only.
+
+Run 19 ran both checks on release 1.2's RTL at both levels. Coverage was
+98.9% of lines and 97.8% of branches. Of the 30 mutants of the draw 27 were
+caught and of the 20 control mutants 19, one more (90) being proved to change
+no output. The survivors are 23, 28, 29 and 97 below, all in release 1.0's
+RTL. The six mutants drawn in the new rendition port, its FIFO and the rate
+matcher (5, 8, 13, 98, 101 and 108) were all caught.
 
 .. list-table::
    :header-rows: 1
@@ -712,9 +719,10 @@ build/h_stall/so-faults`` on 2026-12-20, at commit aee6fcf with the fill run
 and its fault added and the layout then in ``build/pnr``. It printed PASS for
 the faults check, 7 of 7 items, in 324 s on a loaded machine.
 The two abstract faults came with release 1.1; run 15 caught all nine
-(faults, 9 of 9 items, 219 s). The faults check has not been run on release
-1.2, with its ten faults at each level. The failures of beat_taken_twice
-quoted above were seen in the simulator, on a patched copy of the RTL.
+(faults, 9 of 9 items, 219 s). Run 19 caught all ten faults of release 1.2
+at each level (faults, 10 of 10 items, 191 s at each), beat_taken_twice
+among them. The failures of beat_taken_twice quoted above were seen in the
+simulator, on a patched copy of the RTL.
 
 Before test=fill no run depended on the thresholds. With every threshold
 raised to its FIFO's depth all 11 earlier runs still passed, and their

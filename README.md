@@ -119,9 +119,10 @@ the 1 GHz grade, as above.
 - The encoders' random ready in the locked testbench does not follow +seed
   (the seed only moves the source clock's phase), so the two stall runs
   differ only in that phase.
-- Five mutant survivors of release 1.0's RTL are argued as unobservable at
-  the ports, not killed; the survivors of the new RTL were not argued one by
-  one, though both levels pass the mutant bars.
+- Four mutant survivors (23, 28, 29 and 97, all in release 1.0's RTL and
+  among its five argued ones) are argued as unobservable at the ports, not
+  killed; the mutants drawn in the new rendition port and FIFO were all
+  caught (run 19).
 - The abstract obstructs M6 and M8 over the whole block, as integrators
   expect; OpenROAD's global router then gives the open M7 stripes no
   capacity over the block (its detailed router crossed them cleanly in a

@@ -54,7 +54,23 @@ if {$view eq "flat"} {
 # and not from the registers' mean arrival.
 # The model's delay arcs carry no derate, so the constraints' own stay on, as
 # the top would time it.
-read_sdc $::env(PORT_SDC)
+# The shift mode's crossing bounds start at each clock's registers, and the
+# model has none: read as they are, they would bound every path into the
+# clock, and its latest outputs would lose their capturing clock. Both views
+# read the constraints without them, since a figure here counts only paths
+# that one clock launches and captures.
+set sdc $::env(PORT_SDC)
+set source [open $sdc]
+set lines [split [read $source] \n]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {all_registers}]
+if {[llength $kept] != [llength $lines]} {
+    set sdc [file rootname $output].sdc
+    set copy [open $sdc w]
+    puts $copy [join $kept \n]
+    close $copy
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 if {$view eq "flat"} {
     read_spef $results/jimma_scl_$corner.spef

@@ -8,14 +8,33 @@ on the source port and feeds the channel's three encoders (1440p, 1080p and
 720p) on the rendition ports. No signal runs between the copies, so the top
 makes the same connection four times. These notes say what the top must
 provide and what it can rely on. Each figure names the run or the layout that
-it comes from. The layout that is handed off is that of release 1.1. Run 13
-built it as variant I with the flow of commit f322f94
-(``runs/r13_placement_by_plan.rst``), and run 15, the sign-off of a clean
-checkout of that flow, builds it again. The previous release, 1.0 (commit
-f416166), handed off the layout of run 10 (``runs/r10_closure.rst``).
+it comes from.
+
+The layout that is handed off is that of release 1.2, one layout for two
+speed grades, each signed off as a level of its own: 900 MHz (``jimma_scl``)
+and 1 GHz (``jimma_scl_1ghz``). Run 17 built it as layout C, with the 1 GHz
+constraints (``runs/r17_one_gigahertz.rst``), and run 18, the sign-off of a
+clean checkout of commit 6d0be2b, built the same layout again. The outline,
+the macros, the pins, the M7 stripes and the M8 and M9 straps are release
+1.1's, so either grade drops into the place of a release 1.1 copy. Release
+1.1 (commit ea56fed) handed off the layout of run 13, variant I
+(``runs/r13_placement_by_plan.rst``), and release 1.0 (commit f416166) that
+of run 10 (``runs/r10_closure.rst``).
+
+Run 18 did not sign the layout off. At 900 MHz every check passed but two:
+the slew at SS on the 18 pins of the net that test_mode's port buffer drives
+(up to 0.417 ns against a limit of 0.32 ns), and two false paths of the shift
+constraints that match no path. The run stopped before the 1 GHz level was
+through.
 
 Views
 -----
+
+One hand-off set serves both grades. The GDS, the LEF abstract, the
+netlist, the parasitics and the Liberty models are the same files at 900 MHz
+and at 1 GHz. What differs between the grades is only the clk period with
+which the top constrains the block, and with it the scan ports' budget on
+clk. Both grades' constraints are handed on.
 
 ``make handoff`` builds the hand-off set in ``build/handoff/`` from the final
 layout in ``build/pnr/``:
@@ -29,7 +48,8 @@ layout in ``build/pnr/``:
      - jimma_scl.gds
    * - LEF abstract: the pins over merged obstructions on the routing layers
      - jimma_scl.lef
-   * - Liberty timing models of functional mode, one per corner
+   * - Liberty timing models of functional mode, one per corner, for both
+       grades
      - jimma_scl_SS.lib, jimma_scl_TT.lib, jimma_scl_FF.lib
    * - Liberty timing models of shift mode, at SS and FF
      - jimma_scl_shift_SS.lib, jimma_scl_shift_FF.lib
@@ -37,10 +57,12 @@ layout in ``build/pnr/``:
      - jimma_scl.v
    * - Parasitics, one per corner
      - jimma_scl_SS.spef, jimma_scl_TT.spef, jimma_scl_FF.spef
-   * - Constraints by mode, as committed
-     - constraints/func.sdc, constraints/shift.sdc
-   * - Constraints by mode, as resolved on the final layout
-     - constraints/func_resolved.sdc, constraints/shift_resolved.sdc
+   * - Functional constraints, 900 MHz grade, as committed and as resolved
+     - constraints/func.sdc, constraints/func_resolved.sdc
+   * - Functional constraints, 1 GHz grade, as committed and as resolved
+     - constraints/func_1ghz.sdc, constraints/func_1ghz_resolved.sdc
+   * - Shift constraints, both grades, as committed and as resolved
+     - constraints/shift.sdc, constraints/shift_resolved.sdc
    * - Pin table: name, direction, edge, layer, centre and width of each pin
      - jimma_scl_pins.csv
    * - Timing models against the layout (``make model-check``)
@@ -51,12 +73,20 @@ models and the pin table, which ``make views`` builds. Sign-off checks that
 the copies match the layout, so they are taken again from ``build/handoff/``
 after every new layout. The floorplan places every signal pin from
 ``flow/pins.csv``, the pin table of release 1.1, so both grades and release
-1.1 share one pin plan.
+1.1 share one pin plan. The abstract and the pin table of release 1.2 are
+release 1.1's, byte for byte. The five Liberty models are new.
 
 Each timing model is written in a session that has only its own corner
 loaded, from its mode's constraints without driving cells, so that the fast
-model carries fast clock-to-output delays. What the shift models hold is
-described under `Timing models against the layout`_.
+model carries fast clock-to-output delays. The functional models are written
+from the 1 GHz constraints, with which the layout is built. Their setup, hold
+and clock-to-output arcs do not depend on the clk period: a model written at
+SS from ``constraints/func.sdc`` instead gave the same figures in the check
+below, within 0.25 ps on one output (clock to rend0_data[7]) and 0.01 ps on
+every other. The top therefore reads the same models at either grade and
+sets the clk period of its grade. The models also carry a minimum clk period
+(939.4 ps in the SS model), under both grades' periods. What the shift models
+hold is described under `Timing models against the layout`_.
 
 The committed constraints take their port budgets from the mean clock arrival
 at the block's registers. They get it from ``at_mean_arrival``, a helper of
@@ -71,16 +101,22 @@ difference is largest at the outputs, because the timer gives back the clock
 path that an output's own register shares with the named one, and that
 depends on which register is named.
 
-On the layout of release 1.1 (run 13, variant I; rebuilt by run 15) we read
-each mode's committed and resolved files in the router on the final
-database, with the SPEF of SS and then of FF, so that the helper picked its
-register at that corner alone. The two gave the same worst setup and hold
-slack in both modes at both corners, except functional setup at FF, which the
-resolved file reads 0.61 ps less on a rendition input (308.76 ps against
-309.37 ps). Port by port the inputs differ by 0.76 ps at most. The outputs
-differ either way, by up to 25.4 ps at SS (the hold of scan_out[16], smaller
-in the resolved file) and by up to 7.1 ps at FF. The worst output hold at FF
-is 42.8 ps in the resolved file and 39.8 ps in the committed one.
+On the layout of release 1.2 (run 17, layout C; rebuilt by run 18) we read
+each mode's committed and resolved files in the router on the final database,
+with the SPEF of SS and then of FF, so that the helper picked its register at
+that corner alone. For the functional mode these were the 1 GHz files,
+``constraints/func_1ghz.sdc`` and its resolved copy, with which the layout is
+built. The 900 MHz files gave the same difference on every port at both
+corners. In shift mode the committed and the resolved file gave the same worst
+setup and hold slack at both corners, and in functional mode the same worst
+hold. Functional setup differs on a rendition input: the resolved file reads
+0.11 ps less at SS (57.84 ps against 57.95 ps, rend2_ready) and 1.98 ps more
+at FF (260.53 ps against 258.55 ps, rend0_ready). Port by port the inputs
+differ by 0.11 ps at most at SS and by up to 1.99 ps at FF. The outputs differ
+by up to 7.9 ps at SS (rend0_data[7]), nearly all smaller in the resolved
+file, and either way by up to 7.2 ps at FF. The worst output hold at FF is
+55.6 ps in the resolved file and 49.1 ps in the committed one, on
+rend2_data[3].
 
 Four copies in the transcoder
 -----------------------------
@@ -93,7 +129,7 @@ copy's clock pin earlier than the encoder or decoder registers that talk to
 it, by the copy's insertion delay. The copies have the same layout and so the
 same insertion delays, and the top balances them as four equal sinks.
 
-.. list-table:: Insertion delay from the clock pin, in ps (Layout column of the model tables below, release 1.1)
+.. list-table:: Insertion delay from the clock pin, in ps (Layout column of the model tables below, release 1.2)
    :header-rows: 1
 
    * - Corner
@@ -102,28 +138,30 @@ same insertion delays, and the top balances them as four equal sinks.
      - src_clk, earliest
      - src_clk, latest
    * - SS, 0.63 V, 100 C
-     - 219.4
-     - 371.3
-     - 104.2
-     - 116.7
+     - 202.3
+     - 360.6
+     - 102.6
+     - 114.3
    * - TT, 0.7 V, 25 C
-     - 159.7
-     - 266.5
-     - 72.0
-     - 81.1
+     - 151.8
+     - 257.7
+     - 71.2
+     - 79.2
    * - FF, 0.77 V, 0 C
-     - 124.6
-     - 206.9
-     - 54.0
-     - 61.3
+     - 121.5
+     - 200.1
+     - 53.6
+     - 59.7
 
-The earliest clk pins are the macros', whose branch leads the registers on
-purpose. Most registers sit near the latest figure. On the layout of release
-1.1 the mean arrival at the registers is 353 ps for clk and 110 ps for
-src_clk at SS, and 196 ps and 58 ps at FF. We measured it in the router on
-the final database and its SPEF with the helper's ``mean_clock_arrival``,
-which takes each register's arrival midway between early and late. The large
-hold times at the inputs in the model tables come from this insertion delay.
+The insertion delays are the same at both grades, because the clock period
+does not enter them. The earliest clk pins are the macros', whose branch
+leads the registers on purpose. Most registers sit near the latest figure. On
+the layout of release 1.2 the mean arrival at the registers is 341 ps for clk
+and 109 ps for src_clk at SS, and 190 ps and 57 ps at FF. We measured it in
+the router on the final database and its SPEF with the helper's
+``mean_clock_arrival``, which takes each register's arrival midway between
+early and late. The large hold times at the inputs in the model tables come
+from this insertion delay.
 
 Placement on the top's grid
 ---------------------------
@@ -238,8 +276,8 @@ technology LEF sets USEMINSPACING OBS OFF and the top's router then spaces
 its wires from an obstruction by the obstruction's own width. That is
 0.072 um on M4, M5 and M7 and 1.0 um on M9 beside a strap longer than 1.8 um.
 The margin at each stripe lets the top use the outer tracks of the stripe. On
-the layout of release 1.1 the nearest M7 shape of the block (a wire on the
-second track beside a stripe) is 0.096 um from it, both in
+the layout of release 1.2 the nearest M7 shapes of the block (wires on the
+second track beside a stripe) are 0.096 um from it, both in
 ``build/pnr/final.def`` and in the GDS, so the margin hides no metal.
 
 The top reaches a signal pin from outside the die, along the pin's track and
@@ -272,30 +310,31 @@ at all. A top that is routed with OpenROAD cannot use the stripes until that
 is resolved. Another router's handling of the stripes must be checked at the
 top.
 
-The hand-off abstract of release 1.1 is the same file, byte for byte, as the
-one written from the layout of run 10, which the trial top read. It holds
-only the pins, the stripes and the supply straps, and none of these moved.
+The hand-off abstract of release 1.2 is the same file, byte for byte, as
+release 1.1's and as the one written from the layout of run 10, which the
+trial top read. It holds only the pins, the stripes and the supply straps,
+and none of these moved. The router's own abstract changes with every layout.
 
-.. list-table:: Size of the abstract, layout of release 1.1
+.. list-table:: Size of the abstract, layout of release 1.2
    :header-rows: 1
 
    * - Figure
      - Router's abstract
      - Hand-off abstract
    * - Bytes
-     - 5,587,826
+     - 5,540,011
      - 33,751
    * - Pins (rectangles)
      - 143 (170)
      - 143 (170)
    * - Obstruction rectangles, M1 to M9
-     - 110,647
+     - 114,531
      - 286
    * - Obstruction rectangles, LVTN, LVTP, RVTN, RVTP
-     - 22,243
+     - 17,080
      - none
 
-.. list-table:: Obstruction rectangles of the hand-off abstract by layer, release 1.1
+.. list-table:: Obstruction rectangles of the hand-off abstract by layer, releases 1.1 and 1.2
    :header-rows: 1
 
    * - M1
@@ -326,11 +365,36 @@ read.
 Clocks and resets
 -----------------
 
-clk (900 MHz) and src_clk (450 MHz) are asynchronous to each other, and the
-block has its own synchronizers for every crossing. Port budgets count from
-the mean clock arrival at the block's registers: source ports 1,000 ps input
-and output delay on src_clk, rendition ports 500 ps input and 440 ps output
-delay on clk. Every port is timed with a BUFx2 driver and a 10 fF load.
+clk runs at 900 MHz or at 1 GHz, by grade, and src_clk at 450 MHz at both.
+The two are asynchronous to each other, and the block has its own
+synchronizers for every crossing. Port budgets count from the mean clock
+arrival at the block's registers and are the same number of picoseconds at
+both grades, because they stand for the neighbours' delays: source ports
+1,000 ps input and output delay on src_clk, rendition ports 500 ps input and
+440 ps output delay on clk. Only the scan ports follow the period, with 30%
+of their clock's. Every port is timed with a BUFx2 driver and a 10 fF load.
+
+.. list-table:: Functional mode by grade
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz grade
+     - 1 GHz grade
+   * - clk period
+     - 1.111 ns
+     - 1.000 ns
+   * - src_clk period
+     - 2.222 ns
+     - 2.222 ns
+   * - Constraints
+     - constraints/func.sdc
+     - constraints/func_1ghz.sdc
+   * - Scan ports on clk, input or output delay
+     - 334 ps
+     - 300 ps
+   * - scan_in[29] and scan_out[29] on src_clk, input or output delay
+     - 667 ps
+     - 667 ps
 
 Both resets are active low. Each is asserted asynchronously and released
 through a synchronizer in the block, so the top needs no reset synchronizer
@@ -363,29 +427,57 @@ section Resets of the interface specification (jimma_scl interface). In short:
 Power and IR drop
 -----------------
 
-On the workload (one 960 x 540 frame with all renditions on) at TT, 0.70 V, a
-copy of release 1.1 takes 75.8 mW in run 15, about 108 mA from
-the supply. The twelve SRAM macros account for 54.8 mW of it, counting
-what their Liberty states plus the 2.0 mW each that the specification adds,
-the registers for 12.7 mW, the clock tree for 6.2 mW and the
-other logic for 2.1 mW. The four copies take about 303 mW
-together.
+Run 18 measured a copy's power on the workload (one 960 x 540 frame with all
+renditions on) at TT, 0.70 V, in the sign-off of level ``jimma_scl`` at
+900 MHz. The supply current is the power over 0.70 V. The twelve SRAM macros
+count what their Liberty states plus the 2.0 mW each that the specification
+adds at 900 MHz. On release 1.1's layout a copy took 75.8 mW (run 15).
 
-.. list-table:: Static IR drop inside the block, run 15, TT 0.70 V, from the M9 pins
+.. list-table:: Power on the workload, run 18, TT 0.70 V
    :header-rows: 1
 
-   * - Rail
+   * - Figure
+     - 900 MHz grade
+   * - Power of one copy (mW)
+     - 76.7
+   * - of it the SRAM macros (mW)
+     - 54.8
+   * - of it the registers (mW)
+     - 13.1
+   * - of it the clock tree (mW)
+     - 6.6
+   * - of it the other logic (mW)
+     - 2.2
+   * - Supply current of one copy (mA)
+     - 109.5
+   * - Four copies, power (mW)
+     - 306.6
+   * - Four copies, supply current (mA)
+     - 438
+
+The 1 GHz grade's power and IR drop have not yet been measured on this
+layout, because run 18 stopped before the sign-off of level
+``jimma_scl_1ghz`` reached those checks. That level counts 2.22 mW for each
+SRAM, since the macros are accessed 11% more often at 1 GHz.
+
+.. list-table:: Static IR drop inside the block, run 18, TT 0.70 V, from the M9 pins
+   :header-rows: 1
+
+   * - Grade
+     - Rail
      - Worst drop
      - Share of the supply
      - Where
-   * - VDD
+   * - 900 MHz
+     - VDD
      - 5.18 mV
      - 0.74%
-     - a register of the rend2 FIFO at (316.5, 3.5) um
-   * - VSS
-     - 3.64 mV
-     - 0.52%
-     - a clk tree buffer at (313.4, 30.2) um
+     - stage 3's line-buffer macro 2, the easternmost, at (308.9, 114.7) um
+   * - 900 MHz
+     - VSS
+     - 3.34 mV
+     - 0.48%
+     - a clk tree buffer at (313.7, 54.5) um
 
 Both the power and the drop are estimates, because the SRAM has a
 typical-only view and its power is what that view states plus 2.0 mW. The
@@ -403,7 +495,7 @@ and scan_en at 1 and rst_n and src_rst_n released, and shifts the 30 chains
 from scan_in[i] to scan_out[i]. Every chain stays inside one clock domain, so
 the clocks need no relation to each other.
 
-.. list-table:: Scan chains, layout of release 1.1
+.. list-table:: Scan chains, layout of release 1.2
    :header-rows: 1
 
    * - Chains
@@ -411,37 +503,41 @@ the clocks need no relation to each other.
      - Flops each
    * - 0 to 28
      - clk
-     - 487 or 488 (14,140 in all)
+     - 498 or 499 (14,461 in all)
    * - 29
      - src_clk
      - 424
 
-The 14,564 flops shifted end to end in ``make scan-sim`` on the final netlist
-of that layout. The four flops of the reset synchronizers with asynchronous
-clear have no scan twin and are on no chain. The clock gates take scan_en on
-their test enable, so every flop is clocked while shifting. In test_mode both
-resets bypass their synchronizers and act from the pins.
+The 14,885 flops shifted end to end in ``make scan-sim`` on the final netlist
+of that layout (SCAN PASS). The four flops of the reset synchronizers with
+asynchronous clear have no scan twin and are on no chain. The clock gates take
+scan_en on their test enable, so every flop is clocked while shifting. In
+test_mode both resets bypass their synchronizers and act from the pins.
 
 ``constraints/shift.sdc`` gives every port, scan ports included, 3,000 ps of
 input and output delay (30% of the shift period) and 0 ps as the minimum,
 from the mean clock arrival at the registers of its clock (src_clk for
-scan_in[29], scan_out[29] and the source ports, clk for the rest). So scan_in
+scan_in[29], scan_out[29] and the source ports, clk for the rest). scan_en
+and test_mode reach the registers of both clocks, so they get this budget
+against each, and every register is timed against its own clock's. So scan_in
 must settle within 3.0 ns of the clock edge at those registers and hold until
 that edge, and scan_out settles 3.0 ns before the next edge and holds until
-it. In functional mode scan_in and scan_out get 30% of their clock's period,
-and scan_out follows the last flop of its chain, so it toggles in normal
+it. In functional mode scan_in and scan_out get 30% of their clock's period
+(334 ps at 900 MHz and 300 ps at 1 GHz on clk, 667 ps on src_clk), and
+scan_out follows the last flop of its chain, so it toggles in normal
 operation.
 
 Sign-off holds test_mode and scan_en constant in both modes by case analysis,
 so it times no path from them. They must settle before the next clock edge,
 and the shift models give the top their setup and hold against both clocks.
-On the layout of release 1.1, at SS, scan_en reaches its last scan flop or
-clock gate 1.49 ns after the pin and test_mode its last register 0.71 ns
+On the layout of release 1.2, at SS, scan_en reaches its last scan flop or
+clock gate 1.23 ns after the pin and test_mode its last register 0.82 ns
 after it, so changing them a whole shift period before the next edge is safe.
 These are the router's latest arrivals with the shift constraints and both
-pins free, from the pin to every SE pin of a scan flop or clock gate and to
-every register pin that test_mode reaches. The same measure gives 1.33 ns
-and 0.74 ns on the layout of release 1.0.
+pins free, from the pin to every SE pin of a scan flop or clock gate (15,029)
+and to every register or macro pin that test_mode reaches. The same measure
+gave 1.49 ns and 0.71 ns on the layout of release 1.1, and 1.33 ns and
+0.74 ns on that of release 1.0.
 
 test_mode holds the chip enable of every line-buffer macro low
 (``rtl/scl_sram.sv``, used by ``rtl/scl_linebuf.sv``), so in test mode the
@@ -455,9 +551,9 @@ Not checked
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and found no short or open, but extracted no device.
 - The kit has no antenna rules, so antennas were not checked.
-- The DRC deck ran on a sample of 103 of the die's 512 windows in run 15.
-  Its 45,980 markers lie in 16 rules that stock blocks break too,
-  and were not judged.
+- The DRC deck ran on a sample of 103 of the die's 512 windows in run 18, at
+  the 900 MHz level. Its 45,963 markers lie in 15 rules that stock blocks
+  break too, and were not judged.
 - The SRAM has a typical-only Liberty view. Its delays get 10% of derate
   either way at every corner, and the power and IR drop above rest on it.
 - The kit has no layout of fakeram_256x128, so its cell is empty in
@@ -482,8 +578,8 @@ model of the mode at hand.
      - Mode
      - Written from
    * - jimma_scl_SS, jimma_scl_TT, jimma_scl_FF
-     - functional
-     - ``constraints/func.sdc`` without the driving cells
+     - functional, both grades
+     - ``constraints/func_1ghz.sdc`` without the driving cells
    * - jimma_scl_shift_SS, jimma_scl_shift_FF
      - shift
      - ``constraints/shift.sdc`` without the driving cells and without the
@@ -503,11 +599,12 @@ takes src_rst_n into the clk domain, so src_rst_n has a setup arc to each
 clock there.
 
 With the pins free, a shift model also keeps the paths that only a 0 on them
-would open. On the layout of release 1.1 we compared jimma_scl_shift_SS with
+would open. On the layout of release 1.2 we compared jimma_scl_shift_SS with
 a model written at SS with both pins held at 1, each timed as in the check
 below. The hold and clock-to-output arcs are the same, and the setup arcs of
-rst_n and src_rst_n are larger by up to 6.7 ps (src_rst_n to clk), so the
-shift model errs on the safe side.
+rst_n and src_rst_n are larger by up to 19.2 ps (src_rst_n to clk, 11.0 ps
+to src_clk and 8.0 ps for rst_n), so the shift model errs on the safe side.
+On release 1.1's layout the most was 6.7 ps.
 
 The models' delay arcs carry no on-chip-variation derate, while their setup
 and hold times already hold the block's own. The top must therefore time the
@@ -516,47 +613,56 @@ latest clock to output comes out 5% short and the earliest 5% long.
 
 ``make model-check``, which ``make handoff`` also runs, times each model
 against the flat layout at its own corner and in its own mode. Both views are
-timed with the mode's constraints: the layout from its database with the
-corner's SPEF, and the model as the only cell of a wrapper that has the
-block's ports. Every port keeps its BUFx2 driving cell and 10 fF load, and in
-shift mode scan_en and test_mode are free in both views, as in the shift
-models. Since an arc relates a pin to one clock, the port delays give way to
-a zero delay on one clock at a time, and a figure counts only the paths that
-this clock launches and captures. Setup, hold and clock to output are
-therefore given at the block's pin against the clock's edge at its port, and
-not from the registers' mean arrival as in sign-off. The 1000 ps bound on
-rst_n and src_rst_n is lifted too, because an arc can't leave out the clock's
-latency as that bound does. A reset arc is an ordinary setup time, and the
-top times the model's reset pins as such. Insertion delay is given at the
-earliest and the latest clock pin of a register or macro, from the clock's
-edge at the port and without derate. The earliest clk pin is a macro's, whose
-branch leads the registers on purpose.
+timed with the mode's constraints, ``constraints/func_1ghz.sdc`` in functional
+mode: the layout from its database with the corner's SPEF, and the model as
+the only cell of a wrapper that has the block's ports. Every port keeps its
+BUFx2 driving cell and 10 fF load, and in shift mode scan_en and test_mode are
+free in both views, as in the shift models. Since an arc relates a pin to one
+clock, the port delays give way to a zero delay on one clock at a time, and a
+figure counts only the paths that this clock launches and captures. Setup,
+hold and clock to output are therefore given at the block's pin against the
+clock's edge at its port, and not from the registers' mean arrival as in
+sign-off. The 1000 ps bound on rst_n and src_rst_n is lifted too, because an
+arc can't leave out the clock's latency as that bound does. A reset arc is an
+ordinary setup time, and the top times the model's reset pins as such.
+Insertion delay is given at the earliest and the latest clock pin of a
+register or macro, from the clock's edge at the port and without derate. The
+earliest clk pin is a macro's, whose branch leads the registers on purpose.
 
-Setup and hold are the worst over every bit and port of a row. The check
-fails when a figure of any port differs by more than 1% or 0.5 ps, when a
-figure is found in one view only, when an arc of the model has no figure, and
-when a figure falls in no row of the tables. Every figure agrees on the layout
-of release 1.1 in both modes. The largest difference is 0.84 ps (0.13%), on
-the latest clock to output of scan_out[5] at SS. A copy of jimma_scl_shift_SS
-with scan_en's setup arc to clk raised by 20 ps failed the check (model
-1367.6 ps, layout 1348.0 ps), and so did a model written at SS with scan_en
-and test_mode held at 1, whose figures for those pins were in the layout only.
+Setup and hold are the worst over every bit and port of a row. The check fails
+when a figure of any port differs from the layout by more than 1% and by more
+than 0.5 ps, when a figure is found in one view only, when an arc of the model
+has no figure, and when a figure falls in no row of the tables. Every figure
+agrees on the layout of release 1.2 in both modes. The largest difference is
+0.84 ps (0.15%), on the latest clock to output of scan_out[28] at SS. Of the
+1,408 figures behind the five tables, 156 differ by more than 0.5 ps, all of
+them latest clock-to-output figures at SS and TT, and none by more than 0.21%.
+Another 70 differ by more than 1%, all by 0.27 ps or less, on figures of 12 to
+27 ps: holds of the source inputs, scan_in[29] and test_mode to src_clk, and
+the setup of src_rst_n at FF. The largest share is 1.55%, on the hold of
+test_mode to src_clk in shift mode at FF. A copy of jimma_scl_shift_SS with
+scan_en's setup arc to clk raised by 20 ps failed the check (model 1147.4 ps,
+layout 1127.6 ps), and so did a model written at SS with scan_en and test_mode
+held at 1, whose figures for those pins were in the layout only.
 
-src_ready, rend2_sof and rend2_chroma each drive their port through a buffer
-of their own, which the clock tree stage inserts and keeps. On the first
-layout of release 1.1 (run 13, variant G) the net of src_ready also fed the
-ingress FIFO's write enable, so the load on src_ready slowed a gate on
-src_valid's path. The model is written with every output at its largest
-load (92 fF), and it read the setup of src_valid 13 ps later than the layout,
-which is timed with 10 fF. Now no output's net feeds the block, so the top's
-load on an output no longer changes timing inside it. The setup of src_valid
-at SS reads 270.7 ps in the model and 270.9 ps in the layout.
+Every output whose net also feeds gates inside the block drives its port
+through a buffer of its own, which the clock tree stage inserts and keeps.
+On the first layout of release 1.1 (run 13, variant G) the net of src_ready
+also fed the ingress FIFO's write enable, so the load on src_ready slowed a
+gate on src_valid's path. The model is written with every output at its
+largest load (92 fF), and it read the setup of src_valid 13 ps later than
+the layout, which is timed with 10 fF. On the layout of release 1.2 the stage
+gave 46 outputs such a buffer, src_ready and all 45 rendition outputs,
+against three in release 1.1 (src_ready, rend2_sof and rend2_chroma). No
+output's net feeds the block, so the top's load on an output does not change
+timing inside it. The setup of src_valid at SS reads 281.8 ps in both views
+(281.76 ps in the model, 281.83 ps in the layout).
 
 After a new layout the tables below are made again with ``make model-check``
 (``build/handoff/timing/model_check.rst``) and replace these.
 
-Made by ``make model-check`` at commit f322f94, on the layout of release 1.1
-(run 13, variant I; rebuilt by run 15), written 2026-12-21 04:41 UTC.
+Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
+(run 17, layout C; rebuilt by run 18), written 2026-12-21 09:46 UTC.
 
 .. list-table:: Functional mode, SS, 0.63 V, 100 C
    :header-rows: 1
@@ -566,101 +672,101 @@ Made by ``make model-check`` at commit f322f94, on the layout of release 1.1
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 270.7
-     - 270.9
-     - -0.12 (src_data[18])
+     - 281.8
+     - 281.8
+     - -0.08 (src_data[18])
    * - Hold, src_* inputs to src_clk (ps)
-     - 36.1
-     - 35.8
-     - +0.25 (src_eof)
+     - 36.7
+     - 36.5
+     - +0.20 (src_data[16])
    * - Setup, rendN_ready to clk (ps)
-     - 159.7
-     - 159.7
-     - -0.04 (rend1_ready)
+     - 73.8
+     - 73.8
+     - -0.05 (rend2_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 272.8
-     - 272.7
-     - +0.10 (rend1_ready)
+     - 264.4
+     - 264.3
+     - +0.10 (rend2_ready)
    * - Setup, rst_n to clk (ps)
-     - -256.6
-     - -256.5
-     - -0.06
+     - -270.1
+     - -270.1
+     - -0.04
    * - Setup, src_rst_n to src_clk (ps)
-     - -23.4
-     - -23.3
-     - -0.11
+     - -51.3
+     - -51.2
+     - -0.08
    * - Setup, scan_in to clk (ps)
-     - -31.0
-     - -30.9
-     - -0.10 (scan_in[2])
+     - -67.6
+     - -67.6
+     - -0.09 (scan_in[5])
    * - Hold, scan_in to clk (ps)
-     - 253.7
-     - 253.6
-     - +0.14 (scan_in[6])
+     - 252.0
+     - 251.8
+     - +0.16 (scan_in[5])
    * - Setup, scan_in to src_clk (ps)
-     - 92.0
-     - 92.1
-     - -0.11
+     - 89.3
+     - 89.4
+     - -0.08
    * - Hold, scan_in to src_clk (ps)
-     - 25.1
-     - 24.9
-     - +0.23
+     - 23.9
+     - 23.7
+     - +0.19
    * - src_clk to src_ready, latest (ps)
-     - 321.5
-     - 320.8
-     - +0.69
+     - 324.5
+     - 323.9
+     - +0.66
    * - src_clk to src_ready, earliest (ps)
-     - 258.9
-     - 258.8
-     - +0.18
+     - 258.3
+     - 258.2
+     - +0.15
    * - clk to rendition outputs, latest (ps)
-     - 625.6
-     - 624.9
-     - +0.79 (rend2_data[9])
+     - 621.8
+     - 621.1
+     - +0.81 (rend0_valid)
    * - clk to rendition outputs, earliest (ps)
-     - 464.9
-     - 465.0
-     - -0.31 (rend2_valid)
+     - 472.5
+     - 472.5
+     - -0.21 (rend0_data[7])
    * - clk to scan_out, latest (ps)
-     - 673.7
-     - 672.9
-     - +0.84 (scan_out[5])
+     - 646.1
+     - 645.4
+     - +0.84 (scan_out[28])
    * - clk to scan_out, earliest (ps)
-     - 491.6
-     - 491.8
-     - -0.32 (scan_out[2])
+     - 486.7
+     - 486.8
+     - -0.31 (scan_out[3])
    * - src_clk to scan_out, latest (ps)
-     - 316.2
-     - 315.9
-     - +0.37
+     - 314.8
+     - 314.5
+     - +0.32
    * - src_clk to scan_out, earliest (ps)
-     - 271.0
-     - 270.9
-     - +0.18
+     - 269.8
+     - 269.7
+     - +0.15
    * - clk pin capacitance (fF)
-     - 1.46
-     - 1.46
+     - 1.35
+     - 1.35
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 2.74
-     - 2.74
+     - 2.58
+     - 2.58
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 219.6
-     - 219.4
-     - +0.18
+     - 202.5
+     - 202.3
+     - +0.19
    * - clk insertion delay, latest (ps)
-     - 371.5
-     - 371.3
-     - +0.18
+     - 360.8
+     - 360.6
+     - +0.19
    * - src_clk insertion delay, earliest (ps)
-     - 104.4
-     - 104.2
-     - +0.26
+     - 102.8
+     - 102.6
+     - +0.22
    * - src_clk insertion delay, latest (ps)
-     - 117.0
-     - 116.7
-     - +0.30
+     - 114.6
+     - 114.3
+     - +0.26
 
 .. list-table:: Functional mode, TT, 0.7 V, 25 C
    :header-rows: 1
@@ -670,101 +776,101 @@ Made by ``make model-check`` at commit f322f94, on the layout of release 1.1
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 197.4
-     - 197.6
-     - -0.18 (src_valid)
+     - 205.4
+     - 205.5
+     - -0.12 (src_data[18])
    * - Hold, src_* inputs to src_clk (ps)
-     - 32.3
-     - 32.0
-     - +0.32 (src_data[18])
+     - 27.7
+     - 27.4
+     - +0.25 (src_cfg)
    * - Setup, rendN_ready to clk (ps)
-     - 115.0
-     - 115.1
-     - -0.04 (rend2_ready)
+     - 44.8
+     - 44.9
+     - -0.05 (rend2_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 201.0
-     - 201.0
-     - +0.07 (rend1_ready)
+     - 197.7
+     - 197.7
+     - +0.08 (rend0_ready)
    * - Setup, rst_n to clk (ps)
-     - -178.5
-     - -178.4
-     - -0.07
+     - -187.4
+     - -187.4
+     - -0.04
    * - Setup, src_rst_n to src_clk (ps)
-     - -9.4
-     - -9.2
-     - -0.17
+     - -28.3
+     - -28.2
+     - -0.12
    * - Setup, scan_in to clk (ps)
-     - -33.5
-     - -33.5
-     - -0.06 (scan_in[2])
+     - -55.4
+     - -55.3
+     - -0.07 (scan_in[5])
    * - Hold, scan_in to clk (ps)
+     - 192.4
      - 192.3
-     - 192.2
-     - +0.10 (scan_in[2])
+     - +0.12 (scan_in[5])
    * - Setup, scan_in to src_clk (ps)
+     - 68.0
      - 68.1
-     - 68.3
-     - -0.17
+     - -0.12
    * - Hold, scan_in to src_clk (ps)
-     - 23.8
-     - 23.5
-     - +0.31
+     - 23.6
+     - 23.4
+     - +0.25
    * - src_clk to src_ready, latest (ps)
-     - 214.0
-     - 213.5
-     - +0.43
+     - 215.7
+     - 215.3
+     - +0.38
    * - src_clk to src_ready, earliest (ps)
-     - 176.3
-     - 176.0
-     - +0.22
+     - 176.1
+     - 175.9
+     - +0.18
    * - clk to rendition outputs, latest (ps)
-     - 430.3
-     - 430.0
-     - +0.59 (rend2_data[0])
+     - 428.5
+     - 428.1
+     - +0.61 (rend2_chroma)
    * - clk to rendition outputs, earliest (ps)
-     - 328.8
-     - 328.8
-     - -0.28 (rend2_valid)
+     - 334.5
+     - 334.4
+     - +0.09 (rend2_sof)
    * - clk to scan_out, latest (ps)
-     - 467.0
-     - 466.5
-     - +0.64 (scan_out[17])
+     - 449.0
+     - 448.4
+     - +0.67 (scan_out[2])
    * - clk to scan_out, earliest (ps)
-     - 343.1
-     - 343.0
-     - -0.22 (scan_out[20])
+     - 341.3
+     - 341.2
+     - -0.20 (scan_out[12])
    * - src_clk to scan_out, latest (ps)
-     - 210.6
      - 210.2
-     - +0.43
+     - 209.9
+     - +0.38
    * - src_clk to scan_out, earliest (ps)
-     - 181.7
-     - 181.5
-     - +0.22
+     - 181.2
+     - 181.0
+     - +0.18
    * - clk pin capacitance (fF)
-     - 1.54
-     - 1.54
+     - 1.44
+     - 1.44
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 2.82
-     - 2.82
+     - 2.66
+     - 2.66
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 159.8
-     - 159.7
-     - +0.14
+     - 151.9
+     - 151.8
+     - +0.15
    * - clk insertion delay, latest (ps)
-     - 266.6
-     - 266.5
-     - +0.13
+     - 257.8
+     - 257.7
+     - +0.15
    * - src_clk insertion delay, earliest (ps)
-     - 72.3
-     - 72.0
-     - +0.28
+     - 71.5
+     - 71.2
+     - +0.23
    * - src_clk insertion delay, latest (ps)
-     - 81.5
-     - 81.1
-     - +0.35
+     - 79.5
+     - 79.2
+     - +0.29
 
 .. list-table:: Functional mode, FF, 0.77 V, 0 C
    :header-rows: 1
@@ -774,101 +880,101 @@ Made by ``make model-check`` at commit f322f94, on the layout of release 1.1
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 161.6
-     - 161.8
-     - -0.21 (src_eof)
+     - 167.2
+     - 167.4
+     - -0.17 (src_data[9])
    * - Hold, src_* inputs to src_clk (ps)
-     - 31.9
-     - 31.6
-     - +0.30 (src_data[12])
+     - 27.6
+     - 27.3
+     - +0.27 (src_data[18])
    * - Setup, rendN_ready to clk (ps)
-     - 90.6
-     - 90.7
-     - -0.04 (rend1_ready)
+     - 35.0
+     - 35.0
+     - -0.05 (rend0_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 160.7
-     - 160.6
-     - +0.07 (rend0_ready)
+     - 160.4
+     - 160.3
+     - +0.09 (rend0_ready)
    * - Setup, rst_n to clk (ps)
-     - -130.0
-     - -130.0
-     - -0.05
+     - -137.1
+     - -137.0
+     - -0.04
    * - Setup, src_rst_n to src_clk (ps)
-     - 1.9
-     - 2.1
-     - -0.21
+     - -12.5
+     - -12.3
+     - -0.17
    * - Setup, scan_in to clk (ps)
-     - -30.1
-     - -30.0
-     - -0.05 (scan_in[6])
+     - -42.5
+     - -42.5
+     - -0.06 (scan_in[5])
    * - Hold, scan_in to clk (ps)
-     - 158.3
-     - 158.2
-     - +0.09 (scan_in[6])
+     - 158.0
+     - 157.9
+     - +0.10 (scan_in[5])
    * - Setup, scan_in to src_clk (ps)
-     - 54.6
      - 54.8
-     - -0.21
+     - 55.0
+     - -0.16
    * - Hold, scan_in to src_clk (ps)
-     - 24.2
-     - 23.9
-     - +0.30
-   * - src_clk to src_ready, latest (ps)
-     - 154.2
-     - 153.8
-     - +0.40
-   * - src_clk to src_ready, earliest (ps)
-     - 129.5
-     - 129.2
+     - 25.0
+     - 24.7
      - +0.27
+   * - src_clk to src_ready, latest (ps)
+     - 155.4
+     - 155.0
+     - +0.37
+   * - src_clk to src_ready, earliest (ps)
+     - 129.7
+     - 129.4
+     - +0.23
    * - clk to rendition outputs, latest (ps)
-     - 319.8
-     - 319.5
-     - +0.38 (rend0_data[4])
+     - 318.6
+     - 318.2
+     - +0.37 (rend1_valid)
    * - clk to rendition outputs, earliest (ps)
-     - 249.1
-     - 249.1
-     - -0.23 (rend2_valid)
+     - 254.2
+     - 254.2
+     - -0.11 (rend0_chroma)
    * - clk to scan_out, latest (ps)
-     - 349.3
-     - 349.0
-     - +0.41 (scan_out[5])
+     - 337.1
+     - 336.6
+     - +0.43 (scan_out[6])
    * - clk to scan_out, earliest (ps)
-     - 257.5
-     - 257.6
-     - -0.17 (scan_out[20])
+     - 256.9
+     - 257.0
+     - -0.15 (scan_out[1])
    * - src_clk to scan_out, latest (ps)
      - 151.4
      - 151.0
-     - +0.41
+     - +0.38
    * - src_clk to scan_out, earliest (ps)
-     - 131.1
      - 130.9
-     - +0.27
+     - 130.7
+     - +0.23
    * - clk pin capacitance (fF)
-     - 1.67
-     - 1.67
+     - 1.57
+     - 1.57
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 2.96
-     - 2.96
+     - 2.79
+     - 2.79
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 124.7
-     - 124.6
-     - +0.11
-   * - clk insertion delay, latest (ps)
-     - 207.0
-     - 206.9
+     - 121.6
+     - 121.5
      - +0.12
+   * - clk insertion delay, latest (ps)
+     - 200.2
+     - 200.1
+     - +0.13
    * - src_clk insertion delay, earliest (ps)
-     - 54.3
-     - 54.0
-     - +0.29
+     - 53.9
+     - 53.6
+     - +0.25
    * - src_clk insertion delay, latest (ps)
-     - 61.6
-     - 61.3
-     - +0.33
+     - 60.0
+     - 59.7
+     - +0.30
 
 .. list-table:: Shift mode, SS, 0.63 V, 100 C
    :header-rows: 1
@@ -878,137 +984,137 @@ Made by ``make model-check`` at commit f322f94, on the layout of release 1.1
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 270.7
-     - 270.9
-     - -0.11 (src_data[15])
+     - 281.8
+     - 281.8
+     - -0.08 (src_data[18])
    * - Hold, src_* inputs to src_clk (ps)
-     - 36.1
-     - 35.8
-     - +0.25 (src_eof)
+     - 36.7
+     - 36.5
+     - +0.20 (src_data[16])
    * - Setup, rendN_ready to clk (ps)
-     - 159.7
-     - 159.7
-     - -0.04 (rend1_ready)
+     - 73.8
+     - 73.8
+     - -0.05 (rend2_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 272.8
-     - 272.7
-     - +0.08 (rend0_ready)
+     - 264.4
+     - 264.3
+     - +0.10 (rend2_ready)
    * - Setup, rst_n to clk (ps)
-     - 377.7
-     - 377.7
-     - +0.01
+     - 407.7
+     - 407.7
+     - +0.02
    * - Setup, src_rst_n to src_clk (ps)
-     - 99.7
-     - 99.8
-     - -0.11
+     - 114.0
+     - 114.0
+     - -0.02
    * - Setup, src_rst_n to clk (ps)
-     - -113.8
-     - -113.8
-     - -0.04
+     - -124.0
+     - -124.0
+     - +0.06
    * - Setup, scan_en to clk (ps)
-     - 1347.6
-     - 1348.0
-     - -0.36
+     - 1127.4
+     - 1127.6
+     - -0.22
    * - Hold, scan_en to clk (ps)
-     - 305.7
-     - 305.5
-     - +0.23
+     - 307.6
+     - 307.5
+     - +0.17
    * - Setup, scan_en to src_clk (ps)
-     - 772.7
-     - 773.1
-     - -0.44
+     - 780.3
+     - 780.6
+     - -0.26
    * - Hold, scan_en to src_clk (ps)
-     - -149.8
-     - -150.2
-     - +0.36
+     - -147.3
+     - -147.5
+     - +0.24
    * - Setup, test_mode to clk (ps)
-     - 432.2
-     - 432.2
+     - 567.0
+     - 567.0
      - -0.04
    * - Hold, test_mode to clk (ps)
-     - 259.3
-     - 259.2
-     - +0.11
+     - 184.0
+     - 183.9
+     - +0.10
    * - Setup, test_mode to src_clk (ps)
-     - 231.5
-     - 231.6
-     - -0.12
+     - 265.5
+     - 265.6
+     - -0.08
    * - Hold, test_mode to src_clk (ps)
-     - -31.4
-     - -31.6
-     - +0.22
+     - -61.8
+     - -61.9
+     - +0.17
    * - Setup, scan_in to clk (ps)
-     - -31.0
-     - -30.9
-     - -0.10 (scan_in[2])
+     - -67.6
+     - -67.6
+     - -0.09 (scan_in[5])
    * - Hold, scan_in to clk (ps)
-     - 253.7
-     - 253.6
-     - +0.14 (scan_in[6])
+     - 252.0
+     - 251.8
+     - +0.16 (scan_in[5])
    * - Setup, scan_in to src_clk (ps)
-     - 92.0
-     - 92.1
-     - -0.11
+     - 89.3
+     - 89.4
+     - -0.08
    * - Hold, scan_in to src_clk (ps)
-     - 25.1
-     - 24.9
-     - +0.23
+     - 23.9
+     - 23.7
+     - +0.19
    * - src_clk to src_ready, latest (ps)
-     - 321.5
-     - 320.8
-     - +0.68
+     - 324.5
+     - 323.9
+     - +0.66
    * - src_clk to src_ready, earliest (ps)
-     - 258.9
-     - 258.8
-     - +0.18
+     - 258.3
+     - 258.2
+     - +0.15
    * - clk to rendition outputs, latest (ps)
-     - 625.6
-     - 624.9
-     - +0.79 (rend2_data[9])
+     - 621.8
+     - 621.1
+     - +0.81 (rend0_valid)
    * - clk to rendition outputs, earliest (ps)
-     - 464.9
-     - 465.0
-     - -0.31 (rend2_valid)
+     - 472.5
+     - 472.5
+     - -0.21 (rend0_data[7])
    * - clk to scan_out, latest (ps)
-     - 673.7
-     - 672.9
-     - +0.84 (scan_out[5])
+     - 646.1
+     - 645.4
+     - +0.84 (scan_out[28])
    * - clk to scan_out, earliest (ps)
-     - 491.6
-     - 491.8
-     - -0.32 (scan_out[2])
+     - 486.7
+     - 486.8
+     - -0.31 (scan_out[3])
    * - src_clk to scan_out, latest (ps)
-     - 316.2
-     - 315.9
-     - +0.37
+     - 314.8
+     - 314.5
+     - +0.32
    * - src_clk to scan_out, earliest (ps)
-     - 271.0
-     - 270.9
-     - +0.18
+     - 269.8
+     - 269.7
+     - +0.15
    * - clk pin capacitance (fF)
-     - 1.46
-     - 1.46
+     - 1.35
+     - 1.35
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 2.74
-     - 2.74
+     - 2.58
+     - 2.58
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 219.6
-     - 219.4
-     - +0.18
+     - 202.5
+     - 202.3
+     - +0.19
    * - clk insertion delay, latest (ps)
-     - 371.5
-     - 371.3
-     - +0.18
+     - 360.8
+     - 360.6
+     - +0.19
    * - src_clk insertion delay, earliest (ps)
-     - 104.4
-     - 104.2
-     - +0.26
+     - 102.8
+     - 102.6
+     - +0.22
    * - src_clk insertion delay, latest (ps)
-     - 117.0
-     - 116.7
-     - +0.30
+     - 114.6
+     - 114.3
+     - +0.26
 
 .. list-table:: Shift mode, FF, 0.77 V, 0 C
    :header-rows: 1
@@ -1018,134 +1124,134 @@ Made by ``make model-check`` at commit f322f94, on the layout of release 1.1
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 161.6
-     - 161.8
-     - -0.22 (src_eof)
+     - 167.2
+     - 167.4
+     - -0.17 (src_data[9])
    * - Hold, src_* inputs to src_clk (ps)
-     - 31.9
-     - 31.6
-     - +0.30 (src_data[12])
+     - 27.6
+     - 27.3
+     - +0.27 (src_data[18])
    * - Setup, rendN_ready to clk (ps)
-     - 90.6
-     - 90.7
-     - -0.04 (rend1_ready)
+     - 35.0
+     - 35.0
+     - -0.05 (rend0_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 160.7
-     - 160.6
-     - +0.08 (rend1_ready)
+     - 160.4
+     - 160.3
+     - +0.09 (rend0_ready)
    * - Setup, rst_n to clk (ps)
-     - 211.1
-     - 211.2
-     - -0.05
+     - 220.9
+     - 220.9
+     - -0.02
    * - Setup, src_rst_n to src_clk (ps)
-     - 63.8
-     - 64.0
-     - -0.20
+     - 69.6
+     - 69.8
+     - -0.14
    * - Setup, src_rst_n to clk (ps)
-     - -65.3
-     - -65.2
-     - -0.03
+     - -67.5
+     - -67.5
+     - -0.01
    * - Setup, scan_en to clk (ps)
-     - 629.2
-     - 629.5
-     - -0.31
+     - 530.0
+     - 530.1
+     - -0.10
    * - Hold, scan_en to clk (ps)
-     - 180.9
-     - 180.7
-     - +0.16
+     - 178.5
+     - 178.4
+     - +0.07
    * - Setup, scan_en to src_clk (ps)
-     - 379.3
-     - 379.7
-     - -0.34
+     - 393.3
+     - 393.4
+     - -0.18
    * - Hold, scan_en to src_clk (ps)
-     - -74.7
-     - -75.1
-     - +0.39
+     - -74.3
+     - -74.6
+     - +0.26
    * - Setup, test_mode to clk (ps)
-     - 232.4
-     - 232.5
+     - 305.7
+     - 305.7
      - -0.04
    * - Hold, test_mode to clk (ps)
-     - 156.6
-     - 156.6
-     - +0.08
+     - 127.0
+     - 127.0
+     - +0.09
    * - Setup, test_mode to src_clk (ps)
-     - 136.7
-     - 136.9
-     - -0.21
+     - 163.1
+     - 163.2
+     - -0.16
    * - Hold, test_mode to src_clk (ps)
-     - -9.1
-     - -9.4
-     - +0.30
-   * - Setup, scan_in to clk (ps)
-     - -30.1
-     - -30.0
-     - -0.05 (scan_in[6])
-   * - Hold, scan_in to clk (ps)
-     - 158.3
-     - 158.2
-     - +0.09 (scan_in[6])
-   * - Setup, scan_in to src_clk (ps)
-     - 54.6
-     - 54.8
-     - -0.21
-   * - Hold, scan_in to src_clk (ps)
-     - 24.2
-     - 23.9
-     - +0.30
-   * - src_clk to src_ready, latest (ps)
-     - 154.2
-     - 153.8
-     - +0.40
-   * - src_clk to src_ready, earliest (ps)
-     - 129.5
-     - 129.2
+     - -17.1
+     - -17.3
      - +0.27
+   * - Setup, scan_in to clk (ps)
+     - -42.5
+     - -42.5
+     - -0.06 (scan_in[5])
+   * - Hold, scan_in to clk (ps)
+     - 158.0
+     - 157.9
+     - +0.10 (scan_in[5])
+   * - Setup, scan_in to src_clk (ps)
+     - 54.8
+     - 55.0
+     - -0.17
+   * - Hold, scan_in to src_clk (ps)
+     - 25.0
+     - 24.7
+     - +0.27
+   * - src_clk to src_ready, latest (ps)
+     - 155.4
+     - 155.0
+     - +0.37
+   * - src_clk to src_ready, earliest (ps)
+     - 129.7
+     - 129.4
+     - +0.23
    * - clk to rendition outputs, latest (ps)
-     - 319.8
-     - 319.5
-     - +0.38 (rend0_data[4])
+     - 318.6
+     - 318.2
+     - +0.37 (rend1_valid)
    * - clk to rendition outputs, earliest (ps)
-     - 249.1
-     - 249.1
-     - -0.23 (rend2_valid)
+     - 254.2
+     - 254.2
+     - -0.11 (rend0_chroma)
    * - clk to scan_out, latest (ps)
-     - 349.3
-     - 349.0
-     - +0.41 (scan_out[5])
+     - 337.1
+     - 336.6
+     - +0.43 (scan_out[6])
    * - clk to scan_out, earliest (ps)
-     - 257.5
-     - 257.6
-     - -0.17 (scan_out[20])
+     - 256.9
+     - 257.0
+     - -0.15 (scan_out[1])
    * - src_clk to scan_out, latest (ps)
      - 151.4
      - 151.0
-     - +0.41
+     - +0.38
    * - src_clk to scan_out, earliest (ps)
-     - 131.1
      - 130.9
-     - +0.27
+     - 130.7
+     - +0.23
    * - clk pin capacitance (fF)
-     - 1.67
-     - 1.67
+     - 1.57
+     - 1.57
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 2.96
-     - 2.96
+     - 2.79
+     - 2.79
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 124.7
-     - 124.6
-     - +0.11
-   * - clk insertion delay, latest (ps)
-     - 207.0
-     - 206.9
+     - 121.6
+     - 121.5
      - +0.12
+   * - clk insertion delay, latest (ps)
+     - 200.2
+     - 200.1
+     - +0.13
    * - src_clk insertion delay, earliest (ps)
-     - 54.3
-     - 54.0
-     - +0.29
+     - 53.9
+     - 53.6
+     - +0.25
    * - src_clk insertion delay, latest (ps)
-     - 61.6
-     - 61.3
-     - +0.33
+     - 60.0
+     - 59.7
+     - +0.30

@@ -12,20 +12,24 @@ it comes from.
 
 The layout that is handed off is that of release 1.2, one layout for two
 speed grades, each signed off as a level of its own: 900 MHz (``jimma_scl``)
-and 1 GHz (``jimma_scl_1ghz``). Run 17 built it as layout C, with the 1 GHz
-constraints (``runs/r17_one_gigahertz.rst``), and run 18, the sign-off of a
-clean checkout of commit 6d0be2b, built the same layout again. The outline,
-the macros, the pins, the M7 stripes and the M8 and M9 straps are release
-1.1's, so either grade drops into the place of a release 1.1 copy. Release
-1.1 (commit ea56fed) handed off the layout of run 13, variant I
-(``runs/r13_placement_by_plan.rst``), and release 1.0 (commit f416166) that
-of run 10 (``runs/r10_closure.rst``).
+and 1 GHz (``jimma_scl_1ghz``). It is the layout of commit 62215e2, which
+run 19, the sign-off of a clean checkout of that commit, built from scratch
+and signed off (``runs/r19_release_1_2_signoff.rst``). It is run 17's layout
+C, built with the 1 GHz constraints (``runs/r17_one_gigahertz.rst``), with
+the two fixes that run 18 called for
+(``runs/r18_first_two_grade_signoff.rst``): the ECO stage puts one buffer on
+test_mode's net to repair its slew, and the shift constraints bound the
+crossings from the registers of each clock instead of cutting the test
+controls' paths across the clocks. The outline, the macros, the pins, the
+M7 stripes and the M8 and M9 straps are release 1.1's, so either grade drops
+into the place of a release 1.1 copy. Release 1.1 (commit ea56fed) handed off
+the layout of run 13, variant I (``runs/r13_placement_by_plan.rst``), and
+release 1.0 (commit f416166) that of run 10 (``runs/r10_closure.rst``).
 
-Run 18 did not sign the layout off. At 900 MHz every check passed but two:
-the slew at SS on the 18 pins of the net that test_mode's port buffer drives
-(up to 0.417 ns against a limit of 0.32 ns), and two false paths of the shift
-constraints that match no path. The run stopped before the 1 GHz level was
-through.
+Run 19 gave SIGNOFF PASS at both levels. Each passed 30 checks, and four
+(frozen, antenna, levels and record) did not apply. The project's own checks
+that followed passed too, among them the scan shift through every chain of
+the final netlist and the four-state reset check.
 
 Views
 -----
@@ -101,22 +105,22 @@ difference is largest at the outputs, because the timer gives back the clock
 path that an output's own register shares with the named one, and that
 depends on which register is named.
 
-On the layout of release 1.2 (run 17, layout C; rebuilt by run 18) we read
-each mode's committed and resolved files in the router on the final database,
-with the SPEF of SS and then of FF, so that the helper picked its register at
-that corner alone. For the functional mode these were the 1 GHz files,
-``constraints/func_1ghz.sdc`` and its resolved copy, with which the layout is
-built. The 900 MHz files gave the same difference on every port at both
-corners. In shift mode the committed and the resolved file gave the same worst
-setup and hold slack at both corners, and in functional mode the same worst
-hold. Functional setup differs on a rendition input: the resolved file reads
-0.11 ps less at SS (57.84 ps against 57.95 ps, rend2_ready) and 1.98 ps more
-at FF (260.53 ps against 258.55 ps, rend0_ready). Port by port the inputs
-differ by 0.11 ps at most at SS and by up to 1.99 ps at FF. The outputs differ
-by up to 7.9 ps at SS (rend0_data[7]), nearly all smaller in the resolved
-file, and either way by up to 7.2 ps at FF. The worst output hold at FF is
-55.6 ps in the resolved file and 49.1 ps in the committed one, on
-rend2_data[3].
+On the layout of release 1.2 we read each mode's committed and resolved files
+in the router on the final database, with the SPEF of SS and then of FF, so
+that the helper picked its register at that corner alone. For the functional
+mode these were the 1 GHz files, ``constraints/func_1ghz.sdc`` and its
+resolved copy, with which the layout is built. The 900 MHz files gave the
+same difference on every port at both corners. In shift mode the committed
+and the resolved file gave the same worst setup and hold slack at both
+corners, and in functional mode the same worst hold. Functional setup differs
+on a rendition input: the resolved file reads 0.11 ps less at SS (57.84 ps
+against 57.95 ps, rend2_ready) and 0.06 ps more at FF (260.53 ps against
+260.47 ps, rend0_ready). Port by port the inputs differ by 0.11 ps at most at
+either corner. The outputs differ by up to 7.9 ps at SS (rend0_data[7]),
+nearly all smaller in the resolved file, and either way by up to 4.7 ps at FF
+(the hold of scan_out[29]). The worst output hold at FF is 55.6 ps in the
+resolved file (rend2_data[3]) and 56.1 ps in the committed one
+(rend2_eol).
 
 Four copies in the transcoder
 -----------------------------
@@ -322,13 +326,13 @@ and none of these moved. The router's own abstract changes with every layout.
      - Router's abstract
      - Hand-off abstract
    * - Bytes
-     - 5,540,011
+     - 5,540,052
      - 33,751
    * - Pins (rectangles)
      - 143 (170)
      - 143 (170)
    * - Obstruction rectangles, M1 to M9
-     - 114,531
+     - 114,532
      - 286
    * - Obstruction rectangles, LVTN, LVTP, RVTN, RVTP
      - 17,080
@@ -427,40 +431,49 @@ section Resets of the interface specification (jimma_scl interface). In short:
 Power and IR drop
 -----------------
 
-Run 18 measured a copy's power on the workload (one 960 x 540 frame with all
-renditions on) at TT, 0.70 V, in the sign-off of level ``jimma_scl`` at
-900 MHz. The supply current is the power over 0.70 V. The twelve SRAM macros
-count what their Liberty states plus the 2.0 mW each that the specification
-adds at 900 MHz. On release 1.1's layout a copy took 75.8 mW (run 15).
+Run 19 measured a copy's power on the workload (one 960 x 540 frame with all
+renditions on) at TT, 0.70 V, in the sign-off of each grade's level. The
+supply current is the power over 0.70 V. The twelve SRAM macros count what
+their Liberty states plus what the specification adds for each, 2.0 mW at
+900 MHz and 2.22 mW at 1 GHz, since the macros are accessed 11% more often
+at 1 GHz. The sign-off of the 1 GHz level holds a copy to 88.5 mW. On
+release 1.1's layout a copy took 75.8 mW at 900 MHz (run 15).
 
-.. list-table:: Power on the workload, run 18, TT 0.70 V
+.. list-table:: Power on the workload, run 19, TT 0.70 V
    :header-rows: 1
 
    * - Figure
      - 900 MHz grade
+     - 1 GHz grade
    * - Power of one copy (mW)
      - 76.7
+     - 84.7
    * - of it the SRAM macros (mW)
      - 54.8
+     - 60.7
    * - of it the registers (mW)
      - 13.1
+     - 14.5
    * - of it the clock tree (mW)
      - 6.6
+     - 7.3
    * - of it the other logic (mW)
+     - 2.2
      - 2.2
    * - Supply current of one copy (mA)
      - 109.5
+     - 121.0
    * - Four copies, power (mW)
      - 306.6
+     - 338.8
    * - Four copies, supply current (mA)
      - 438
+     - 484
 
-The 1 GHz grade's power and IR drop have not yet been measured on this
-layout, because run 18 stopped before the sign-off of level
-``jimma_scl_1ghz`` reached those checks. That level counts 2.22 mW for each
-SRAM, since the macros are accessed 11% more often at 1 GHz.
+At both grades the worst VDD drop is at the easternmost macro, and the worst
+VSS drop at a clk tree buffer near the east edge.
 
-.. list-table:: Static IR drop inside the block, run 18, TT 0.70 V, from the M9 pins
+.. list-table:: Static IR drop inside the block, run 19, TT 0.70 V, from the M9 pins
    :header-rows: 1
 
    * - Grade
@@ -472,15 +485,25 @@ SRAM, since the macros are accessed 11% more often at 1 GHz.
      - VDD
      - 5.18 mV
      - 0.74%
-     - stage 3's line-buffer macro 2, the easternmost, at (308.9, 114.7) um
+     - stage 3's line-buffer macro 2 at (308.9, 114.7) um
    * - 900 MHz
      - VSS
      - 3.34 mV
      - 0.48%
      - a clk tree buffer at (313.7, 54.5) um
+   * - 1 GHz
+     - VDD
+     - 5.73 mV
+     - 0.82%
+     - stage 3's line-buffer macro 2 at (308.9, 114.7) um
+   * - 1 GHz
+     - VSS
+     - 3.70 mV
+     - 0.53%
+     - a clk tree buffer at (313.7, 54.5) um
 
-Both the power and the drop are estimates, because the SRAM has a
-typical-only view and its power is what that view states plus 2.0 mW. The
+Both the power and the drop are estimates, because the SRAM has a typical-only
+view and its power is what that view states plus the 2.0 or 2.22 mW above. The
 activity comes from a simulation without cell delays, which leaves glitch
 power out. The drop was taken with ideal supplies on the block's M9 pin
 shapes. The specification holds the block to 2.5% per rail from those pins
@@ -519,25 +542,78 @@ input and output delay (30% of the shift period) and 0 ps as the minimum,
 from the mean clock arrival at the registers of its clock (src_clk for
 scan_in[29], scan_out[29] and the source ports, clk for the rest). scan_en
 and test_mode reach the registers of both clocks, so they get this budget
-against each, and every register is timed against its own clock's. So scan_in
-must settle within 3.0 ns of the clock edge at those registers and hold until
-that edge, and scan_out settles 3.0 ns before the next edge and holds until
-it. In functional mode scan_in and scan_out get 30% of their clock's period
-(334 ps at 900 MHz and 300 ps at 1 GHz on clk, 667 ps on src_clk), and
-scan_out follows the last flop of its chain, so it toggles in normal
-operation.
+against each. So scan_in must settle within 3.0 ns of the clock edge at those
+registers and hold until that edge, and scan_out settles 3.0 ns before the
+next edge and holds until it. In functional mode scan_in and scan_out get 30%
+of their clock's period (334 ps at 900 MHz and 300 ps at 1 GHz on clk, 667 ps
+on src_clk), and scan_out follows the last flop of its chain, so it toggles
+in normal operation.
 
 Sign-off holds test_mode and scan_en constant in both modes by case analysis,
 so it times no path from them. They must settle before the next clock edge,
 and the shift models give the top their setup and hold against both clocks.
-On the layout of release 1.2, at SS, scan_en reaches its last scan flop or
-clock gate 1.23 ns after the pin and test_mode its last register 0.82 ns
-after it, so changing them a whole shift period before the next edge is safe.
-These are the router's latest arrivals with the shift constraints and both
-pins free, from the pin to every SE pin of a scan flop or clock gate (15,029)
-and to every register or macro pin that test_mode reaches. The same measure
-gave 1.49 ns and 0.71 ns on the layout of release 1.1, and 1.33 ns and
-0.74 ns on that of release 1.0.
+The 1000 ps bounds on the crossings between clk and src_clk start at the
+registers of each clock, so they do not cover the two pins. With the pins
+free, as in the shift models, a flop sees the other clock's budget on them as
+an ordinary path of the 10 ns shift clock and not as a crossing, with its
+setup checked. Hold is checked against the flop's own clock only, because
+the shift constraints check no hold between the clocks. Bounded from the
+clocks instead, the other clock's budget fell under the crossing bound, and
+with the pins free it missed the bound by 2,858 ps on release 1.1's layout.
+
+We timed both pins on the layout of release 1.2 with
+``constraints/shift_resolved.sdc``, the final database and each corner's
+SPEF, with both pins free. Every figure is met. The worst setup comes from
+the budget on clk in every row, since clk reaches its registers later than
+src_clk reaches its own (mean arrival 341 ps against 109 ps at SS). For the
+src_clk flops that is the other clock's budget, timed as an ordinary 10 ns
+path. The committed ``constraints/shift.sdc`` gives the same figures within
+0.11 ps.
+
+.. list-table:: Worst slack from scan_en and test_mode in shift mode, pins free, layout of release 1.2 (ps)
+   :header-rows: 1
+
+   * - From
+     - To the flops of
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - scan_en
+     - clk
+     - 5,490.7
+     - 21.3
+     - 6,260.2
+     - 4.1
+   * - scan_en
+     - src_clk
+     - 5,837.7
+     - 258.1
+     - 6,397.3
+     - 132.0
+   * - test_mode
+     - clk
+     - 6,207.7
+     - 76.4
+     - 6,562.8
+     - 36.1
+   * - test_mode
+     - src_clk
+     - 6,353.5
+     - 181.0
+     - 6,632.6
+     - 82.7
+
+The least margin is the hold of scan_en at the clk flops at FF, so scan_en
+must not change before the clock edge at the registers, as its 0 ps minimum
+delay says. On the layout of release 1.2, at SS, scan_en reaches its last
+scan flop or clock gate 1.23 ns after the pin and test_mode its last register
+0.68 ns after it, so changing them a whole shift period before the next edge
+is safe. These are the router's latest arrivals with the shift constraints
+and both pins free, from the pin to every SE pin of a scan flop or clock gate
+(15,029) and to every register or macro pin that test_mode reaches. The same
+measure gave 1.49 ns and 0.71 ns on the layout of release 1.1, and 1.33 ns
+and 0.74 ns on that of release 1.0.
 
 test_mode holds the chip enable of every line-buffer macro low
 (``rtl/scl_sram.sv``, used by ``rtl/scl_linebuf.sv``), so in test mode the
@@ -551,9 +627,9 @@ Not checked
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and found no short or open, but extracted no device.
 - The kit has no antenna rules, so antennas were not checked.
-- The DRC deck ran on a sample of 103 of the die's 512 windows in run 18, at
-  the 900 MHz level. Its 45,963 markers lie in 15 rules that stock blocks
-  break too, and were not judged.
+- The DRC deck ran on a sample of 103 of the die's 512 windows in run 19, at
+  each level. Its 45,963 markers lie in 15 rules that stock blocks break
+  too, and were not judged.
 - The SRAM has a typical-only Liberty view. Its delays get 10% of derate
   either way at every corner, and the power and IR drop above rest on it.
 - The kit has no layout of fakeram_256x128, so its cell is empty in
@@ -602,8 +678,8 @@ With the pins free, a shift model also keeps the paths that only a 0 on them
 would open. On the layout of release 1.2 we compared jimma_scl_shift_SS with
 a model written at SS with both pins held at 1, each timed as in the check
 below. The hold and clock-to-output arcs are the same, and the setup arcs of
-rst_n and src_rst_n are larger by up to 19.2 ps (src_rst_n to clk, 11.0 ps
-to src_clk and 8.0 ps for rst_n), so the shift model errs on the safe side.
+rst_n and src_rst_n are larger by up to 13.6 ps (src_rst_n to clk, 6.6 ps
+to src_clk and 1.5 ps for rst_n), so the shift model errs on the safe side.
 On release 1.1's layout the most was 6.7 ps.
 
 The models' delay arcs carry no on-chip-variation derate, while their setup
@@ -636,11 +712,11 @@ has no figure, and when a figure falls in no row of the tables. Every figure
 agrees on the layout of release 1.2 in both modes. The largest difference is
 0.84 ps (0.15%), on the latest clock to output of scan_out[28] at SS. Of the
 1,408 figures behind the five tables, 156 differ by more than 0.5 ps, all of
-them latest clock-to-output figures at SS and TT, and none by more than 0.21%.
-Another 70 differ by more than 1%, all by 0.27 ps or less, on figures of 12 to
-27 ps: holds of the source inputs, scan_in[29] and test_mode to src_clk, and
-the setup of src_rst_n at FF. The largest share is 1.55%, on the hold of
-test_mode to src_clk in shift mode at FF. A copy of jimma_scl_shift_SS with
+them latest clock-to-output figures at SS and TT, and none by more than 0.20%.
+Another 69 differ by more than 1%, all by 0.27 ps or less, on figures of 12 to
+27 ps: holds of the source inputs and scan_in[29] to src_clk, and the setup of
+src_rst_n at FF. The largest share is 1.37%, on the setup of src_rst_n to
+src_clk in functional mode at FF. A copy of jimma_scl_shift_SS with
 scan_en's setup arc to clk raised by 20 ps failed the check (model 1147.4 ps,
 layout 1127.6 ps), and so did a model written at SS with scan_en and test_mode
 held at 1, whose figures for those pins were in the layout only.
@@ -658,11 +734,25 @@ output's net feeds the block, so the top's load on an output does not change
 timing inside it. The setup of src_valid at SS reads 281.8 ps in both views
 (281.76 ps in the model, 281.83 ps in the layout).
 
+With the shift constraints of release 1.2, ``make model-check`` stops in
+shift mode, because the latest clock-to-output figures of all 76 outputs are
+found in the layout only. The crossing bounds of ``constraints/shift.sdc``
+start at the registers of each clock. The wrapper has no registers, so there
+each bound covers every path into its clock, and the model's latest paths to
+the outputs become max-delay paths with no capturing clock, which the check
+leaves out. The tables below were therefore made by the same scripts with the
+two crossing bounds taken out of the shift constraints in both views. A
+figure counts only the paths that one clock launches and captures, which the
+bounds do not touch in the layout. The layout's figures came out the same
+with and without them, and so did every figure of the model but the 76 that
+the bounds had hidden.
+
 After a new layout the tables below are made again with ``make model-check``
 (``build/handoff/timing/model_check.rst``) and replace these.
 
-Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
-(run 17, layout C; rebuilt by run 18), written 2026-12-21 09:46 UTC.
+Made with the scripts of ``make model-check`` at commit 62215e2, with the
+shift constraints' crossing bounds taken out as above, on the layout of
+release 1.2 as run 19 built it.
 
 .. list-table:: Functional mode, SS, 0.63 V, 100 C
    :header-rows: 1
@@ -686,11 +776,11 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - Hold, rendN_ready to clk (ps)
      - 264.4
      - 264.3
-     - +0.10 (rend2_ready)
+     - +0.10 (rend0_ready)
    * - Setup, rst_n to clk (ps)
      - -270.1
      - -270.1
-     - -0.04
+     - -0.05
    * - Setup, src_rst_n to src_clk (ps)
      - -51.3
      - -51.2
@@ -722,19 +812,19 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - clk to rendition outputs, latest (ps)
      - 621.8
      - 621.1
-     - +0.81 (rend0_valid)
+     - +0.81 (rend2_valid)
    * - clk to rendition outputs, earliest (ps)
      - 472.5
      - 472.5
      - -0.21 (rend0_data[7])
    * - clk to scan_out, latest (ps)
-     - 646.1
+     - 646.2
      - 645.4
      - +0.84 (scan_out[28])
    * - clk to scan_out, earliest (ps)
      - 486.7
      - 486.8
-     - -0.31 (scan_out[3])
+     - -0.30 (scan_out[3])
    * - src_clk to scan_out, latest (ps)
      - 314.8
      - 314.5
@@ -758,7 +848,7 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - clk insertion delay, latest (ps)
      - 360.8
      - 360.6
-     - +0.19
+     - +0.20
    * - src_clk insertion delay, earliest (ps)
      - 102.8
      - 102.6
@@ -785,12 +875,12 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
      - +0.25 (src_cfg)
    * - Setup, rendN_ready to clk (ps)
      - 44.8
-     - 44.9
-     - -0.05 (rend2_ready)
+     - 44.8
+     - -0.04 (rend2_ready)
    * - Hold, rendN_ready to clk (ps)
      - 197.7
      - 197.7
-     - +0.08 (rend0_ready)
+     - +0.08 (rend2_ready)
    * - Setup, rst_n to clk (ps)
      - -187.4
      - -187.4
@@ -826,11 +916,11 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - clk to rendition outputs, latest (ps)
      - 428.5
      - 428.1
-     - +0.61 (rend2_chroma)
+     - +0.62 (rend2_data[9])
    * - clk to rendition outputs, earliest (ps)
      - 334.5
      - 334.4
-     - +0.09 (rend2_sof)
+     - +0.09 (rend2_data[4])
    * - clk to scan_out, latest (ps)
      - 449.0
      - 448.4
@@ -858,7 +948,7 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - clk insertion delay, earliest (ps)
      - 151.9
      - 151.8
-     - +0.15
+     - +0.14
    * - clk insertion delay, latest (ps)
      - 257.8
      - 257.7
@@ -890,15 +980,15 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - Setup, rendN_ready to clk (ps)
      - 35.0
      - 35.0
-     - -0.05 (rend0_ready)
+     - -0.04 (rend2_ready)
    * - Hold, rendN_ready to clk (ps)
      - 160.4
      - 160.3
-     - +0.09 (rend0_ready)
+     - +0.08 (rend0_ready)
    * - Setup, rst_n to clk (ps)
      - -137.1
-     - -137.0
-     - -0.04
+     - -137.1
+     - -0.05
    * - Setup, src_rst_n to src_clk (ps)
      - -12.5
      - -12.3
@@ -930,19 +1020,19 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - clk to rendition outputs, latest (ps)
      - 318.6
      - 318.2
-     - +0.37 (rend1_valid)
+     - +0.37 (rend0_sof)
    * - clk to rendition outputs, earliest (ps)
      - 254.2
      - 254.2
-     - -0.11 (rend0_chroma)
+     - -0.10 (rend0_chroma)
    * - clk to scan_out, latest (ps)
      - 337.1
-     - 336.6
+     - 336.7
      - +0.43 (scan_out[6])
    * - clk to scan_out, earliest (ps)
      - 256.9
      - 257.0
-     - -0.15 (scan_out[1])
+     - -0.17 (scan_out[6])
    * - src_clk to scan_out, latest (ps)
      - 151.4
      - 151.0
@@ -998,19 +1088,19 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - Hold, rendN_ready to clk (ps)
      - 264.4
      - 264.3
-     - +0.10 (rend2_ready)
+     - +0.10 (rend0_ready)
    * - Setup, rst_n to clk (ps)
-     - 407.7
-     - 407.7
-     - +0.02
+     - 401.3
+     - 401.1
+     - +0.14
    * - Setup, src_rst_n to src_clk (ps)
-     - 114.0
-     - 114.0
-     - -0.02
+     - 109.6
+     - 109.7
+     - -0.07
    * - Setup, src_rst_n to clk (ps)
-     - -124.0
-     - -124.0
-     - +0.06
+     - -129.6
+     - -129.5
+     - -0.05
    * - Setup, scan_en to clk (ps)
      - 1127.4
      - 1127.6
@@ -1028,21 +1118,21 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
      - -147.5
      - +0.24
    * - Setup, test_mode to clk (ps)
-     - 567.0
-     - 567.0
-     - -0.04
+     - 424.0
+     - 424.0
+     - -0.05
    * - Hold, test_mode to clk (ps)
-     - 184.0
-     - 183.9
-     - +0.10
+     - 242.4
+     - 242.2
+     - +0.12
    * - Setup, test_mode to src_clk (ps)
-     - 265.5
-     - 265.6
-     - -0.08
+     - 278.1
+     - 278.2
+     - -0.09
    * - Hold, test_mode to src_clk (ps)
-     - -61.8
-     - -61.9
-     - +0.17
+     - -80.1
+     - -80.3
+     - +0.18
    * - Setup, scan_in to clk (ps)
      - -67.6
      - -67.6
@@ -1070,13 +1160,13 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - clk to rendition outputs, latest (ps)
      - 621.8
      - 621.1
-     - +0.81 (rend0_valid)
+     - +0.81 (rend2_valid)
    * - clk to rendition outputs, earliest (ps)
      - 472.5
      - 472.5
      - -0.21 (rend0_data[7])
    * - clk to scan_out, latest (ps)
-     - 646.1
+     - 646.2
      - 645.4
      - +0.84 (scan_out[28])
    * - clk to scan_out, earliest (ps)
@@ -1106,7 +1196,7 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - clk insertion delay, latest (ps)
      - 360.8
      - 360.6
-     - +0.19
+     - +0.20
    * - src_clk insertion delay, earliest (ps)
      - 102.8
      - 102.6
@@ -1134,31 +1224,31 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - Setup, rendN_ready to clk (ps)
      - 35.0
      - 35.0
-     - -0.05 (rend0_ready)
+     - -0.04 (rend0_ready)
    * - Hold, rendN_ready to clk (ps)
      - 160.4
      - 160.3
-     - +0.09 (rend0_ready)
+     - +0.08 (rend0_ready)
    * - Setup, rst_n to clk (ps)
-     - 220.9
-     - 220.9
+     - 219.6
+     - 219.6
      - -0.02
    * - Setup, src_rst_n to src_clk (ps)
-     - 69.6
-     - 69.8
-     - -0.14
+     - 67.6
+     - 67.7
+     - -0.16
    * - Setup, src_rst_n to clk (ps)
-     - -67.5
-     - -67.5
-     - -0.01
+     - -69.7
+     - -69.6
+     - -0.05
    * - Setup, scan_en to clk (ps)
      - 530.0
      - 530.1
-     - -0.10
+     - -0.09
    * - Hold, scan_en to clk (ps)
      - 178.5
      - 178.4
-     - +0.07
+     - +0.08
    * - Setup, scan_en to src_clk (ps)
      - 393.3
      - 393.4
@@ -1168,21 +1258,21 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
      - -74.6
      - +0.26
    * - Setup, test_mode to clk (ps)
-     - 305.7
-     - 305.7
+     - 232.9
+     - 232.9
      - -0.04
    * - Hold, test_mode to clk (ps)
-     - 127.0
-     - 127.0
+     - 142.0
+     - 141.9
      - +0.09
    * - Setup, test_mode to src_clk (ps)
+     - 162.9
      - 163.1
-     - 163.2
-     - -0.16
+     - -0.17
    * - Hold, test_mode to src_clk (ps)
-     - -17.1
-     - -17.3
-     - +0.27
+     - -29.5
+     - -29.8
+     - +0.26
    * - Setup, scan_in to clk (ps)
      - -42.5
      - -42.5
@@ -1210,19 +1300,19 @@ Made by ``make model-check`` at commit 9f03f51, on the layout of release 1.2
    * - clk to rendition outputs, latest (ps)
      - 318.6
      - 318.2
-     - +0.37 (rend1_valid)
+     - +0.37 (rend0_sof)
    * - clk to rendition outputs, earliest (ps)
      - 254.2
      - 254.2
-     - -0.11 (rend0_chroma)
+     - -0.10 (rend0_chroma)
    * - clk to scan_out, latest (ps)
      - 337.1
-     - 336.6
+     - 336.7
      - +0.43 (scan_out[6])
    * - clk to scan_out, earliest (ps)
      - 256.9
      - 257.0
-     - -0.15 (scan_out[1])
+     - -0.17 (scan_out[6])
    * - src_clk to scan_out, latest (ps)
      - 151.4
      - 151.0

@@ -734,25 +734,20 @@ output's net feeds the block, so the top's load on an output does not change
 timing inside it. The setup of src_valid at SS reads 281.8 ps in both views
 (281.76 ps in the model, 281.83 ps in the layout).
 
-With the shift constraints of release 1.2, ``make model-check`` stops in
-shift mode, because the latest clock-to-output figures of all 76 outputs are
-found in the layout only. The crossing bounds of ``constraints/shift.sdc``
-start at the registers of each clock. The wrapper has no registers, so there
-each bound covers every path into its clock, and the model's latest paths to
-the outputs become max-delay paths with no capturing clock, which the check
-leaves out. The tables below were therefore made by the same scripts with the
-two crossing bounds taken out of the shift constraints in both views. A
-figure counts only the paths that one clock launches and captures, which the
-bounds do not touch in the layout. The layout's figures came out the same
-with and without them, and so did every figure of the model but the 76 that
-the bounds had hidden.
+The crossing bounds of ``constraints/shift.sdc`` start at the registers of
+each clock. The model's wrapper has no registers, so read as they are the
+bounds would cover every path into their clock, and the model's latest paths
+to the outputs would become max-delay paths with no capturing clock. The
+model check therefore reads the constraints without those two lines in both
+views (``scripts/port_timing.tcl``). A figure counts only the paths that one
+clock launches and captures, which the bounds do not touch in the layout, and
+the layout's figures are the same with and without them.
 
 After a new layout the tables below are made again with ``make model-check``
 (``build/handoff/timing/model_check.rst``) and replace these.
 
-Made with the scripts of ``make model-check`` at commit 62215e2, with the
-shift constraints' crossing bounds taken out as above, on the layout of
-release 1.2 as run 19 built it.
+Made by ``make model-check`` with the model check of commit 2c1ec52, on the
+layout of release 1.2 as run 19 built it.
 
 .. list-table:: Functional mode, SS, 0.63 V, 100 C
    :header-rows: 1

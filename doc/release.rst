@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of jimma_scl is commit e814cf3. It adds a 1 GHz speed grade. One
+Release 1.2 of jimma_scl is commit 770c154. It adds a 1 GHz speed grade. One
 layout is signed off
 at two levels, ``jimma_scl`` at 900 MHz with the limits of the requirements
 and ``jimma_scl_1ghz`` at 1 GHz, and drops into the top as release 1.1 did:
@@ -49,7 +49,9 @@ Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1's figures are run 15's, release 1.2's run 19's (a clean checkout
-of commit 62215e2, the same RTL, constraints and flow as the release commit).
+of commit 62215e2, the same RTL, constraints and flow as the release commit,
+which adds records, documents, CI's side-by-side early checks and the model
+check's handling of the shift crossing bounds).
 The whole table is in ``runs/r19_release_1_2_signoff.rst``.
 
 .. list-table::

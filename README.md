@@ -19,11 +19,14 @@ and [releases](doc/release.rst). Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Release 1.2 is commit e814cf3. Its release runs at both levels (`signoff run
-... --release`, run 20) are recorded in [runs/](runs/) once they have ended;
-until then this commit is signed off by run 19 alone. Its figures come from run 19, `make signoff
+Release 1.2 is commit 770c154. Its release runs at both levels (`signoff run
+... --release`, run 20, in the clean checkout of run 19) are recorded in
+[runs/](runs/) once they have ended; until then it is signed off by run 19
+alone. Its figures come from run 19, `make signoff
 SIGNOFF_ARGS=--record` in a clean checkout of commit 62215e2 (the same RTL,
-constraints and flow; the later commits add records and documents), which
+constraints and flow; the later commits add records and documents, run
+CI's two early checks side by side and leave the shift crossing bounds out
+of the hand-off model check), which
 gave SIGNOFF PASS at both levels (30 checks passed at each; frozen, antenna,
 levels and record not applicable), and from the project's own checks that
 `make signoff` runs after them, unless the row says otherwise. Timing is at
@@ -74,7 +77,7 @@ count from 1,971 to 1,884, and the rest are scan hops that the ECO brings to
 
 ## Releases
 
-Release 1.2 (commit e814cf3) adds the 1 GHz grade to release 1.1's layout.
+Release 1.2 (commit 770c154) adds the 1 GHz grade to release 1.1's layout.
 The RTL changed for it, for the reasons in the specification's timing
 budget: each rendition port reads its FIFO into a two-entry prefetch buffer
 on a registered decision, so rendN_ready only selects what the output

@@ -307,18 +307,18 @@ Continuous integration
 ----------------------
 
 ``make ci``, which ``.ci/run`` calls, runs eight steps and ends with a count
-of those that passed and failed. The first step checks lock, design, bench
-and mutants at 900 MHz, and coverage too from RTL freeze on. The second
-(ci-function-1ghz) checks lock, design and bench at 1 GHz, and the early
-sign-off check of the placement runs at both levels. Sign-off runs side by
-side the checks of one step, and CI gives them 8 jobs (``SIGNOFF_JOBS``),
-while the flow through placement keeps its
-pinned 4 threads. Mutants are most of the time: every mutant repeats the
-bench runs. Nothing ran twice, so no check was dropped to save time. Times
-are wall-clock seconds in a fresh clone with an empty HOME, on a shared
-machine (the second also ran beside a whole sign-off run). They are release
-1.1's, from before the 1 GHz step and the second early check, and CI has not
-been timed again for release 1.2.
+of those that passed and failed. The first step checks lock, design, bench,
+coverage and mutants at 900 MHz. The second (ci-function-1ghz) checks lock,
+design and bench at 1 GHz, and the early sign-off check of the placement
+runs at both levels, side by side with half the jobs each. Sign-off runs side
+by side the checks of one step, and CI gives them 8 jobs
+(``SIGNOFF_JOBS``), while the flow through placement keeps its pinned 4
+threads. Mutants are most of the time: every mutant repeats the bench runs.
+Nothing ran twice, so no check was dropped to save time. Times are
+wall-clock seconds in a fresh clone with an empty HOME, on a shared machine
+(the last two beside a whole sign-off run). The release 1.2 columns come
+from commits 8456285, whose early checks ran one after the other, and
+770c154, the release.
 
 .. list-table::
    :header-rows: 1
@@ -326,30 +326,53 @@ been timed again for release 1.2.
    * - Step
      - 4 jobs, commit 17993e4
      - 8 jobs, commit 871b06c
-   * - ci-function: lock, design, bench, coverage (second only), mutants
+     - 8 jobs, commit 8456285
+     - 8 jobs, commit 770c154
+   * - ci-function: lock, design, bench, coverage (not the first), mutants
      - 759
      - 538
+     - 594
+     - 571
+   * - ci-function-1ghz: lock, design, bench at 1 GHz
+     - \-
+     - \-
+     - 71
+     - 68
    * - place: synthesis and placement
      - 68
      - 89
+     - 123
+     - 117
    * - equiv-place
      - 30
      - 44
+     - 47
+     - 40
    * - early sign-off check of the placement
      - 209
      - 257
+     - 499, two levels
+     - 320, two levels
    * - check-place: Vt, floorplan and scan targets
      - 9
+     - 12
+     - 11
      - 12
    * - ci-scan: scan shift through every chain of the placed netlist
      - 3
      - 3
+     - 3
+     - 5
    * - reset-sim
      - 1
      - 3
+     - 2
+     - 2
    * - Whole CI, wall clock
      - 17:59
      - 15:46
+     - 22:30
+     - 18:55
 
 Full-size frame
 ---------------

@@ -163,10 +163,9 @@ OpenROAD and ImageMagick (pictures), the ASAP7 platform of OpenROAD-flow-scripts
 | `make pictures` | the layout pictures in `runs/`: placed, routed, cells by unit, global-route congestion |
 | `make long-sim` | one full 3840 x 2160 frame in Verilator at each grade, source at 2.222 ns, outside CI (about 7 and 8.5 minutes) |
 
-`make ci` passed in a fresh clone of commit 993890b (release 1.1 and its
-records) with an empty HOME in 13 minutes 24 seconds, "7 passed, 0 failed";
-the step times in [doc/verification.rst](doc/verification.rst) are from
-commit 871b06c.
+`make ci` passed in a fresh clone of commit 770c154 (release 1.2) with an
+empty HOME in 18 minutes 55 seconds, "8 passed, 0 failed", beside a whole
+sign-off run; the step times are in [doc/verification.rst](doc/verification.rst).
 `.ci/run` installs from Debian the commands that CI runs and the machine
 lacks, and calls `make ci`. Note that the sign-off coverage check fails with
 Debian 13's Verilator 5.032, whose coverage data it cannot read, so CI needs

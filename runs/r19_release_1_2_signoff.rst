@@ -24,6 +24,72 @@ constraints bound the crossings from the registers. Its pictures are
 ``runs/jimma_scl_routed.png``, ``runs/jimma_scl_units.png`` and
 ``runs/jimma_scl_congestion.png``.
 
+Placement
+---------
+
+``make place-review`` on the placed layout (the same up to the clock tree in
+runs 17 and 19) read the worst setup slack at SS at 1 GHz at +52.6 ps on
+global routes, with no gcell edge over the cut capacity. Its ten worst paths:
+
+.. list-table:: Ten worst setup paths at SS at 1 GHz on global routes
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Levels
+     - From
+     - To
+     - Limited by
+   * - +52.6
+     - 10
+     - u_stage2.u_hfilter.window[6][5]$_DFFE_PP_/QN
+     - u_stage2.u_hfilter.product_sum[6][22]$_DFFE_PP_/D
+     - horizontal product behind the window register
+   * - +52.7
+     - 24
+     - u_stage2.u_vfilter.product_low[1][1]$_DFF_P_/QN
+     - u_stage2.u_vfilter.sum[13]$_DFF_P_/D
+     - vertical filter, other
+   * - +53.9
+     - 10
+     - u_stage2.u_hfilter.window[6][5]$_DFFE_PP_/QN
+     - u_stage2.u_hfilter.product_sum[6][21]$_DFFE_PP_/D
+     - horizontal product behind the window register
+   * - +54.1
+     - 10
+     - u_stage2.u_hfilter.window[6][5]$_DFFE_PP_/QN
+     - u_stage2.u_hfilter.product_sum[6][20]$_DFFE_PP_/D
+     - horizontal product behind the window register
+   * - +55.9
+     - 22
+     - u_stage1.u_vfilter.product_low[2][2]$_DFF_P_/QN
+     - u_stage1.u_vfilter.sum[12]$_DFF_P_/D
+     - vertical filter, other
+   * - +57.4
+     - 21
+     - u_stage3.u_vfilter.product_low[2][3]$_DFF_P_/QN
+     - u_stage3.u_vfilter.sum[13]$_DFF_P_/D
+     - vertical filter, other
+   * - +58.8
+     - 22
+     - u_stage1.u_vfilter.product_low[2][2]$_DFF_P_/QN
+     - u_stage1.u_vfilter.sum[13]$_DFF_P_/D
+     - vertical filter, other
+   * - +59.6
+     - 11
+     - u_stage1.u_hfilter.window[1][6]$_DFFE_PP_/QN
+     - u_stage1.u_hfilter.product_sum[1][15]$_DFFE_PP_/D
+     - horizontal product behind the window register
+   * - +59.8
+     - 12
+     - u_stage3.u_hfilter.window[1][5]$_DFFE_PP_/QN
+     - u_stage3.u_hfilter.product_sum[1][22]$_DFFE_PP_/D
+     - horizontal product behind the window register
+   * - +61.4
+     - 20
+     - u_stage3.u_vfilter.product_low[2][3]$_DFF_P_/QN
+     - u_stage3.u_vfilter.sum[10]$_DFF_P_/D
+     - vertical filter, other
+
 Before and after
 ----------------
 

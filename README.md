@@ -61,7 +61,7 @@ in [runs/r19_release_1_2_signoff.rst](runs/r19_release_1_2_signoff.rst).
 | --- | --- | --- | --- |
 | SIGNOFF PASS at both grades, every limit and goal met | 900 MHz only | both levels | met |
 | Outline, macros, pins, M7 stripes, M8 and M9 straps | | unchanged; the LEF abstract and pin table byte for byte | met |
-| Setup at SS at 1 GHz within about 50 ps of met before routing | | +52.6 ps on global routes (run 17) | met |
+| Setup at SS at 1 GHz within about 50 ps of met before routing | | +52.6 ps on global routes, ten worst paths in run 19's record | met |
 | Gcell edges over the reduced capacity | 0 | 0 | met |
 | Hold at FF no worse than release 1.1's | +13.8 ps | +14.1 ps | met |
 | Hold buffers no more than release 1.1's | 1,759 | 1,909 (best attempt 1,884, run 17) | missed, in `signoff/pending` |

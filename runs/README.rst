@@ -192,3 +192,13 @@ first column.
      - 0
      - 0
      - 9,504
+   * - r20_release
+     - 770c154
+     - release runs of release 1.2 (--release) at both levels (WNS at
+       1 GHz)
+     - +62.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 9,504

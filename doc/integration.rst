@@ -10,9 +10,9 @@ makes the same connection four times. These notes say what the top must
 provide and what it can rely on. Each figure names the run or the layout that
 it comes from.
 
-The layout that is handed off is that of release 1.2, one layout for two
-speed grades, each signed off as a level of its own: 900 MHz (``jimma_scl``)
-and 1 GHz (``jimma_scl_1ghz``). It is the layout of commit 62215e2, which
+The layout that is handed off is that of release 1.2 (commit 770c154), one
+layout for two speed grades, each signed off as a level of its own: 900 MHz
+(``jimma_scl``) and 1 GHz (``jimma_scl_1ghz``). It is the layout of commit 62215e2, which
 run 19, the sign-off of a clean checkout of that commit, built from scratch
 and signed off (``runs/r19_release_1_2_signoff.rst``). It is run 17's layout
 C, built with the 1 GHz constraints (``runs/r17_one_gigahertz.rst``), with

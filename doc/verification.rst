@@ -316,9 +316,11 @@ by side the checks of one step, and CI gives them 8 jobs
 threads. Mutants are most of the time: every mutant repeats the bench runs.
 Nothing ran twice, so no check was dropped to save time. Times are
 wall-clock seconds in a fresh clone with an empty HOME, on a shared machine
-(the last two beside a whole sign-off run). The release 1.2 columns come
-from commits 8456285, whose early checks ran one after the other, and
-770c154, the release.
+(the 8456285 and 770c154 columns beside a whole sign-off run). The release
+1.2 columns come from commits 8456285, whose early checks ran one after the
+other, 770c154, the release, and 82a4e88, which adds only records and
+documents to it, on the machine that replaced the one of run 20, beside run
+21's synthesis and layout.
 
 .. list-table::
    :header-rows: 1
@@ -328,44 +330,53 @@ from commits 8456285, whose early checks ran one after the other, and
      - 8 jobs, commit 871b06c
      - 8 jobs, commit 8456285
      - 8 jobs, commit 770c154
+     - 8 jobs, commit 82a4e88
    * - ci-function: lock, design, bench, coverage (not the first), mutants
      - 759
      - 538
      - 594
      - 571
+     - 320
    * - ci-function-1ghz: lock, design, bench at 1 GHz
      - \-
      - \-
      - 71
      - 68
+     - 40
    * - place: synthesis and placement
      - 68
      - 89
      - 123
      - 117
+     - 59
    * - equiv-place
      - 30
      - 44
      - 47
      - 40
+     - 22
    * - early sign-off check of the placement
      - 209
      - 257
      - 499, two levels
      - 320, two levels
+     - 212, two levels
    * - check-place: Vt, floorplan and scan targets
      - 9
      - 12
      - 11
      - 12
+     - 7
    * - ci-scan: scan shift through every chain of the placed netlist
      - 3
      - 3
      - 3
      - 5
+     - 2
    * - reset-sim
      - 1
      - 3
+     - 2
      - 2
      - 2
    * - Whole CI, wall clock
@@ -373,6 +384,7 @@ from commits 8456285, whose early checks ran one after the other, and
      - 15:46
      - 22:30
      - 18:55
+     - 11:04
 
 Full-size frame
 ---------------

@@ -29,7 +29,11 @@ release 1.0 (commit f416166) that of run 10 (``runs/r10_closure.rst``).
 Run 19 gave SIGNOFF PASS at both levels. Each passed 30 checks, and four
 (frozen, antenna, levels and record) did not apply. The project's own checks
 that followed passed too, among them the scan shift through every chain of
-the final netlist and the four-state reset check.
+the final netlist and the four-state reset check. Run 21 rebuilt a clean
+checkout of commit 770c154 with ``make signoff`` on another machine, with
+the same views byte for byte and the same recorded figures, and its release
+runs (``--release``) gave SIGNOFF PASS at both levels
+(``runs/r21_release_rebuild.rst``).
 
 Views
 -----

@@ -5,13 +5,17 @@ Release 1.2
 -----------
 
 Release 1.2 of jimma_scl is commit 770c154. It adds a 1 GHz speed grade. One
-layout is signed off
-at two levels, ``jimma_scl`` at 900 MHz with the limits of the requirements
+layout is signed off at two levels, ``jimma_scl`` at 900 MHz with the limits of the requirements
 and ``jimma_scl_1ghz`` at 1 GHz, and drops into the top as release 1.1 did:
 the outline, macro row, pins, M7 stripes, M8 and M9 straps and the LEF
 abstract are unchanged, byte for byte in the abstract and the pin table.
 Release 1.1 is commit ea56fed and release 1.0 commit f416166; checking either
 out rebuilds it.
+
+Its release runs (``signoff run signoff/LEVEL.toml --release``) gave
+SIGNOFF PASS at both levels in run 21, a clean checkout of commit 770c154
+that ``make signoff`` rebuilt on a new machine with run 19's figures and
+views; run 20 had passed the 900 MHz one before its machine was shut down.
 
 What changed
 ~~~~~~~~~~~~

@@ -194,8 +194,19 @@ first column.
      - 9,504
    * - r20_release
      - 770c154
-     - release runs of release 1.2 (--release) at both levels (WNS at
-       1 GHz)
+     - release run of release 1.2 (--release): 900 MHz PASS; the 1 GHz run
+       was cut off by the machine's shutdown (WNS at 900 MHz)
+     - +173.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 9,504
+   * - r21_release_rebuild
+     - 770c154
+     - clean rebuild (``make signoff``) on the new machine, both levels
+       PASS, figures equal to run 19's; release runs at both levels PASS
+       (WNS at 1 GHz; +173.3 at 900 MHz)
      - +62.3
      - 0
      - +14.1

@@ -16,3 +16,8 @@ model check on that commit; the release is the commit that mends it.
 The 900 MHz level passed every check in 2,554 s, with release true in its
 report, and the record check found its 20 main figures within 2% of run 19's
 (``runs/signoff.csv``).
+
+The 1 GHz release run started next, on the same build, and was cut off when
+the machine was shut down, before it gave a verdict; its log was lost with
+the machine. Run 21 rebuilt a clean checkout of the same commit on the
+machine that replaced it and ran the release runs of both levels there.

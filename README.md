@@ -19,39 +19,42 @@ and [releases](doc/release.rst). Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Release 1.2 is commit 770c154. Its release runs at both levels (`signoff run
-... --release`, run 20, in the clean checkout of run 19) are recorded in
-[runs/](runs/) once they have ended; until then it is signed off by run 19
-alone. Its figures come from run 19, `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of commit 62215e2 (the same RTL,
-constraints and flow; the later commits add records and documents, run
-CI's two early checks side by side and leave the shift crossing bounds out
-of the hand-off model check), which
-gave SIGNOFF PASS at both levels (30 checks passed at each; frozen, antenna,
-levels and record not applicable), and from the project's own checks that
-`make signoff` runs after them, unless the row says otherwise. Timing is at
-SS 0.63 V 100 C with 5% OCV and the uncertainty, hold also at FF, on
-extracted parasitics, in both modes.
+Release 1.2 is commit 770c154. Its release runs (`signoff run ...
+--release`) gave SIGNOFF PASS at both levels in run 21, a clean checkout of
+770c154 rebuilt by `make signoff` on the machine that replaced run 20's
+(both levels SIGNOFF PASS there too, own checks passed after them); run 20
+had passed the 900 MHz release run on run 19's build before its 1 GHz run
+was cut off by the machine's shutdown. The figures come from run 19, `make
+signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 62215e2 (the
+same RTL, constraints and flow; the later commits add records and
+documents, run CI's two early checks side by side and leave the shift
+crossing bounds out of the hand-off model check), which gave SIGNOFF PASS
+at both levels (30 checks passed at each; frozen, antenna, levels and
+record not applicable), and from the project's own checks that `make
+signoff` runs after them, unless the row says otherwise. Run 21 gave the
+same 20 recorded figures at each level and the same views, byte for byte.
+Timing is at SS 0.63 V 100 C with 5% OCV and the uncertainty, hold also at
+FF, on extracted parasitics, in both modes.
 
 | Target | Required | 900 MHz (`jimma_scl`) | 1 GHz (`jimma_scl_1ghz`) | Run, commit |
 | --- | --- | --- | --- | --- |
-| Core clock, setup | 1.111 ns / 1.000 ns, 33 ps uncertainty | +173.3 ps worst slack (func), +319.1 ps (shift) | +62.3 ps (func), +319.1 ps (shift) | 19, 62215e2 |
-| Hold | 10 ps uncertainty, SS and FF | +14.1 ps at FF, +46.6 ps at SS | the same layout: +14.1 ps, +46.6 ps | 19, 62215e2 |
-| Source port budgets (src_clk, 2.222 ns) | 1,000 ps in, 1,000 ps out | met (sign-off sdc, constrained, slack) | met | 19, 62215e2 |
-| Rendition port budgets (clk) | 500 ps in, 440 ps out | met; port skew 4.4 ps at SS | met; worst path from rend2_ready, +62.3 ps | 19, 62215e2 |
-| Stall to last ingress read | within 4 core cycles | RTL assertion, never fired in the 12 bench runs; a fifth register makes it fire (project fault) | the same, in the 12 runs at 1 GHz | 19, 62215e2 |
-| Throughput, all renditions on | 810 M samples/s (0.9 and 0.81 samples per cycle) | 0.9797 (960 x 540 frame, bench); 0.9949 (3840 x 2160 frame, `make long-sim`) | 0.8968 (bench); 0.8993 (`make long-sim`) | 19, 62215e2; long-sim on the RTL of d0621c1, unchanged since |
-| SLVT instances | none in any database | 0 in the synthesized netlist, the placed and the final DEF | same layout | 19, 62215e2 |
-| RVT share | at least 30% of cells | 88.6% of 57,504 final cells (92.2% after synthesis) | same layout | 19, 62215e2 |
-| Starting utilization | 52% | 52.87% at the floorplan, at the unchanged outline | same layout | 19, 62215e2 |
-| Die area | at most 51,040 um2 (the outline fixed at RTL freeze) | 51,036 um2: die 319.488 x 159.744 um, core 315.144 x 154.44 um | same layout | 19, 62215e2 |
-| Static IR drop | at most 2.5% per rail | 0.74% on VDD (5.18 mV at TT), 2.0 mW per SRAM | 0.82% (5.73 mV), 2.22 mW per SRAM | 19, 62215e2 |
-| M7 kept for the top | a third of the tracks | 1,664 of 4,992 tracks (33.3%), no block shape on them, open in the abstract | same layout | 19, 62215e2 |
-| Size | about 50,000 cells, 12 macros | 52,034 cells after synthesis, 57,504 placed | same layout | 19, 62215e2 |
-| Scan | chains of at most 500 flops | 30 chains, longest 499, shifted end to end on the final netlist | same layout | 19, 62215e2 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.9% of lines, 97.8% of branches; 90% of all and 95% of control mutants caught | the same | 19, 62215e2 |
-| DRC, LVS | clean | 0 DRC and router violations; LVS passes | same layout | 19, 62215e2 |
-| Power on the workload at TT | at most 79.6 mW at 900 MHz, 88.5 mW at 1 GHz | 76.66 mW | 84.70 mW | 19, 62215e2 |
+| Core clock, setup | 1.111 ns / 1.000 ns, 33 ps uncertainty | +173.3 ps worst slack (func), +319.1 ps (shift) | +62.3 ps (func), +319.1 ps (shift) | 19, 62215e2; 21, 770c154 |
+| Hold | 10 ps uncertainty, SS and FF | +14.1 ps at FF, +46.6 ps at SS | the same layout: +14.1 ps, +46.6 ps | 19, 62215e2; 21, 770c154 |
+| Source port budgets (src_clk, 2.222 ns) | 1,000 ps in, 1,000 ps out | met (sign-off sdc, constrained, slack) | met | 19, 62215e2; 21, 770c154 |
+| Rendition port budgets (clk) | 500 ps in, 440 ps out | met; port skew 4.4 ps at SS | met; worst path from rend2_ready, +62.3 ps | 19, 62215e2; 21, 770c154 |
+| Stall to last ingress read | within 4 core cycles | RTL assertion, never fired in the 12 bench runs; a fifth register makes it fire (project fault) | the same, in the 12 runs at 1 GHz | 19, 62215e2; 21, 770c154 |
+| Throughput, all renditions on | 810 M samples/s (0.9 and 0.81 samples per cycle) | 0.9797 (960 x 540 frame, bench); 0.9949 (3840 x 2160 frame, `make long-sim`) | 0.8968 (bench); 0.8993 (`make long-sim`) | 19, 62215e2; 21, 770c154; long-sim on the RTL of d0621c1, unchanged since |
+| SLVT instances | none in any database | 0 in the synthesized netlist, the placed and the final DEF | same layout | 19, 62215e2; 21, 770c154 |
+| RVT share | at least 30% of cells | 88.6% of 57,504 final cells (92.2% after synthesis) | same layout | 19, 62215e2; 21, 770c154 |
+| Starting utilization | 52% | 52.87% at the floorplan, at the unchanged outline | same layout | 19, 62215e2; 21, 770c154 |
+| Die area | at most 51,040 um2 (the outline fixed at RTL freeze) | 51,036 um2: die 319.488 x 159.744 um, core 315.144 x 154.44 um | same layout | 19, 62215e2; 21, 770c154 |
+| Static IR drop | at most 2.5% per rail | 0.74% on VDD (5.18 mV at TT), 2.0 mW per SRAM | 0.82% (5.73 mV), 2.22 mW per SRAM | 19, 62215e2; 21, 770c154 |
+| M7 kept for the top | a third of the tracks | 1,664 of 4,992 tracks (33.3%), no block shape on them, open in the abstract | same layout | 19, 62215e2; 21, 770c154 |
+| Size | about 50,000 cells, 12 macros | 52,034 cells after synthesis, 57,504 placed | same layout | 19, 62215e2; 21, 770c154 |
+| Scan | chains of at most 500 flops | 30 chains, longest 499, shifted end to end on the final netlist | same layout | 19, 62215e2; 21, 770c154 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.9% of lines, 97.8% of branches; 90% of all and 95% of control mutants caught | the same | 19, 62215e2; 21, 770c154 |
+| DRC, LVS | clean | 0 DRC and router violations; LVS passes | same layout | 19, 62215e2; 21, 770c154 |
+| Power on the workload at TT | at most 79.6 mW at 900 MHz, 88.5 mW at 1 GHz | 76.66 mW | 84.70 mW | 19, 62215e2; 21, 770c154 |
 
 Power and IR drop are estimates, since the SRAM model is typical only.
 Release 1.2's own targets, against release 1.1 (run 15); the whole table is
@@ -88,7 +91,7 @@ gained the source clock's period as a plusarg and a bound in samples per
 second (commit f90a672), as the lock allowed. The outline, the pins (now
 placed from release 1.1's table, `flow/pins.csv`), the M7 stripes and the
 straps are unchanged. [doc/release.rst](doc/release.rst) gives what changed
-and the figures before and after; run records 17 to 20 are in
+and the figures before and after; run records 17 to 21 are in
 [runs/](runs/).
 
 Release 1.1 is commit ea56fed (runs 15 and 16) and release 1.0 commit
@@ -115,8 +118,9 @@ the 1 GHz grade, as above.
   checked. The DRC deck runs on 103 of the die's 512 windows.
 - The SRAM macro has a typical view only: paths through it are timed with a
   10% derate, and power and IR drop are estimates.
-- The sign-off RTL check rests 174 of 46,333 compare points on 20,000 random
-  cycles; the equivalence checker proves every netlist equal to the RTL.
+- The sign-off RTL check rests 174 (run 19) or 176 (run 21) of 46,333
+  compare points on 20,000 random cycles; the equivalence checker proves
+  every netlist equal to the RTL.
 - No bench run reaches the worst case that a rendition FIFO's threshold
   guards, so a threshold one entry too high is not caught; a missing one is.
 - The encoders' random ready in the locked testbench does not follow +seed
@@ -165,7 +169,10 @@ OpenROAD and ImageMagick (pictures), the ASAP7 platform of OpenROAD-flow-scripts
 
 `make ci` passed in a fresh clone of commit 770c154 (release 1.2) with an
 empty HOME in 18 minutes 55 seconds, "8 passed, 0 failed", beside a whole
-sign-off run; the step times are in [doc/verification.rst](doc/verification.rst).
+sign-off run, and in a fresh clone of commit 82a4e88 (release 1.2 with its
+records) on the machine of run 21 in 11 minutes 4 seconds, beside that
+run's synthesis and layout; the step times are in
+[doc/verification.rst](doc/verification.rst).
 `.ci/run` installs from Debian the commands that CI runs and the machine
 lacks, and calls `make ci`. Note that the sign-off coverage check fails with
 Debian 13's Verilator 5.032, whose coverage data it cannot read, so CI needs

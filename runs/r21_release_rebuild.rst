@@ -96,6 +96,14 @@ on the workload at TT 84.70 and 76.66 mW, within the goals of 88.5 and
 samples per cycle on the bench; coverage 98.9% of lines and 97.8% of
 branches, 90% of all and 95% of control mutants caught at each level.
 
+Hand-off set
+------------
+
+``make handoff`` then built the hand-off set from the same checkout in 37 s,
+with its model check: every Liberty model agreed with the flat layout within
+the check's bounds, and the check's tables (577 lines) equal those in the
+integration notes, which were made on run 19's layout.
+
 Still open
 ----------
 

@@ -171,7 +171,8 @@ OpenROAD and ImageMagick (pictures), the ASAP7 platform of OpenROAD-flow-scripts
 empty HOME in 18 minutes 55 seconds, "8 passed, 0 failed", beside a whole
 sign-off run, and in a fresh clone of commit 82a4e88 (release 1.2 with its
 records) on the machine of run 21 in 11 minutes 4 seconds, beside that
-run's synthesis and layout; the step times are in
+run's synthesis and layout, and again for commit 94802ae (run 21's record
+added) in 10 minutes 30 seconds, alone; the step times are in
 [doc/verification.rst](doc/verification.rst).
 `.ci/run` installs from Debian the commands that CI runs and the machine
 lacks, and calls `make ci`. Note that the sign-off coverage check fails with

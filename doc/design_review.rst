@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice before and during the design work, by reading it
-against the requirements and working concrete cases through it, and once more
-when release 1.2 added the 1 GHz grade. Each fault that was shown with a
-failing case is listed here with its fix and the test or run that covers it.
+against the requirements and working concrete cases through it, once more
+when release 1.2 added the 1 GHz grade, and again for release 1.3's ECO of
+the output code range. Each fault that was shown with a failing case is
+listed here with its fix and the test or run that covers it.
 Bench runs are named by their plusargs (see :doc:`verification`).
 
 First review
@@ -233,3 +234,82 @@ again. Levels are named by their sign-off names, ``jimma_scl`` at 900 MHz and
        and the reduced-row register in the horizontal filter.
      - placed timing at SS before routing (+52.6 ps on global routes, run
        17); sign-off setup slack at jimma_scl_1ghz (+62.3 ps at SS, run 19)
+
+ECO 1 review
+------------
+
+Release 1.3 clamps every sample that a stage sends on to 4 .. 1019 (see
+:doc:`interface`) and is made as an ECO on release 1.2's final database. The
+ECO's part of the plan was read against the requirements and the rest of the
+plan, with cases worked through the clamp, the cascade, the equivalence
+proof, the frozen comparison and the physical steps. The ECO's levels are ``jimma_scl_eco1`` at 900 MHz
+and ``jimma_scl_eco1_1ghz`` at 1 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Repair after detailed routing was never routed. A buffer or diode
+       added on a new detector net at that point reaches fill and the views
+       without wires, and the net that it splits keeps its old route. LVS
+       and the route check then find opens, and the SPEF misses the nets.
+     - high
+     - The ECO stage repairs timing, slew and antennas on the new and
+       touched nets on the incremental global routes, before detailed
+       routing, and does not repair after it. The repair added no cell.
+     - sign-off routing, lvs and parasitics at jimma_scl_eco1 and
+       jimma_scl_eco1_1ghz
+   * - E2
+     - The abstract might not come out equal. If its obstructions followed
+       the routed wires, the patch's new shapes would change it, and the
+       byte-for-byte comparison with release 1.2's would fail.
+     - low
+     - None needed. The abstract writer (``scripts/abstract_lef.py``)
+       takes no shape from the routing, only whole layers less the pin
+       channels and the reserved M7 stripes from the floorplan, so an
+       unchanged floorplan and pin set give the same file.
+     - ``make eco1-views``, which compares the ECO's abstract and pin table
+       with ``views/`` by cmp; sign-off rebuilt at both ECO levels
+   * - E3
+     - The ECO's own steps broke its frozen targets. Removing all fill and
+       refilling removes every fill cell of the start, repairing touched
+       nets resizes the old clamp's drivers, and copying the resynthesized
+       sum-to-result cone replaces or orphans the old clamp's cells. Each
+       fails the frozen comparison and the cell-count goal.
+     - medium
+     - The patch is additions only, after the old clamp, whose cells stay.
+       Fill is removed only in the 27 sites that the patch cells take, and
+       those fill cells are listed in the ECO's record. The sign-off frozen
+       check leaves fill out of its placement item, so their removal is no
+       change there, and an exception naming them fails as matching nothing;
+       the frozen table therefore lists none. Every start cell is locked and
+       dont_touch throughout the ECO stage.
+     - sign-off frozen at both ECO levels against release 1.2's final DEF
+       (placement, clock tree, pins, pin order and outline), with its
+       figures cells_added, cells_removed, cells_moved and nets_rerouted;
+       the goals on cells added, removed, moved and resized and on nets
+       routed again in
+       ``signoff/jimma_scl_eco1.toml`` and
+       ``signoff/jimma_scl_eco1_1ghz.toml``
+   * - E4
+     - The proof against the frozen RTL expected 30 differing registers.
+       Codes 0 to 3 become 4 and 1020 to 1023 become 1019 with bits 9 to 3
+       unchanged, so only result[2:0] of each stage differs, 9 registers in
+       all. A check that expects 30 fails, and one that accepts any subset
+       would pass a wrong change to bits 9 to 3.
+     - low
+     - Exactly the 9 points result[2:0] of u_stageN.u_vfilter (N = 1, 2, 3)
+       must differ, and every other point must be proven equal. The patch
+       drives those three bits of each stage alone.
+     - ``make eco1-equiv-frozen``: the ECO netlist against release 1.2's
+       final netlist, register by register, which fails unless exactly
+       those 9 points are unequal and every other point is proven equal,
+       after ``make equiv-final`` has proven release 1.2's netlist equal to
+       its RTL; ``make eco1-equiv-final`` (the ECO netlist equal to the
+       patched RTL)

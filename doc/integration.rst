@@ -35,6 +35,10 @@ the same views byte for byte and the same recorded figures, and its release
 runs (``--release``) gave SIGNOFF PASS at both levels
 (``runs/r21_release_rebuild.rst``).
 
+Release 1.3 is an ECO on this layout. It changes only the range of the
+rendition samples, and its abstract and pin table are release 1.2's, byte for
+byte (see `Release 1.3 (ECO 1)`_).
+
 Views
 -----
 
@@ -1344,3 +1348,87 @@ layout of release 1.2 as run 19 built it.
      - 60.0
      - 59.7
      - +0.30
+
+Release 1.3 (ECO 1)
+-------------------
+
+Release 1.3 holds every rendition sample within 4 .. 1019 instead of
+0 .. 1023, for the reason given with the vertical filter in
+:doc:`interface`. Nothing else that the top sees changes. The pins, their
+order, the outline, the M7 stripes and the M8 and M9 straps are release
+1.2's, and no port, flag, cycle, latency or configuration field changes. A
+release 1.3 copy therefore takes the place of a release 1.2 copy with no
+change to the top's floorplan, routing or constraints. The top's own tests
+and any model of the block that it simulates must follow the new range.
+
+The change is made as an ECO on release 1.2's final database. The ECO adds
+33 cells, 11 in each stage's vertical filter and all RVT, in sites that held
+fill, and the registers of result[2:0] in each stage take their D inputs
+from them. Every cell of release 1.2 stays locked in its place during the
+ECO, and no flop is added, so the clock tree and the scan chains are release
+1.2's. The 33 new nets and the 30 whose pins changed are routed again.
+
+``make eco1-handoff`` builds the ECO's hand-off set in
+``build/eco1/handoff/`` from the ECO layout in ``build/eco1/pnr/``. It holds
+the same files as the set of release 1.2 (see `Views`_), with the same
+constraints and the model check against the ECO layout
+(``timing/model_check.rst``). The GDS, the netlist, the parasitics and the
+timing models are the ECO's own. The abstract and the pin table are release
+1.2's. ``make eco1-views`` compares them with ``views/jimma_scl.lef`` and
+``views/jimma_scl_pins.csv`` by cmp and stops on any difference, and the
+rebuilt check of the ECO levels compares them again. The ECO's timing models
+are committed in ``views/eco1/``.
+
+``scripts/compare_models.py views views/eco1 NAME ...`` compares the ECO's
+models with release 1.2's arc by arc. Every table is in both sets:
+
+.. list-table:: Timing models of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Model
+     - Tables in both
+     - Tables in one set only
+     - Tables that differ
+     - Largest difference (ps)
+   * - jimma_scl_SS
+     - 558
+     - 0
+     - 151
+     - 0.01
+   * - jimma_scl_TT
+     - 558
+     - 0
+     - 148
+     - 0.01
+   * - jimma_scl_FF
+     - 558
+     - 0
+     - 135
+     - 0.01
+   * - jimma_scl_shift_SS
+     - 578
+     - 0
+     - 157
+     - 0.01
+   * - jimma_scl_shift_FF
+     - 578
+     - 0
+     - 139
+     - 0.01
+
+Every table that differs belongs to an arc of clk: clock to output, setup
+and hold at the rendition and scan ports (and at the reset and test inputs
+in the shift models), and the minimum clk period in the TT, FF and shift FF
+models. No src_clk arc changes. A delay or constraint table differs by
+0.01 ps, the last digit that the models print, and the minimum period by
+0.006 ps or less (656.697 against 656.691 ps at TT), so either set times a
+copy the same. Besides the tables, only the area attribute of each model
+changes, by 2.712 um2.
+
+Release 1.2's set stays checkable beside the ECO's. Its sources, constraints
+and flow are unchanged, so ``make handoff`` still builds its database in
+``build/pnr/`` and its set in ``build/handoff/``, and its committed views stay
+in ``views/``. ``make signoff`` signs off both of its levels and then the
+ECO's, ``jimma_scl_eco1`` at 900 MHz and ``jimma_scl_eco1_1ghz`` at 1 GHz,
+which have the limits of ``jimma_scl`` and ``jimma_scl_1ghz`` and a frozen
+table against release 1.2's final DEF.

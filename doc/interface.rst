@@ -333,13 +333,22 @@ order they arrived in the frame. Output row r has
    i     = pos >> 16
    p     = (pos >> 12) & 15
    acc   = sum over k = 0 .. 3 of coef(p, k) * R[clamp(i - 1 + k, 0, n_rows - 1)][c]
-   out   = clamp((acc + 128) >> 8, 0, 1023)
+   out   = clamp((acc + 128) >> 8, 4, 1019)
 
 for every column c, with TAPS = 4 in coef. The luma plane gives out_height
 rows and the chroma plane out_height / 2 rows. A plane that received no row in
 the frame gives no rows. Rows missing at the bottom of a frame are therefore
 replaced by the last row that arrived, and rows beyond the ones needed are
 read and have no effect.
+
+The vertical filter's output is what a stage sends to its rendition and to
+the next stage, so every rendition sample, luma and chroma alike, lies within
+4 .. 1019. The renditions also feed the monitor outputs, whose serial digital
+interface reserves codes 0 to 3 and 1020 to 1023 for timing references
+(ITU-R BT.1120, Digital interfaces for HDTV studio signals, the data format
+section). Releases up to 1.2 clamp to 0 .. 1023 here, as
+``model/scl_model.py`` still does. ``make eco1-copy`` patches a copy of the
+model with the new bounds.
 
 Rendition streams
 -----------------

@@ -165,6 +165,22 @@ At the top of a frame the word read for row 0 is replaced by three copies of
 the current row, so the previous frame's words are never read. At the bottom
 each stage runs a flush from its line buffer after its last input row.
 
+The vertical filter's shift-and-clamp step writes the samples that the stage
+sends on, to its rendition and to the next stage. From release 1.3 it holds
+them within 4 .. 1019, luma and chroma alike, because codes 0 to 3 and 1020
+to 1023 are timing references on the serial digital interface of the monitor
+outputs that the renditions also feed (ITU-R BT.1120, the data format
+section). Releases up to 1.2 clamp to 0 .. 1023, and the horizontal filter's
+internal clamp stays there. Codes 0 to 3 share bits 9 to 3 with 4
+(0000000100), and 1020 to 1023 share them with 1019 (1111111011), so only
+result[2:0] of each stage can change, and no cycle does. Release 1.3 makes
+the change as an ECO on release 1.2's layout, with 11 cells per stage that
+follow the old clamp (see :doc:`integration`). The worst of the new paths
+runs from sum[13] to result[1] in stage 2 through three of them (ones_upper,
+above and bit1). On the ECO layout's global routes at SS it keeps 443.3 ps
+of setup slack at 1 GHz, against 682 to 725 ps at the same endpoints in
+release 1.2.
+
 Ingress, configuration and the frame barrier
 --------------------------------------------
 

@@ -627,6 +627,138 @@ rests on random cycles. Since the change costs 250 cells, needs another RTL
 change under freeze and another layout, and does not make the check a full
 proof, it was not taken.
 
+ECO 1 (release 1.3)
+-------------------
+
+ECO 1 holds every sample that a stage sends within 4 .. 1019. Release 1.2's
+RTL, model, cases and testbench stay as they are, and ``make eco1-copy``
+applies ``eco/eco1/rtl.patch`` and ``eco/eco1/model.patch`` to a copy of
+``rtl/``, ``model/``, ``tools/`` and the case generator in
+``build/eco1/src/``. The copy's generator then writes every case again from
+the patched model, together with one new case, test=edges. The two ECO levels
+(``design_eco1.json`` and ``design_eco1_1ghz.json``) read the copy's RTL and
+give every run ``+cases=build/eco1/src/tests/cases``, which the locked bench
+reads; the sign-off command names those runs with ``cases=cases`` at the end.
+
+No stimulus changes. ``eco/eco1/compare_cases.py`` requires every plan and
+source file of the copy to equal release 1.2's byte for byte, every expected
+stream to pair with release 1.2's word for word with only sample values
+different, and every expected sample to lie within 4 .. 1019. The samples
+that change are those that release 1.2 sent at 0 .. 3 or 1020 .. 1023:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - rend0
+     - rend1
+     - rend2
+     - All
+   * - workload
+     - 3,735 of 345,600
+     - 6,081 of 194,400
+     - 3,183 of 86,400
+     - 12,999 of 626,400
+   * - fullwidth
+     - 4,644 of 61,440
+     - 6,021 of 34,560
+     - 3,752 of 15,360
+     - 14,417 of 111,360
+   * - stalls
+     - 135 of 6,624
+     - 190 of 3,216
+     - 108 of 1,608
+     - 433 of 11,448
+   * - config
+     - 2,720 of 10,800
+     - 1,806 of 5,280
+     - 1,199 of 2,424
+     - 5,725 of 18,504
+   * - disable
+     - 1 of 4,320
+     - 1 of 1,536
+     - 1 of 1,080
+     - 3 of 6,936
+   * - core_reset
+     - 232 of 4,080
+     - 180 of 2,208
+     - 95 of 1,224
+     - 507 of 7,512
+   * - src_reset
+     - 992 of 68,640
+     - 883 of 30,576
+     - 572 of 15,300
+     - 2,447 of 114,516
+   * - malformed
+     - 2 of 13,984
+     - 3 of 6,788
+     - 3 of 1,424
+     - 8 of 22,196
+   * - packets
+     - 5 of 3,780
+     - 6 of 2,016
+     - 4 of 1,008
+     - 15 of 6,804
+   * - fill
+     - 584 of 10,368
+     - 756 of 10,368
+     - 905 of 10,368
+     - 2,245 of 31,104
+   * - All
+     - 13,050 of 529,636
+     - 15,927 of 290,948
+     - 9,822 of 136,196
+     - 38,799 of 956,780
+
+The counts of src_reset include every candidate frame that its expected
+file lists for the source reset.
+
+test=edges drives sharp edges through all three stages (192 samples wide,
+scaled to 128, 96 and 64) under sharpening tables: the interpolating sets
+with a quarter of unity moved from the taps beside the centre pair onto the
+pair, so that the side taps reach -79 (8 taps) and -66 (4 taps). Its three
+frames hold steps between 0 and 1023, steps between black (64) and peak
+white (940), and flat blocks at 0 .. 6, 9, 1014 and 1017 .. 1023, which give
+the vertical sums exactly at and beside each bound. ``compare_cases.py
+--edges`` runs release 1.2's model on the case and requires samples at
+0 .. 3 and at 1020 .. 1023 in every rendition, frame and component (Y, Cb
+and Cr); the black-to-white frame alone reaches both. That check fails with
+tables that have no negative taps (nine lines, one per rendition and
+component) and with the stock tables of the other cases (eleven lines).
+
+Run on release 1.2's RTL (``make eco1-edges-on-release``), test=edges fails
+at its first sample, as it must::
+
+  BENCH FAIL rend0: got data 0 sof 1 eol 0 eof 0 chroma 0, expected data 4 sof 1 eol 0 eof 0 chroma 0 at position 0 of the frame (sample 0, frame 0, time 1170000)
+
+The bench stops at its first failure, so the other renditions' failures rest
+on the model check above. On the patched RTL all twelve runs of each ECO
+level pass in the simulator (``make eco1-sim``) and in the sign-off bench
+check, and the workload gives release 1.2's figures: 796,066 cycles and
+0.9797 samples per cycle at 900 MHz, 869,473 and 0.8968 at 1 GHz.
+
+Twelve runs are the most that the bench check takes, so test=edges takes the
+place of test=src_reset +seed=2 at the ECO levels. That seed moves the
+source clock's start by 10 ps and changes the one random encoder of the
+case, while the source clock's phase drifts through every run at both
+grades anyway. Coverage (98.9% of lines, 97.8% of branches) and the mutant
+scores (27 of 30, and 19 of 20 in control logic, with release 1.2's four
+survivors 23, 28, 29 and 97) are the same as release 1.2's at both ECO
+levels. The draw put no mutant in the new clamp, so the clamp was mutated by
+hand in a copy, one change at a time, and run on test=edges: every changed
+bound (``sum < 6``, ``< 0``, ``< 12``, ``> 1017``, ``> 1023``, ``> 1011``,
+and their negations) and every changed result (5, 6, 0 or 12 for 4; 1018,
+1017, 1023 or 1011 for 1019) was caught. ``sum < 5`` and ``sum > 1018``
+survive, and they are equivalent, since a sum of 4 gives 4 and one of 1019
+gives 1019 either way.
+
+The project faults are planted in release 1.2's sources, as at the base
+levels, and ``make eco1-copy`` carries them into the copy; the crossing
+fault also synthesizes the faulty copy (``make eco1-synth
+eco1-netlist-def``), and the floorplan faults rewire the ECO's final DEF.
+``make eco1-reset-sim`` runs the four-state reset check on the patched RTL,
+and ``make signoff`` shifts every scan chain of the ECO netlist.
+
 What is not checked
 -------------------
 

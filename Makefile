@@ -152,11 +152,13 @@ early: $(PNR_DIR)/place.odb
 	for level in $(LEVELS) $(ECO_LEVELS); do cat $(BUILD)/signoff/early_$$level.log; done; \
 	test $$failed -eq 0
 
-# Continuous integration: function and bench with coverage and mutants at
-# 900 MHz, design and bench at 1 GHz, the same at the two ECO levels on the
-# patched copy, the flow through placement, equivalence of the placed
+# Continuous integration: lock, design and bench at release 1.2's two levels,
+# the same at the two ECO levels on the patched copy, with coverage and
+# mutants at 900 MHz, the flow through placement, equivalence of the placed
 # netlist, the early sign-off check at every level, and the floorplan,
-# threshold-voltage, scan and reset checks.
+# threshold-voltage, scan and reset checks. Release 1.2's RTL is frozen and
+# differs from the copy's only in the clamp, so coverage and mutants run on
+# the copy alone, which keeps CI near its 20 minutes.
 # Every step runs and prints its time, and the last line counts the steps that
 # passed and failed.
 CI_STEPS := ci-function ci-function-1ghz ci-eco1 ci-eco1-1ghz place equiv-place early check-place ci-scan \
@@ -177,7 +179,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
 ci-function-1ghz:
 	signoff run signoff/$(DESIGN)_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_1ghz
@@ -374,7 +376,7 @@ $(ECO_HANDOFF)/constraints/%.sdc: constraints/%.sdc
 	cp $< $@
 
 $(ECO_HANDOFF)/timing/model_check.rst: scripts/model_table.py $(ECO_MODEL_CHECK)
-	$(PYTHON) scripts/model_table.py $(ECO_HANDOFF)/timing $(ECO_HANDOFF) \
+	RESULTS_DIR=$(ECO_PNR) $(PYTHON) scripts/model_table.py $(ECO_HANDOFF)/timing $(ECO_HANDOFF) \
 	    --func $(HANDOFF_CORNERS) --shift $(SHIFT_CORNERS) > $@
 
 # the project's own checks on the ECO layout

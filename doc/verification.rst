@@ -306,11 +306,14 @@ cycles against 796,066 at 900 MHz, and test=fullwidth 186,964 against
 Continuous integration
 ----------------------
 
-``make ci``, which ``.ci/run`` calls, runs eight steps and ends with a count
+``make ci``, which ``.ci/run`` calls, runs eleven steps and ends with a count
 of those that passed and failed. The first step checks lock, design, bench,
 coverage and mutants at 900 MHz. The second (ci-function-1ghz) checks lock,
-design and bench at 1 GHz, and the early sign-off check of the placement
-runs at both levels, side by side with half the jobs each. Sign-off runs side
+design and bench at 1 GHz. ci-eco1 and ci-eco1-1ghz do the same at the two
+ECO levels on the patched copy, which they make first. The early sign-off
+check of the placement runs at all four levels, side by side with a quarter
+of the jobs each; the ECO levels are held to their constraints on release
+1.2's placement, which the ECO keeps. Sign-off runs side
 by side the checks of one step, and CI gives them 8 jobs
 (``SIGNOFF_JOBS``), while the flow through placement keeps its pinned 4
 threads. Mutants are most of the time: every mutant repeats the bench runs.
@@ -320,7 +323,11 @@ wall-clock seconds in a fresh clone with an empty HOME, on a shared machine
 1.2 columns come from commits 8456285, whose early checks ran one after the
 other, 770c154, the release, and 82a4e88, which adds only records and
 documents to it, on the machine that replaced the one of run 20, beside run
-21's synthesis and layout.
+21's synthesis and layout. The c8cf4d7 column is release 1.3's CI, which
+ran beside run 22's whole sign-off of release 1.2's 900 MHz level. It passed
+(11 passed, 0 failed) but took 37 minutes 17 seconds, far over the 20 minutes
+that CI aims at; it has not been timed alone. The two steps with mutants and
+the four early checks are most of it.
 
 .. list-table::
    :header-rows: 1
@@ -331,60 +338,91 @@ documents to it, on the machine that replaced the one of run 20, beside run
      - 8 jobs, commit 8456285
      - 8 jobs, commit 770c154
      - 8 jobs, commit 82a4e88
+     - 8 jobs, commit c8cf4d7
    * - ci-function: lock, design, bench, coverage (not the first), mutants
      - 759
      - 538
      - 594
      - 571
      - 320
+     - 611
    * - ci-function-1ghz: lock, design, bench at 1 GHz
      - \-
      - \-
      - 71
      - 68
      - 40
+     - 66
+   * - ci-eco1: the same as ci-function at the 900 MHz ECO level
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 652
+   * - ci-eco1-1ghz: lock, design, bench at the 1 GHz ECO level
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 62
    * - place: synthesis and placement
      - 68
      - 89
      - 123
      - 117
      - 59
+     - 132
    * - equiv-place
      - 30
      - 44
      - 47
      - 40
      - 22
+     - 44
    * - early sign-off check of the placement
      - 209
      - 257
      - 499, two levels
      - 320, two levels
      - 212, two levels
+     - 653, four levels
    * - check-place: Vt, floorplan and scan targets
      - 9
      - 12
      - 11
      - 12
      - 7
+     - 10
    * - ci-scan: scan shift through every chain of the placed netlist
      - 3
      - 3
      - 3
      - 5
      - 2
+     - 3
    * - reset-sim
      - 1
      - 3
      - 2
      - 2
      - 2
+     - 2
+   * - eco1-reset-sim: the reset check of the patched RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3
    * - Whole CI, wall clock
      - 17:59
      - 15:46
      - 22:30
      - 18:55
      - 11:04
+     - 37:17
 
 Full-size frame
 ---------------

@@ -307,10 +307,13 @@ Continuous integration
 ----------------------
 
 ``make ci``, which ``.ci/run`` calls, runs eleven steps and ends with a count
-of those that passed and failed. The first step checks lock, design, bench,
-coverage and mutants at 900 MHz. The second (ci-function-1ghz) checks lock,
-design and bench at 1 GHz. ci-eco1 and ci-eco1-1ghz do the same at the two
-ECO levels on the patched copy, which they make first. The early sign-off
+of those that passed and failed. The first two steps (ci-function and
+ci-function-1ghz) check lock, design and bench at release 1.2's two levels.
+ci-eco1 checks lock, design, bench, coverage and mutants at the 900 MHz ECO
+level on the patched copy, which it makes first, and ci-eco1-1ghz lock,
+design and bench at the 1 GHz ECO level. Up to commit c8cf4d7 the first
+step also ran coverage and mutants; release 1.2's RTL is frozen and differs
+from the copy's only in the clamp, so they now run on the copy alone. The early sign-off
 check of the placement runs at all four levels, side by side with a quarter
 of the jobs each; the ECO levels are held to their constraints on release
 1.2's placement, which the ECO keeps. Sign-off runs side
@@ -339,7 +342,7 @@ the four early checks are most of it.
      - 8 jobs, commit 770c154
      - 8 jobs, commit 82a4e88
      - 8 jobs, commit c8cf4d7
-   * - ci-function: lock, design, bench, coverage (not the first), mutants
+   * - ci-function: lock, design, bench, coverage (not the first) and mutants up to c8cf4d7
      - 759
      - 538
      - 594

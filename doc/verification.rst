@@ -326,11 +326,13 @@ wall-clock seconds in a fresh clone with an empty HOME, on a shared machine
 1.2 columns come from commits 8456285, whose early checks ran one after the
 other, 770c154, the release, and 82a4e88, which adds only records and
 documents to it, on the machine that replaced the one of run 20, beside run
-21's synthesis and layout. The c8cf4d7 column is release 1.3's CI, which
-ran beside run 22's whole sign-off of release 1.2's 900 MHz level. It passed
-(11 passed, 0 failed) but took 37 minutes 17 seconds, far over the 20 minutes
-that CI aims at; it has not been timed alone. The two steps with mutants and
-the four early checks are most of it.
+21's synthesis and layout. The c8cf4d7 and d8604da columns are release
+1.3's CI, which ran beside run 22's whole sign-off of release 1.2's 900 MHz
+and 1 GHz levels. Both passed (11 passed, 0 failed). The first took 37
+minutes 17 seconds, far over the 20 minutes that CI aims at, so coverage and
+mutants now run at the ECO level alone, and the second took 25 minutes 46
+seconds. Neither has been timed alone; the early checks of four levels and
+the mutants are most of the time.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +344,7 @@ the four early checks are most of it.
      - 8 jobs, commit 770c154
      - 8 jobs, commit 82a4e88
      - 8 jobs, commit c8cf4d7
+     - 8 jobs, commit d8604da
    * - ci-function: lock, design, bench, coverage (not the first) and mutants up to c8cf4d7
      - 759
      - 538
@@ -349,6 +352,7 @@ the four early checks are most of it.
      - 571
      - 320
      - 611
+     - 41
    * - ci-function-1ghz: lock, design, bench at 1 GHz
      - \-
      - \-
@@ -356,13 +360,15 @@ the four early checks are most of it.
      - 68
      - 40
      - 66
-   * - ci-eco1: the same as ci-function at the 900 MHz ECO level
+     - 44
+   * - ci-eco1: lock, design, bench, coverage and mutants at the 900 MHz ECO level
      - \-
      - \-
      - \-
      - \-
      - \-
      - 652
+     - 563
    * - ci-eco1-1ghz: lock, design, bench at the 1 GHz ECO level
      - \-
      - \-
@@ -370,6 +376,7 @@ the four early checks are most of it.
      - \-
      - \-
      - 62
+     - 63
    * - place: synthesis and placement
      - 68
      - 89
@@ -377,6 +384,7 @@ the four early checks are most of it.
      - 117
      - 59
      - 132
+     - 124
    * - equiv-place
      - 30
      - 44
@@ -384,6 +392,7 @@ the four early checks are most of it.
      - 40
      - 22
      - 44
+     - 42
    * - early sign-off check of the placement
      - 209
      - 257
@@ -391,12 +400,14 @@ the four early checks are most of it.
      - 320, two levels
      - 212, two levels
      - 653, four levels
+     - 650, four levels
    * - check-place: Vt, floorplan and scan targets
      - 9
      - 12
      - 11
      - 12
      - 7
+     - 10
      - 10
    * - ci-scan: scan shift through every chain of the placed netlist
      - 3
@@ -405,9 +416,11 @@ the four early checks are most of it.
      - 5
      - 2
      - 3
+     - 4
    * - reset-sim
      - 1
      - 3
+     - 2
      - 2
      - 2
      - 2
@@ -419,6 +432,7 @@ the four early checks are most of it.
      - \-
      - \-
      - 3
+     - 2
    * - Whole CI, wall clock
      - 17:59
      - 15:46
@@ -426,6 +440,7 @@ the four early checks are most of it.
      - 18:55
      - 11:04
      - 37:17
+     - 25:46
 
 Full-size frame
 ---------------

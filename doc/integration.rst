@@ -1372,7 +1372,9 @@ ECO, and no flop is added, so the clock tree and the scan chains are release
 ``build/eco1/handoff/`` from the ECO layout in ``build/eco1/pnr/``. It holds
 the same files as the set of release 1.2 (see `Views`_), with the same
 constraints and the model check against the ECO layout
-(``timing/model_check.rst``). The GDS, the netlist, the parasitics and the
+(``timing/model_check.rst``), in which every model agrees with the flat ECO
+layout within 0.84 ps at its corner and in its mode (run 22's build, made at
+commit 2c8a4f1), as release 1.2's did. The GDS, the netlist, the parasitics and the
 timing models are the ECO's own. The abstract and the pin table are release
 1.2's. ``make eco1-views`` compares them with ``views/jimma_scl.lef`` and
 ``views/jimma_scl_pins.csv`` by cmp and stops on any difference, and the

@@ -1,6 +1,179 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of jimma_scl is commit 2c8a4f1. It is ECO 1 of release 1.2's
+layout: every sample that a stage sends on, luma, Cb and Cr, lies within
+4 .. 1019 instead of 0 .. 1023, because the renditions also feed the
+transcoder's monitor outputs, whose serial digital interface reserves codes
+0 to 3 and 1020 to 1023 for timing references (ITU-R BT.1120, the data
+format section). No port, flag, cycle, latency or configuration field
+changes, and the block drops into the top as release 1.2 did: outline, pins,
+M7 stripes and straps are unchanged, and the LEF abstract and the pin table
+are release 1.2's byte for byte. It is signed off at two levels on the ECO
+database, ``jimma_scl_eco1`` at 900 MHz and ``jimma_scl_eco1_1ghz`` at
+1 GHz, with the limits of release 1.2's levels, which still pass on release
+1.2's database beside them.
+
+Its figures come from run 22, ``make signoff SIGNOFF_ARGS=--record`` in a
+clean checkout of commit 8563f64, which gave SIGNOFF PASS at all four levels
+and passed the project's own checks on both databases. Its release run
+(``signoff run signoff/LEVEL.toml --release``) at ``jimma_scl_eco1_1ghz``
+gave SIGNOFF PASS in run 23; the one at ``jimma_scl_eco1`` was running
+when this was written.
+
+What changed
+~~~~~~~~~~~~
+
+- The change was asked for after release, so it is made as an ECO. Release
+  1.2's RTL, testbench, cases, constraints and flow are unchanged, and
+  ``make`` rebuilds release 1.2's database from them. ``eco/eco1/`` holds
+  the RTL patch (the vertical filter's shift-and-clamp step takes the
+  bounds 4 and 1019 in the same always_ff), the model patch with the new
+  case test=edges, and the ECO stage. ``make eco1-copy`` applies the
+  patches to a copy in ``build/eco1/src/`` and writes every case again from
+  the patched model; 38,799 of 956,780 expected samples change, and no
+  stimulus.
+- The ECO stage (``make eco1``) works on release 1.2's final database. It
+  adds 11 RVT cells per stage behind the old clamp, two detectors on
+  x[9:2] and new logic for result[2:0], whose D pins move onto it. The cells
+  sit in sites that held fill, which was removed there alone (27 fill
+  cells), with every start cell locked and dont_touch. Repair on the new and
+  touched nets before detailed routing added nothing, 63 nets were routed
+  again with 0 violations, and 23 fill cells refill the opened sites.
+  Release 1.2's final stage then writes the GDS, the netlist, the SPEF and
+  the views.
+- The ECO netlist is proven equal to the patched RTL, and against release
+  1.2's final netlist, register by register, it differs at exactly
+  result[2:0] of the three stages' vertical filters.
+- ``make signoff`` builds both databases and runs all four levels and the
+  own checks on both. CI adds lock, design, bench, coverage and mutants at
+  ``jimma_scl_eco1``, lock, design and bench at ``jimma_scl_eco1_1ghz``,
+  the early check of both ECO levels and the reset check of the patched
+  RTL.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's figures are run 19's and release 1.3's run 22's. Timing is at
+SS 0.63 V 100 C and FF with 5% OCV and the uncertainty, on extracted
+parasitics; TNS was 0 in every mode and corner. The whole table, with
+release 1.2 rebuilt in run 22 beside the ECO, is in ``runs/r22_eco1.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, 900 MHz
+     - ECO 1, 900 MHz
+     - Release 1.2, 1 GHz
+     - ECO 1, 1 GHz
+   * - Setup WNS at SS, func / shift (ps)
+     - +173.3 / +319.1
+     - +173.2 / +319.1
+     - +62.3 / +319.1
+     - +62.2 / +319.1
+   * - Setup WNS at FF, func / shift (ps)
+     - +373.7 / +638.1
+     - +373.7 / +638.1
+     - +262.7 / +638.1
+     - +262.7 / +638.1
+   * - Hold WNS at FF, func / shift (ps)
+     - +14.1 / +14.1
+     - +14.1 / +14.1
+     - +14.1 / +14.1
+     - +14.1 / +14.1
+   * - Hold WNS at SS, func / shift (ps)
+     - +46.6 / +46.6
+     - +46.6 / +46.6
+     - +46.6 / +46.6
+     - +46.6 / +46.6
+   * - Power on the workload at TT (mW)
+     - 76.66
+     - 76.66
+     - 84.70
+     - 84.70
+   * - Static IR drop, VDD (% / mV)
+     - 0.74 / 5.18
+     - 0.74 / 5.18
+     - 0.82 / 5.73
+     - 0.82 / 5.73
+   * - Routed wire (um)
+     - 451,330
+     - 451,440
+     - 451,330
+     - 451,440
+   * - Vias
+     - 573,356
+     - 573,662
+     - 573,356
+     - 573,662
+   * - Placed cells; cell area (um2)
+     - 57,504 / 9,503.8
+     - 57,537 / 9,506.5
+     - 57,504 / 9,503.8
+     - 57,537 / 9,506.5
+   * - DRC; router violations
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - clk latency at SS; skew (ps)
+     - 345.5 / 18.0
+     - 345.5 / 18.0
+     - 345.5 / 18.0
+     - 345.5 / 18.0
+   * - Workload cycles
+     - 796,066
+     - 796,066
+     - 869,473
+     - 869,473
+   * - Source samples per cycle (workload)
+     - 0.9797
+     - 0.9797
+     - 0.8968
+     - 0.8968
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command, in a clean checkout
+     - Verdict
+   * - 22 (commit 8563f64)
+     - ``make signoff SIGNOFF_ARGS=--record``: release 1.2's database and
+       the ECO's, the whole sign-off run of all four levels, the project's
+       own checks on both databases
+     - SIGNOFF PASS at all four levels: release 1.2's with 30 checks passed
+       (frozen not applicable) and run 19's figures, the ECO levels with 31
+       (frozen, goals and faults among them); own checks pass
+   * - 23 (commit 2c8a4f1, run 22's build)
+     - ``signoff run signoff/jimma_scl_eco1_1ghz.toml --release``, then the
+       same at ``jimma_scl_eco1``
+     - at 1 GHz SIGNOFF PASS (32 passed, release true, 36 minutes); at 900 MHz still running at this commit
+
+Known limits of the evidence, besides release 1.2's and earlier ones below
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ECO levels run test=edges in place of test=src_reset +seed=2, since
+  the bench check takes twelve runs at most; coverage and the mutant scores
+  are the same as release 1.2's without it.
+- The frozen check does not count fill, so the 27 removed fill cells are
+  not listed as its exception; they are in run 22's record.
+- Against release 1.2's RTL itself the equivalence checker gave no answer
+  with registers free, so the nine unequal points are shown against release
+  1.2's final netlist, which is proven equal to that RTL.
+- On release 1.2's RTL the new case stops at its first wrong sample, in
+  rend0; that the other renditions carry reserved codes too rests on the
+  model check of the case.
+- No mutant of the draw fell in the new clamp; hand-made mutants of it were
+  all caught by test=edges but two that change no output.
+
 Release 1.2
 -----------
 

@@ -178,7 +178,7 @@ the change as an ECO on release 1.2's layout, with 11 cells per stage that
 follow the old clamp (see :doc:`integration`). The worst of the new paths
 runs from sum[13] to result[1] in stage 2 through three of them (ones_upper,
 above and bit1). On the ECO layout's global routes at SS it keeps 443.3 ps
-of setup slack at 1 GHz, against 682 to 725 ps at the same endpoints in
+of setup slack at 1 GHz (run 22), against 682 to 725 ps at the same endpoints in
 release 1.2.
 
 Ingress, configuration and the frame barrier

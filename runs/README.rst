@@ -213,3 +213,24 @@ first column.
      - 0
      - 0
      - 9,504
+   * - r22_eco1
+     - 8563f64
+     - ECO 1 on release 1.2's final database, then a clean rebuild and
+       sign-off of all four levels (``make signoff``): all four levels PASS, own checks pass (WNS at
+       1 GHz on the ECO layout; +173.2 at 900 MHz)
+     - +62.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 9,507
+   * - r23_release_1_3
+     - 2c8a4f1
+     - release runs of release 1.3 (--release) at both ECO levels on run
+       22's build: 1 GHz PASS, 900 MHz still running (WNS at 1 GHz; +173.2 at 900 MHz)
+     - +62.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 9,507

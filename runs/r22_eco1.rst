@@ -180,7 +180,7 @@ Release 1.2's two levels gave run 19's 20 recorded figures each, within
    PASS  rebuilt      7 of 7 items passed
    PASS  equiv        6 of 6 items passed
    PASS  frozen       5 of 5 items passed
-   PASS  goals        19 of 19 items passed
+   PASS  goals        19 of 19 items passed (20 of 20 at 1 GHz)
    PASS  faults       10 of 10 items passed
    PASS  rtl          7 of 7 items passed
            note: not a full proof: 168 of 46333 compare points rest on 20000 random cycles

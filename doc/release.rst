@@ -19,10 +19,15 @@ database, ``jimma_scl_eco1`` at 900 MHz and ``jimma_scl_eco1_1ghz`` at
 
 Its figures come from run 22, ``make signoff SIGNOFF_ARGS=--record`` in a
 clean checkout of commit 8563f64, which gave SIGNOFF PASS at all four levels
-and passed the project's own checks on both databases. Its release run
-(``signoff run signoff/LEVEL.toml --release``) at ``jimma_scl_eco1_1ghz``
-gave SIGNOFF PASS in run 23; the one at ``jimma_scl_eco1`` was running
-when this was written.
+and passed the project's own checks on both databases. Its release runs
+(``signoff run signoff/LEVEL.toml --release``) gave SIGNOFF PASS at both
+ECO levels in run 24, from a clean checkout of commit 3b0333e, which adds
+only records and documents to the release commit, on the machine that
+replaced run 22's: 32 checks passed at each, release true, and every figure
+equal to run 22's. In the same checkout the project's own checks passed on
+both databases and release 1.2's two levels passed with their record
+unchanged. Run 23, on run 22's build, passed at 1 GHz; its 900 MHz run was
+cut off when that machine was shut down.
 
 What changed
 ~~~~~~~~~~~~
@@ -155,7 +160,18 @@ Sign-off of release 1.3
    * - 23 (commit 2c8a4f1, run 22's build)
      - ``signoff run signoff/jimma_scl_eco1_1ghz.toml --release``, then the
        same at ``jimma_scl_eco1``
-     - at 1 GHz SIGNOFF PASS (32 passed, release true, 36 minutes); at 900 MHz still running at this commit
+     - at 1 GHz SIGNOFF PASS (32 passed, release true, 36 minutes); the
+       900 MHz run was cut off when the machine was shut down, and its
+       outcome is lost
+   * - 24 (commit 3b0333e, clean checkout, the machine that replaced run 22's)
+     - the prerequisites of ``make signoff`` (both databases), ``signoff run
+       signoff/jimma_scl_eco1.toml --release``, the same at
+       ``jimma_scl_eco1_1ghz``, the own checks of ``make signoff``, ``make
+       eco1-handoff``, then the whole sign-off run of ``jimma_scl`` and
+       ``jimma_scl_1ghz``
+     - SIGNOFF PASS at both ECO levels (32 passed each, release true, 18 and
+       20 minutes, record 20 of 20), own checks pass, release 1.2's levels SIGNOFF PASS (31
+       passed each, record 20 of 20)
 
 Known limits of the evidence, besides release 1.2's and earlier ones below
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -332,7 +332,12 @@ and 1 GHz levels. Both passed (11 passed, 0 failed). The first took 37
 minutes 17 seconds, far over the 20 minutes that CI aims at, so coverage and
 mutants now run at the ECO level alone, and the second took 25 minutes 46
 seconds. Neither has been timed alone; the early checks of four levels and
-the mutants are most of the time.
+the mutants are most of the time. The 3b0333e column is the same CI on the
+machine that replaced run 22's, in a fresh clone with an empty HOME, beside
+run 24's build for its first five minutes and alone after that: 11 passed,
+0 failed, in 9 minutes 6 seconds, within the 20 minutes that CI aims at.
+Its steps took a half to a quarter of d8604da's, on a machine with little
+else to run.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +350,7 @@ the mutants are most of the time.
      - 8 jobs, commit 82a4e88
      - 8 jobs, commit c8cf4d7
      - 8 jobs, commit d8604da
+     - 8 jobs, commit 3b0333e
    * - ci-function: lock, design, bench, coverage (not the first) and mutants up to c8cf4d7
      - 759
      - 538
@@ -353,6 +359,7 @@ the mutants are most of the time.
      - 320
      - 611
      - 41
+     - 21
    * - ci-function-1ghz: lock, design, bench at 1 GHz
      - \-
      - \-
@@ -361,6 +368,7 @@ the mutants are most of the time.
      - 40
      - 66
      - 44
+     - 22
    * - ci-eco1: lock, design, bench, coverage and mutants at the 900 MHz ECO level
      - \-
      - \-
@@ -369,6 +377,7 @@ the mutants are most of the time.
      - \-
      - 652
      - 563
+     - 248
    * - ci-eco1-1ghz: lock, design, bench at the 1 GHz ECO level
      - \-
      - \-
@@ -377,6 +386,7 @@ the mutants are most of the time.
      - \-
      - 62
      - 63
+     - 22
    * - place: synthesis and placement
      - 68
      - 89
@@ -385,6 +395,7 @@ the mutants are most of the time.
      - 59
      - 132
      - 124
+     - 29
    * - equiv-place
      - 30
      - 44
@@ -393,6 +404,7 @@ the mutants are most of the time.
      - 22
      - 44
      - 42
+     - 14
    * - early sign-off check of the placement
      - 209
      - 257
@@ -401,6 +413,7 @@ the mutants are most of the time.
      - 212, two levels
      - 653, four levels
      - 650, four levels
+     - 184, four levels
    * - check-place: Vt, floorplan and scan targets
      - 9
      - 12
@@ -409,6 +422,7 @@ the mutants are most of the time.
      - 7
      - 10
      - 10
+     - 4
    * - ci-scan: scan shift through every chain of the placed netlist
      - 3
      - 3
@@ -417,6 +431,7 @@ the mutants are most of the time.
      - 2
      - 3
      - 4
+     - 1
    * - reset-sim
      - 1
      - 3
@@ -425,6 +440,7 @@ the mutants are most of the time.
      - 2
      - 2
      - 2
+     - 0
    * - eco1-reset-sim: the reset check of the patched RTL
      - \-
      - \-
@@ -433,6 +449,7 @@ the mutants are most of the time.
      - \-
      - 3
      - 2
+     - 1
    * - Whole CI, wall clock
      - 17:59
      - 15:46
@@ -441,6 +458,7 @@ the mutants are most of the time.
      - 11:04
      - 37:17
      - 25:46
+     - 9:06
 
 Full-size frame
 ---------------

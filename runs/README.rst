@@ -227,7 +227,19 @@ first column.
    * - r23_release_1_3
      - 2c8a4f1
      - release runs of release 1.3 (--release) at both ECO levels on run
-       22's build: 1 GHz PASS, 900 MHz still running (WNS at 1 GHz; +173.2 at 900 MHz)
+       22's build: 1 GHz PASS; the 900 MHz run was cut off when the
+       machine was shut down (WNS at 1 GHz; +173.2 at 900 MHz)
+     - +62.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 9,507
+   * - r24_release_1_3
+     - 3b0333e
+     - clean checkout on the replacing machine: release runs (--release)
+       at both ECO levels PASS, own checks pass, release 1.2's levels PASS with their record (WNS at 1 GHz;
+       +173.2 at 900 MHz)
      - +62.2
      - 0
      - +14.1

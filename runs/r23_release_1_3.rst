@@ -30,7 +30,9 @@ The record check found all 20 main figures equal to run 22's in
 1 GHz ECO column of run 22's before-and-after table is this run's.
 
 The release run of ``jimma_scl_eco1`` started after it and was still running
-when this record was written.
+when the machine was shut down; its outcome is lost, with run 22's build.
+Run 24 made both release runs again from a clean checkout on the machine
+that replaced it (``runs/r24_release_1_3.rst``).
 
 After run 22, ``make eco1-handoff`` built the ECO's hand-off set in the same
 checkout (1 minute 17 seconds): the merged GDS, the netlist with scan, the

@@ -23,19 +23,26 @@ and [releases](doc/release.rst). Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Release 1.3 is commit 2c8a4f1. The figures come from run 22, `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of commit 8563f64 (the same RTL
-patch, ECO stage, constraints and configurations as the release commit,
-which adds the record of this run), which built release 1.2's database and
-the ECO's, gave SIGNOFF PASS at all four levels and then passed the
-project's own checks on both databases, unless the row says otherwise. The
-release run (`signoff run ... --release`) of `jimma_scl_eco1_1ghz` gave
-SIGNOFF PASS in run 23 on that build at commit 2c8a4f1 (32 passed, release
-true); that of `jimma_scl_eco1` was still running when this was written, so
-release 1.3 is not yet released at 900 MHz. Run 23 emptied run 22's report
-of the 1 GHz ECO level; its recorded figures equal run 23's, and the 1 GHz
-column's other figures (shift, hold at SS, IR drop, coverage, mutants) are
-run 23's, on the same build. Timing is at SS 0.63 V 100 C with 5% OCV and
+Release 1.3 is commit 2c8a4f1, and it is released at both grades: its
+release runs (`signoff run signoff/LEVEL.toml --release`) gave SIGNOFF PASS
+at `jimma_scl_eco1` and `jimma_scl_eco1_1ghz` in run 24, from a clean
+checkout of commit 3b0333e (the release's sources and record, with later
+documents only), 32 checks passed at each, release true, every figure equal
+to run 22's; in the same checkout the project's own checks passed on both
+databases and release 1.2's two levels gave SIGNOFF PASS with their record
+unchanged ([runs/r24_release_1_3.rst](runs/r24_release_1_3.rst)). The
+figures below come from run 22, `make signoff SIGNOFF_ARGS=--record` in a
+clean checkout of commit 8563f64 (the same RTL patch, ECO stage,
+constraints and configurations as the release commit, which adds the
+record of this run), which built release 1.2's database and the ECO's,
+gave SIGNOFF PASS at all four levels and then passed the project's own
+checks on both databases, unless the row says otherwise. Run 23, the first
+release runs on run 22's build, passed at 1 GHz; its 900 MHz run was cut
+off when that machine was shut down. Run 23 emptied run 22's report of the
+1 GHz ECO level, so the 1 GHz column's figures that the record does not
+hold (shift, hold at SS, IR drop, coverage, mutants) are run 23's, on the
+same build, and run 24 gave them again.
+Timing is at SS 0.63 V 100 C with 5% OCV and
 the uncertainty, hold also at FF, on extracted parasitics, in both modes.
 
 | Target | Required | 900 MHz (`jimma_scl_eco1`) | 1 GHz (`jimma_scl_eco1_1ghz`) | Run, commit |
@@ -66,7 +73,7 @@ levels' configurations hold as goals; the whole table is in
 
 | Target of release 1.3 | Release 1.2 (run 19, 62215e2) | Release 1.3 (run 22, 8563f64) | |
 | --- | --- | --- | --- |
-| SIGNOFF PASS at both ECO levels, every limit, goal and frozen item met | | both levels, and release 1.2's two still pass | met |
+| SIGNOFF PASS at both ECO levels, every limit, goal and frozen item met | | both levels, and release 1.2's two still pass; with --release at both ECO levels in run 24 (3b0333e, clean checkout) | met |
 | Frozen against release 1.2's final layout: placement, clock tree, pins, pin order, outline | | kept; cells added 33, removed 0, moved 0, resized 0; 63 nets routed again (the 33 new and the 30 whose pins changed) | met |
 | Fill removed only at the patch's sites | | 27 fill cells at the 33 patch cells' sites, 23 refill the rest | met (the frozen check counts no fill, see below) |
 | Setup at SS no more than 5 ps worse | +173.3 ps at 900 MHz, +62.3 ps at 1 GHz | +173.2 ps, +62.2 ps | met |
@@ -211,12 +218,11 @@ OpenROAD and ImageMagick (pictures), the ASAP7 platform of OpenROAD-flow-scripts
 | `make pictures` | the layout pictures in `runs/`: placed, routed, cells by unit, global-route congestion |
 | `make long-sim` | one full 3840 x 2160 frame in Verilator at each grade, source at 2.222 ns, outside CI (about 7 and 8.5 minutes) |
 
-`make ci` passed in a fresh clone of commit d8604da (release 1.3's CI)
-with an empty HOME, "11 passed, 0 failed", in 25 minutes 46 seconds beside
-run 22's sign-off; it has not been timed alone, and the 20 minutes that CI
-aims at may not hold. Release 1.2's CI passed alone in 10 minutes 30
-seconds (commit 94802ae). The step times are in
-[doc/verification.rst](doc/verification.rst).
+`make ci` passed in a fresh clone of commit 3b0333e with an empty HOME,
+"11 passed, 0 failed", in 9 minutes 6 seconds, beside run 24's build for its
+first five minutes and alone after that; on the machine before, commit
+d8604da passed in 25 minutes 46 seconds beside run 22's sign-off. The step
+times are in [doc/verification.rst](doc/verification.rst).
 `.ci/run` installs from Debian the commands that CI runs and the machine
 lacks, and calls `make ci`. Note that the sign-off coverage check fails with
 Debian 13's Verilator 5.032, whose coverage data it cannot read, so CI needs

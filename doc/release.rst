@@ -19,9 +19,12 @@ database, ``jimma_scl_eco1`` at 900 MHz and ``jimma_scl_eco1_1ghz`` at
 
 Its figures come from run 22, ``make signoff SIGNOFF_ARGS=--record`` in a
 clean checkout of commit 8563f64, which gave SIGNOFF PASS at all four levels
-and passed the project's own checks on both databases. Its release runs
-(``signoff run signoff/LEVEL.toml --release``) gave SIGNOFF PASS at both
-ECO levels in run 24, from a clean checkout of commit 3b0333e, which adds
+and passed the project's own checks on both databases. In run 25 one clean checkout of commit 429cb1a ran ``make signoff
+SIGNOFF_ARGS=--record`` (all four levels SIGNOFF PASS, own checks pass,
+the recorded figures equal to the committed ones) and then the release
+runs (``signoff run signoff/LEVEL.toml --release``) at both ECO levels:
+SIGNOFF PASS, 32 checks passed at each, release true. The release runs had
+also given SIGNOFF PASS at both ECO levels in run 24, from a clean checkout of commit 3b0333e, which adds
 only records and documents to the release commit, on the machine that
 replaced run 22's: 32 checks passed at each, release true, and every figure
 equal to run 22's. In the same checkout the project's own checks passed on
@@ -172,6 +175,14 @@ Sign-off of release 1.3
      - SIGNOFF PASS at both ECO levels (32 passed each, release true, 18 and
        20 minutes, record 20 of 20), own checks pass, release 1.2's levels SIGNOFF PASS (31
        passed each, record 20 of 20)
+   * - 25 (commit 429cb1a, clean checkout, the same machine)
+     - ``make signoff THREADS=4 SIGNOFF_ARGS=--record``, then ``signoff run
+       signoff/jimma_scl_eco1.toml --release`` and the same at
+       ``jimma_scl_eco1_1ghz``
+     - ``make signoff`` exit 0 in 1 hour 37 minutes: all four levels SIGNOFF
+       PASS, own checks pass, the record unchanged; SIGNOFF PASS at both ECO
+       levels with --release (32 passed each, release true, 21 and 20
+       minutes)
 
 Known limits of the evidence, besides release 1.2's and earlier ones below
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

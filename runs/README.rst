@@ -246,3 +246,14 @@ first column.
      - 0
      - 0
      - 9,507
+   * - r25_release_1_3
+     - 429cb1a
+     - clean checkout: ``make signoff --record`` (all four levels PASS, own
+       checks pass, record unchanged), then release runs at both ECO levels
+       PASS (WNS at 1 GHz; +173.2 at 900 MHz)
+     - +62.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 9,507

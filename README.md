@@ -23,14 +23,17 @@ and [releases](doc/release.rst). Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Release 1.3 is commit 2c8a4f1, and it is released at both grades: its
-release runs (`signoff run signoff/LEVEL.toml --release`) gave SIGNOFF PASS
-at `jimma_scl_eco1` and `jimma_scl_eco1_1ghz` in run 24, from a clean
-checkout of commit 3b0333e (the release's sources and record, with later
-documents only), 32 checks passed at each, release true, every figure equal
-to run 22's; in the same checkout the project's own checks passed on both
-databases and release 1.2's two levels gave SIGNOFF PASS with their record
-unchanged ([runs/r24_release_1_3.rst](runs/r24_release_1_3.rst)). The
+Release 1.3 is commit 2c8a4f1, and it is released at both grades. In run
+25, one fresh clone of commit 429cb1a (the release's sources and record,
+with later records and documents only) ran `make signoff
+SIGNOFF_ARGS=--record` (all four levels SIGNOFF PASS, the own checks on
+both databases pass, the recorded figures byte for byte the committed
+ones) and then `signoff run signoff/LEVEL.toml --release` at
+`jimma_scl_eco1` and `jimma_scl_eco1_1ghz`: SIGNOFF PASS, 32 checks passed
+at each, release true ([runs/r25_release_1_3.rst](runs/r25_release_1_3.rst)).
+Run 24, a clean checkout of 3b0333e on the same machine, had given the same
+release runs and release 1.2's levels with their record
+([runs/r24_release_1_3.rst](runs/r24_release_1_3.rst)). The
 figures below come from run 22, `make signoff SIGNOFF_ARGS=--record` in a
 clean checkout of commit 8563f64 (the same RTL patch, ECO stage,
 constraints and configurations as the release commit, which adds the
@@ -73,7 +76,7 @@ levels' configurations hold as goals; the whole table is in
 
 | Target of release 1.3 | Release 1.2 (run 19, 62215e2) | Release 1.3 (run 22, 8563f64) | |
 | --- | --- | --- | --- |
-| SIGNOFF PASS at both ECO levels, every limit, goal and frozen item met | | both levels, and release 1.2's two still pass; with --release at both ECO levels in run 24 (3b0333e, clean checkout) | met |
+| SIGNOFF PASS at both ECO levels, every limit, goal and frozen item met | | both levels, and release 1.2's two still pass; with --release at both ECO levels in runs 24 and 25 (3b0333e and 429cb1a, clean checkouts) | met |
 | Frozen against release 1.2's final layout: placement, clock tree, pins, pin order, outline | | kept; cells added 33, removed 0, moved 0, resized 0; 63 nets routed again (the 33 new and the 30 whose pins changed) | met |
 | Fill removed only at the patch's sites | | 27 fill cells at the 33 patch cells' sites, 23 refill the rest | met (the frozen check counts no fill, see below) |
 | Setup at SS no more than 5 ps worse | +173.3 ps at 900 MHz, +62.3 ps at 1 GHz | +173.2 ps, +62.2 ps | met |

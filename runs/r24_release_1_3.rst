@@ -142,10 +142,14 @@ databases of this build:
    26 passed, 0 failed                      (floorplan and scan targets, the ECO)
    SCAN PASS                                (the ECO netlist, 30 chains, 14885 flops)
    reset both: 399 clk and 200 src_clk samples, 0 unknown rendition ports, 0 unknown src_ready
-   Verdict: EQUIVALENT (exit 0)             (eco1-equiv-final: the ECO netlist against the patched RTL)
-   Verdict: EQUIVALENT (exit 0)             (equiv-final: release 1.2's netlist against its RTL)
    9 of the 9 expected points differ        (eco1-equiv-frozen, against release 1.2's final netlist)
    ECO POINTS PASS
+
+In the equivalence steps the checker proved the ECO netlist equal to the
+patched RTL (``make eco1-equiv-final``) and release 1.2's netlist equal
+to its RTL (``make equiv-final``), each with exit status 0; the last two
+lines are the project's own judgement of the paired comparison with
+release 1.2's netlist (``make eco1-equiv-frozen``).
 
 ``make eco1-handoff`` then built the ECO's hand-off set in 30 seconds. Its
 abstract and pin table equal release 1.2's committed ones by cmp, its five

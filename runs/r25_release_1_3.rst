@@ -35,10 +35,14 @@ databases:
    26 passed, 0 failed
    SCAN PASS
    reset both: 399 clk and 200 src_clk samples, 0 unknown rendition ports, 0 unknown src_ready
-   Verdict: EQUIVALENT (exit 0)            (the ECO netlist against the patched RTL)
-   Verdict: EQUIVALENT (exit 0)            (release 1.2's netlist against its RTL)
    9 of the 9 expected points differ       (the ECO netlist against release 1.2's, paired)
    ECO POINTS PASS
+
+In the equivalence steps the checker proved the ECO netlist equal to the
+patched RTL (``make eco1-equiv-final``) and release 1.2's netlist equal
+to its RTL (``make equiv-final``), each with exit status 0; the last two
+lines are the project's own judgement of the paired comparison with
+release 1.2's netlist (``make eco1-equiv-frozen``).
 
 With --record, each level wrote its main figures into ``runs/signoff.csv``.
 Afterwards ``git status`` showed no change: the figures that it recorded

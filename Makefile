@@ -24,13 +24,6 @@ LEVEL_JSON := $(foreach level,$(LEVELS),$(LEVEL_JSON_$(level)))
 PERIOD_NS_$(DESIGN) := 1.111
 PERIOD_NS_$(DESIGN)_1ghz := 1.0
 SOURCE_PERIOD_NS := 2.222
-# ECO 1 (output samples within 4 .. 1019) on release 1.2's database: the
-# patched copy of the sources, the ECO layout and hand-off, and its two levels
-ECO_DIR := $(BUILD)/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_PNR := $(ECO_DIR)/pnr
-ECO_HANDOFF := $(ECO_DIR)/handoff
-ECO_LEVELS := $(DESIGN)_eco1 $(DESIGN)_eco1_1ghz
 THREADS ?= 4
 # checks that one sign-off run makes side by side; CI runs alone on its machine
 # and gives them 8
@@ -42,7 +35,7 @@ export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth units sim scan-sim reset-sim long-sim equiv equiv-place equiv-final
-.PHONY: floorplan place cts route eco final early signoff clean ci ci-function ci-function-1ghz ci-eco1 ci-eco1-1ghz ci-scan check-place check-final pictures
+.PHONY: floorplan place cts route eco final early signoff clean ci ci-function ci-function-1ghz ci-scan check-place check-final pictures
 all: final
 
 .DELETE_ON_ERROR:
@@ -137,32 +130,27 @@ check-final: $(PNR_DIR)/final.odb
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/final.def --abstract $(ABSTRACT)
 
 # sign-off
-# Every level side by side, each with a share of the jobs, since each run
-# spends most of its time in one timer session. The ECO levels are held to
-# their constraints on release 1.2's placement, which the ECO keeps.
+# Both grades side by side, each with half the jobs, since each run spends
+# most of its time in one timer session.
 early: $(PNR_DIR)/place.odb
 	mkdir -p $(BUILD)/signoff
-	jobs=$$(( $(SIGNOFF_JOBS) / 4 > 1 ? $(SIGNOFF_JOBS) / 4 : 1 )); pids=""; \
-	for level in $(LEVELS) $(ECO_LEVELS); do \
+	jobs=$$(( $(SIGNOFF_JOBS) / 2 > 1 ? $(SIGNOFF_JOBS) / 2 : 1 )); pids=""; \
+	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --early $(PNR_DIR)/place.def -j $$jobs \
 	        --out $(BUILD)/signoff/early_$$level > $(BUILD)/signoff/early_$$level.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	for level in $(LEVELS) $(ECO_LEVELS); do cat $(BUILD)/signoff/early_$$level.log; done; \
+	for level in $(LEVELS); do cat $(BUILD)/signoff/early_$$level.log; done; \
 	test $$failed -eq 0
 
-# Continuous integration: lock, design and bench at release 1.2's two levels,
-# the same at the two ECO levels on the patched copy, with coverage and
-# mutants at 900 MHz, the flow through placement, equivalence of the placed
-# netlist, the early sign-off check at every level, and the floorplan,
-# threshold-voltage, scan and reset checks. Release 1.2's RTL is frozen and
-# differs from the copy's only in the clamp, so coverage and mutants run on
-# the copy alone, which keeps CI near its 20 minutes.
+# Continuous integration: function and bench with coverage and mutants at
+# 900 MHz, design and bench at 1 GHz, the flow through placement, equivalence
+# of the placed netlist, the early sign-off check at both grades, and the
+# floorplan, threshold-voltage, scan and reset checks.
 # Every step runs and prints its time, and the last line counts the steps that
 # passed and failed.
-CI_STEPS := ci-function ci-function-1ghz ci-eco1 ci-eco1-1ghz place equiv-place early check-place ci-scan \
-    reset-sim eco1-reset-sim
+CI_STEPS := ci-function ci-function-1ghz place equiv-place early check-place ci-scan reset-sim
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -179,36 +167,26 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
 ci-function-1ghz:
 	signoff run signoff/$(DESIGN)_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_1ghz
 
-ci-eco1: $(ECO_SRC)/copied
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco1
-
-ci-eco1-1ghz: $(ECO_SRC)/copied
-	signoff run signoff/$(DESIGN)_eco1_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eco1_1ghz
-
 ci-scan:
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/place.v
 
-# The whole sign-off run of each level, release 1.2's two grades on its
-# database and ECO 1's two on the ECO database, then the project's own checks
-# of what it leaves out, on both databases. Every level runs even if one fails.
+# The whole sign-off run of each grade, then the project's own checks of what
+# it leaves out. Both grades run even if the first fails.
 # SIGNOFF_ARGS (--record, --release) go to the sign-off runs
-signoff: $(NETLIST) $(PNR_DIR)/final.odb $(ECO_SRC)/copied $(ECO_DIR)/syn/$(DESIGN).v $(ECO_PNR)/final.odb
+signoff: $(NETLIST) $(PNR_DIR)/final.odb
 	failed=""; \
-	for level in $(LEVELS) $(ECO_LEVELS); do \
+	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
 	test -z "$$failed" || { echo "sign-off failed at:$$failed"; exit 1; }
 	$(MAKE) check-final
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) reset-sim
-	$(MAKE) check-eco1
-	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_PNR)/final.v
-	$(MAKE) eco1-reset-sim eco1-equiv-final eco1-equiv-frozen
 
 clean:
 	rm -rf $(SYN_DIR) $(SIM_DIR) $(EQ_DIR) $(PNR_DIR)
@@ -250,7 +228,7 @@ clean-handoff:
 	rm -rf $(HANDOFF_DIR)
 
 # sign-off compares views/ with these
-signoff: views eco1-views
+signoff: views
 
 $(HANDOFF_DIR)/$(DESIGN).lef: scripts/abstract_lef.py $(PNR_DIR)/final.odb
 	mkdir -p $(@D)
@@ -291,105 +269,3 @@ $(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
 $(HANDOFF_DIR)/timing/model_check.rst: scripts/model_table.py $(MODEL_CHECK)
 	$(PYTHON) scripts/model_table.py $(HANDOFF_DIR)/timing $(HANDOFF_DIR) \
 	    --func $(HANDOFF_CORNERS) --shift $(SHIFT_CORNERS) > $@
-
-# ECO 1: output samples within 4 .. 1019, on release 1.2's final database
-# Release 1.2's sources stay as they are. make applies the patches in eco/eco1
-# to a copy of the RTL, the model, the case generator and the synthesis
-# scripts, and the copy's generator writes every case again from the patched
-# model. The ECO levels read the copy's RTL and cases.
-ECO_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch
-ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
-.PHONY: eco1-copy
-
-eco1-copy: $(ECO_SRC)/copied
-
-$(ECO_SRC)/copied: $(RTL) $(wildcard model/*.py) tests/cases/make_cases.py tools/synth.tcl tools/tech.tcl $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests/cases
-	cp -r rtl model tools $(ECO_SRC)/
-	cp tests/cases/make_cases.py $(ECO_SRC)/tests/cases/
-	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	$(PYTHON) $(ECO_SRC)/tests/cases/make_cases.py > $(ECO_SRC)/cases.log
-	touch $@
-
-# The ECO stage (eco/eco1/layout.tcl) places the patch on release 1.2's
-# final database, repairs and routes it, and refills the opened sites. Release
-# 1.2's own final stage then checks the routes with the fill, and writes the
-# GDS, the netlist, the abstract, the SPEF and the timing views.
-.PHONY: eco1 eco1-views eco1-handoff eco1-netlist-def check-eco1
-
-eco1: $(ECO_PNR)/final.odb
-
-# ECO hand-off: the same set as release 1.2's, from the ECO layout
-# The abstract and the pin table must come out equal to release 1.2's
-# committed ones, byte for byte.
-ECO_VIEWS := $(ECO_HANDOFF)/$(DESIGN).lef $(MODEL_VIEWS:%=$(ECO_HANDOFF)/$(DESIGN)_%.lib) \
-    $(ECO_HANDOFF)/$(DESIGN)_pins.csv
-ECO_MODEL_CHECK := $(foreach view,$(MODEL_VIEWS),$(ECO_HANDOFF)/timing/flat_$(view).csv \
-    $(ECO_HANDOFF)/timing/model_$(view).csv)
-ECO_HANDOFF_FILES := $(ECO_VIEWS) $(ECO_HANDOFF)/$(DESIGN).gds $(ECO_HANDOFF)/$(DESIGN).v \
-    $(HANDOFF_CORNERS:%=$(ECO_HANDOFF)/$(DESIGN)_%.spef) \
-    $(HANDOFF_MODES:%=$(ECO_HANDOFF)/constraints/%.sdc) \
-    $(HANDOFF_MODES:%=$(ECO_HANDOFF)/constraints/%_resolved.sdc) \
-    $(ECO_HANDOFF)/timing/model_check.rst
-
-eco1-views: $(ECO_VIEWS)
-	cmp $(ECO_HANDOFF)/$(DESIGN).lef views/$(DESIGN).lef
-	cmp $(ECO_HANDOFF)/$(DESIGN)_pins.csv views/$(DESIGN)_pins.csv
-	@echo "the ECO's abstract and pin table equal release 1.2's"
-
-eco1-handoff: eco1-views $(ECO_HANDOFF_FILES)
-
-$(ECO_HANDOFF)/$(DESIGN).lef: scripts/abstract_lef.py $(ECO_PNR)/final.odb
-	mkdir -p $(@D)
-	$(PYTHON) scripts/abstract_lef.py $(ECO_PNR)/$(DESIGN).lef $(PNR_DIR)/floorplan.def $@
-
-$(ECO_HANDOFF)/$(DESIGN)_%.lib: $(ECO_PNR)/final.odb
-	mkdir -p $(@D)
-	(echo "/* generated by make eco1-views */"; sed '1{/generated-by/d}' $(ECO_PNR)/$(DESIGN)_$*.lib) > $@
-
-$(ECO_HANDOFF)/$(DESIGN)_pins.csv: scripts/pin_table.py $(ECO_PNR)/final.odb
-	mkdir -p $(@D)
-	(echo "# generated by make views"; $(PYTHON) scripts/pin_table.py $(ECO_PNR)/final.def) > $@
-
-$(ECO_HANDOFF)/$(DESIGN).gds: $(ECO_PNR)/final.odb
-	mkdir -p $(@D)
-	$(PYTHON) -c 'import sys, klayout.db as db; \
-	    layout = db.Layout(); layout.read(sys.argv[1]); \
-	    empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in sys.argv[2:]]; \
-	    print(f"{sys.argv[1]}: {layout.cells()} cells, without layout: {empty or sys.argv[2:]}"); \
-	    sys.exit(1 if empty else 0)' $(ECO_PNR)/final.gds fakeram_256x128
-	cp $(ECO_PNR)/final.gds $@
-
-$(ECO_HANDOFF)/$(DESIGN).v: $(ECO_PNR)/final.odb
-	mkdir -p $(@D)
-	cp $(ECO_PNR)/final.v $@
-
-$(ECO_HANDOFF)/$(DESIGN)_%.spef: $(ECO_PNR)/final.odb
-	mkdir -p $(@D)
-	cp $(ECO_PNR)/$(DESIGN)_$*.spef $@
-
-$(ECO_HANDOFF)/constraints/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_HANDOFF)/timing/model_check.rst: scripts/model_table.py $(ECO_MODEL_CHECK)
-	RESULTS_DIR=$(ECO_PNR) $(PYTHON) scripts/model_table.py $(ECO_HANDOFF)/timing $(ECO_HANDOFF) \
-	    --func $(HANDOFF_CORNERS) --shift $(SHIFT_CORNERS) > $@
-
-# the project's own checks on the ECO layout
-check-eco1: $(ECO_PNR)/final.odb
-	$(PYTHON) scripts/check_vt.py $(ECO_DIR)/syn/$(DESIGN).v $(PNR_DIR)/place.def $(ECO_PNR)/final.def
-	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(ECO_PNR)/final.def --abstract $(ABSTRACT)
-
-# the ECO's simulation, synthesis, equivalence and layout
-include tools/eco1_sim.mk tools/eco1_equiv.mk tools/eco1_layout.mk
-
-# ECO 1 pictures: routed, cells by unit, and the patch cells with their sites
-.PHONY: eco1-pictures
-eco1-pictures: $(ECO_PNR)/final.odb
-	RESULTS_DIR=$(ECO_PNR) QT_QPA_PLATFORM=offscreen openroad -exit eco/eco1/routed_picture.tcl > $(ECO_PNR)/picture_final.log 2>&1
-	$(PYTHON) scripts/layout_maps.py units $(ECO_PNR)/final.def runs/jimma_scl_eco1_units.png $(PNR_DIR)/unit_areas.txt
-	$(PYTHON) eco/eco1/patch_picture.py $(ECO_PNR)/final.def runs/jimma_scl_eco1_patch.png

@@ -66,7 +66,7 @@
    "+test=disable",
    "+test=core_reset",
    "+test=src_reset",
-   "+test=src_reset +seed=2",
+   "+test=edges",
    "+test=malformed",
    "+test=packets",
    "+test=fill"

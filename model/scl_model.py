@@ -167,8 +167,14 @@ def filter_positions(phase, step, count):
     return pos >> 16, (pos >> 12) & 15
 
 
-def round_clamp(acc):
-    return np.clip((acc + 128) >> 8, 0, 1023)
+# Codes 0 to 3 and 1020 to 1023 are timing references on the serial link
+# behind the renditions, so every stage output is held within these.
+OUTPUT_LOWEST = 4
+OUTPUT_HIGHEST = 1019
+
+
+def round_clamp(acc, lowest=0, highest=1023):
+    return np.clip((acc + 128) >> 8, lowest, highest)
 
 
 def horizontal(values, n_out, phase, step, coef):
@@ -200,7 +206,7 @@ def vertical_row(plane, i, p, coef):
     acc = np.zeros(len(plane[0]), dtype=np.int64)
     for k in range(V_TAPS):
         acc += coef[p, k] * plane[min(max(i - 1 + k, 0), n_rows - 1)]
-    return round_clamp(acc)
+    return round_clamp(acc, OUTPUT_LOWEST, OUTPUT_HIGHEST)
 
 
 def scale_frame(rows, settings):

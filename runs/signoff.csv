@@ -35,39 +35,3 @@ jimma_scl_1ghz,setup_slack_ns,0.062278
 jimma_scl_1ghz,synth_cells,52034
 jimma_scl_1ghz,timed_endpoints,63098
 jimma_scl_1ghz,wire_length_um,451330
-jimma_scl_eco1,bench_cycles,796066
-jimma_scl_eco1,bench_rend0_fifo_fill,40
-jimma_scl_eco1,bench_rend1_fifo_fill,65
-jimma_scl_eco1,bench_rend2_fifo_fill,92
-jimma_scl_eco1,bench_source_samples_per_cycle,0.9797
-jimma_scl_eco1,cell_area_um2,9506.54
-jimma_scl_eco1,core_area_um2,48670.8
-jimma_scl_eco1,die_area_um2,51036.3
-jimma_scl_eco1,excepted_endpoints,9676
-jimma_scl_eco1,exceptions,16
-jimma_scl_eco1,hold_slack_ns,0.01405
-jimma_scl_eco1,max_delays_ns,1
-jimma_scl_eco1,period_ns,1.111
-jimma_scl_eco1,power_mw,76.6599
-jimma_scl_eco1,setup_slack_ns,0.17316
-jimma_scl_eco1,synth_cells,51928
-jimma_scl_eco1,timed_endpoints,63098
-jimma_scl_eco1,wire_length_um,451440
-jimma_scl_eco1_1ghz,bench_cycles,869473
-jimma_scl_eco1_1ghz,bench_rend0_fifo_fill,40
-jimma_scl_eco1_1ghz,bench_rend1_fifo_fill,67
-jimma_scl_eco1_1ghz,bench_rend2_fifo_fill,92
-jimma_scl_eco1_1ghz,bench_source_samples_per_cycle,0.8968
-jimma_scl_eco1_1ghz,cell_area_um2,9506.54
-jimma_scl_eco1_1ghz,core_area_um2,48670.8
-jimma_scl_eco1_1ghz,die_area_um2,51036.3
-jimma_scl_eco1_1ghz,excepted_endpoints,9676
-jimma_scl_eco1_1ghz,exceptions,16
-jimma_scl_eco1_1ghz,hold_slack_ns,0.01405
-jimma_scl_eco1_1ghz,max_delays_ns,1
-jimma_scl_eco1_1ghz,period_ns,1
-jimma_scl_eco1_1ghz,power_mw,84.7038
-jimma_scl_eco1_1ghz,setup_slack_ns,0.06216
-jimma_scl_eco1_1ghz,synth_cells,51928
-jimma_scl_eco1_1ghz,timed_endpoints,63098
-jimma_scl_eco1_1ghz,wire_length_um,451440

@@ -299,6 +299,12 @@ proc report_macro_lead {macros} {
 }
 set lead [report_macro_lead $macros]
 
+# spare flops
+# The tree is built, so the spare flops, free until now because a dont_touch
+# flop stops the tree builder, are kept from here on like the other spares.
+source $root/flow/spares.tcl
+spares::hold_flops $block
+
 # setup at SS, hold at FF
 # Every corner is loaded, so each repair works on its worst one. Hold is only
 # mended where it fails: with a margin of 0 or more the repair also pads every

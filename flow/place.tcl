@@ -29,6 +29,10 @@ unit_regions_remove $block
 # scan chains
 source $root/flow/scan_stitch.tcl
 
+# spare cells, after the chains, legalized with the rest below
+source $root/flow/spares.tcl
+spares::insert $block
+
 # legal placement and electrical repair
 detailed_placement
 estimate_parasitics -placement

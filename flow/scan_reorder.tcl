@@ -10,9 +10,11 @@
 
 set block [ord::get_db_block]
 
+# Spare flops (spare_*) are never part of a chain.
 proc chain_next {net} {
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]
+                && ![string match spare_* [[$iterm getInst] getName]]} {
             return [$iterm getInst]
         }
     }

@@ -378,7 +378,9 @@ def check_chains(layout, directions, report):
     all_ports = [words[1] for words in layout["pins"] if words[1].startswith(("scan_in[", "scan_out["))]
     report("%d scan_in and %d scan_out ports connected" % (len(scan_in), len(scan_out)),
            len(scan_in) == len(scan_out) == len(all_ports) // 2 and scan_in)
-    scan_flops = {name for name, name_master in master.items() if SCAN_FLOP.match(name_master)}
+    # Spare flops are left out of the chains, with their scan pins tied low.
+    scan_flops = {name for name, name_master in master.items()
+                  if SCAN_FLOP.match(name_master) and not name.startswith("spare_")}
     chained, problems, lengths = set(), [], []
     for port in scan_in:
         bit = port[8:-1]
@@ -394,6 +396,8 @@ def check_chains(layout, directions, report):
                 if flop in chained:
                     problems.append("chain %s loops at %s" % (bit, flop))
                     break
+                if flop.startswith("spare_"):
+                    problems.append("chain %s passes through the spare %s" % (bit, flop))
                 chained.add(flop)
                 flops.append(flop)
                 domains.add(clock_root(flop))

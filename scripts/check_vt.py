@@ -5,8 +5,10 @@
 
 Cells are the kit's standard cells (names ending _R, _L or _SL). Fill, decap and
 tap cells are left out of the count, and so are the macros, which have no
-threshold voltage of their own. Exits 1 when a file breaks either rule, cannot
-be read, or holds no standard cell.
+threshold voltage of their own. Spare cells (instances named spare_*) are
+counted apart, and the RVT share is taken over the design's cells alone. A
+spare may not be SLVT either. Exits 1 when a file breaks a rule, cannot be
+read, or holds no standard cell.
 """
 
 import re
@@ -18,29 +20,34 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
 
 
-def masters_in_def(text):
+def instances_in_def(text):
     match = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not match:
         raise ValueError("no COMPONENTS section")
-    return [statement.split()[2] for statement in match.group(1).split(";") if statement.strip().startswith("-")]
+    return [(words[1], words[2]) for words in (statement.split() for statement in match.group(1).split(";"))
+            if words[:1] == ["-"]]
 
 
-def masters_in_verilog(text):
+def instances_in_verilog(text):
     if not re.search(r"^\s*module\b", text, re.M):
         raise ValueError("no module")
-    return [master for master, _ in VERILOG_INSTANCE.findall(text) if master not in ("module", "input", "output", "wire", "assign")]
+    return [(name, master) for master, name in VERILOG_INSTANCE.findall(text)
+            if master not in ("module", "input", "output", "wire", "assign")]
 
 
 def count(path):
+    """Cells by threshold voltage, of the design and of the spares."""
     with open(path) as handle:
         text = handle.read()
-    masters = masters_in_def(text) if path.endswith(".def") else masters_in_verilog(text)
-    flavours = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
-    for master in masters:
+    instances = instances_in_def(text) if path.endswith(".def") else instances_in_verilog(text)
+    design = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
+    spares = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
+    for name, master in instances:
         cell = CELL.match(master)
         if cell and not PHYSICAL.match(master):
+            flavours = spares if name.startswith("spare_") else design
             flavours[cell.group(2)] += 1
-    return flavours
+    return design, spares
 
 
 def main(paths):
@@ -50,7 +57,7 @@ def main(paths):
     failed = False
     for path in paths:
         try:
-            flavours = count(path)
+            flavours, spares = count(path)
         except (OSError, ValueError) as error:
             print(f"FAIL {path}: {error}")
             failed = True
@@ -63,8 +70,12 @@ def main(paths):
         share = flavours["R"] / cells
         print(f"{path}: {cells} cells, RVT {flavours['R']} ({100 * share:.1f}%), "
               f"LVT {flavours['L']}, SLVT {flavours['SL']}, SRAM {flavours['SRAM']}")
+        print(f"{path}: spares {sum(spares.values())}, RVT {spares['R']}, LVT {spares['L']}, SLVT {spares['SL']}")
         if flavours["SL"]:
             print(f"FAIL {path}: {flavours['SL']} SLVT cells")
+            failed = True
+        if spares["SL"]:
+            print(f"FAIL {path}: {spares['SL']} SLVT spares")
             failed = True
         if share < RVT_SHARE:
             print(f"FAIL {path}: RVT share {100 * share:.1f}% is under {100 * RVT_SHARE:.0f}%")

@@ -3,6 +3,7 @@
 
     layout_maps.py units DEF PNG [AREAS]
     layout_maps.py congestion DEF GRID REPORT PNG
+    layout_maps.py spares DEF PNG
 
 AREAS is the table of unit areas that the placement writes (unit_areas.txt):
 each is drawn, and each unit's cells inside its areas are counted.
@@ -466,6 +467,73 @@ def draw_units(def_path, png_path, areas_path=None):
             UNITS[unit][1], inside[unit], counts[unit], 100.0 * inside[unit] / max(counts[unit], 1)))
 
 
+# Spares: the design's cells in grey, each spare cluster at the middle of its
+# cells with the 32 um reach drawn around the RVT clusters
+SPARE_REACH = 32.0
+SPARE_KINDS = [
+    ("b", "band grid (RVT)", (0, 90, 181)),
+    ("i", "ingress area (RVT)", (230, 159, 0)),
+    ("x", "cover (RVT)", (0, 158, 115)),
+    ("v", "LVT, drive 2", (213, 30, 30)),
+]
+
+
+def draw_spares(def_path, png_path):
+    sizes, _, pin_sides = read_lef(tech("concat $tech_lef_cells [list $tech_lef_macro]"))
+    fill = tech("concat $tech_fill_cells $tech_tap_cell")
+    physical = set(fill) | {re.sub(r"_R$", "_L", cell) for cell in fill}
+    macro = tech("set tech_macro")[0]
+    layout = read_def(def_path, with_nets=False)
+    die, view = die_view(layout)
+    picture = Picture(view.width + 2 * MARGIN, TITLE + view.height + 80)
+
+    cover = numpy.zeros((view.height, view.width))
+    clusters = collections.defaultdict(list)
+    for name, master, x, y, orient in layout["components"]:
+        if master == macro or master in physical:
+            continue
+        width, height = sizes[master]
+        x, y = x / layout["dbu"], y / layout["dbu"]
+        spare = re.match(r"spare_([a-z])(\d+)_", name)
+        if spare:
+            clusters[spare.group(1) + spare.group(2)].append((x + width / 2, y + height / 2))
+            continue
+        left, top = view.point(x, y + height)
+        cover[int(max(top - view.top, 0)):int(top - view.top) + 1, int(max(left - view.left, 0)):int(left - view.left) + 1] += 1
+    shade = numpy.clip(cover / 6.0, 0, 1)[:, :, None]
+    picture.image(view, 255.0 - shade * numpy.array([105.0, 105.0, 105.0]))
+    picture.box(view, *die, stroke="#202020")
+    draw_macros(picture, view, macros(layout, sizes, pin_sides), None, "#606060", 13)
+    draw_ports(picture, view, layout)
+
+    counts = collections.Counter()
+    for cluster, points in sorted(clusters.items()):
+        kind = cluster[0]
+        colour = hex_colour(dict((key, value) for key, _, value in SPARE_KINDS)[kind])
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        counts[kind] += 1
+        if kind != "v":
+            corners = [view.point(x - SPARE_REACH, y), view.point(x, y + SPARE_REACH),
+                       view.point(x + SPARE_REACH, y), view.point(x, y - SPARE_REACH)]
+            for number in range(4):
+                picture.line(*corners[number], *corners[(number + 1) % 4], colour=colour, width=0.6)
+        left, top = view.point(x, y)
+        picture.rectangle(left - 4, top - 4, left + 4, top + 4, stroke="black", fill=colour, width=0.8)
+        picture.text(left + 6, top - 5, cluster, size=10, colour=colour, bold=True)
+    picture.text(MARGIN, 22, "jimma_scl, %s: spare clusters, with the %d um reach of each RVT cluster"
+                 % (os.path.basename(def_path), SPARE_REACH), size=15, bold=True)
+    baseline = TITLE + view.height + 30
+    for number, (kind, title, colour) in enumerate(SPARE_KINDS):
+        left = MARGIN + number * 290
+        picture.rectangle(left, baseline - 12, left + 14, baseline + 2, stroke="black", fill=hex_colour(colour), width=0.8)
+        picture.text(left + 22, baseline, "%s: %d clusters" % (title, counts[kind]), size=13)
+    picture.text(MARGIN, baseline + 28, "Grey: the design's standard cells. Each square is the middle of one cluster's cells.",
+                 size=12, colour="#404040")
+    picture.save(png_path, def_path)
+    print("spares: %s" % ", ".join("%s %d" % (title, counts[kind]) for kind, title, _ in SPARE_KINDS))
+
+
 # Congestion: the wires over the tracks left after blockages and the cut,
 # summed over the layers of each direction, and the worse direction shown
 def read_grid(path):
@@ -592,6 +660,8 @@ def draw_congestion(def_path, grid_path, report_path, png_path):
 def main():
     if len(sys.argv) in (4, 5) and sys.argv[1] == "units":
         draw_units(*sys.argv[2:])
+    elif len(sys.argv) == 4 and sys.argv[1] == "spares":
+        draw_spares(*sys.argv[2:])
     elif len(sys.argv) == 6 and sys.argv[1] == "congestion":
         draw_congestion(*sys.argv[2:])
     else:

@@ -14,6 +14,40 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=workload"
 
+# release 1.4's own targets: a new base layout with spare cells, against
+# release 1.3 (run 22)
+
+# Hold at FF keeps 10 ps in both modes, as in every release since 1.0.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
+
+# Power on the workload at TT at most 2% above release 1.3's, since the clock
+# tree and hold repair are built anew.
+[[goal]]
+figure = "power_mw"
+max = 78.2
+
+# Routed wire at most 2% above release 1.3's 451,440 um.
+[[goal]]
+figure = "wire_length_um"
+max = 460468
+
+# The workload's cycle count and throughput equal release 1.3's at 900 MHz.
+[[goal]]
+figure = "bench_cycles"
+min = 796066
+max = 796066
+
+[[goal]]
+figure = "bench_source_samples_per_cycle"
+min = 0.9797
+max = 0.9797
+
 # project faults
 [[fault]]
 name = "ready_network_extra_register"

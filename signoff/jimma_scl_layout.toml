@@ -69,6 +69,11 @@ built = "build/handoff/jimma_scl_*.lib"
 committed = "views/jimma_scl_pins.csv"
 built = "build/handoff/jimma_scl_pins.csv"
 
+# the spare cells, for a metal-only ECO
+[[rebuilt]]
+committed = "views/jimma_scl_spares.csv"
+built = "build/handoff/jimma_scl_spares.csv"
+
 # project faults that don't depend on the grade
 # The crossing search reads only the netlist, so the faulty RTL is
 # synthesized and written as an unplaced DEF in place of the final layout.
@@ -114,3 +119,19 @@ build = "python3 tests/faults/abstract_fault.py implant views/jimma_scl.lef"
 command = "python3 scripts/check_floorplan.py build/pnr/floorplan.def build/pnr/final.def --abstract views/jimma_scl.lef"
 says = "on non-routing layer RVTN"
 needs = ["build/pnr/floorplan.def", "build/pnr/final.def"]
+
+# the spare check on a layout with a spare output wired into the design, and
+# with one grid cluster taken away
+[[fault]]
+name = "spare_output_connected"
+build = "python3 tests/faults/spare_fault.py output-connected build/pnr/final.def"
+command = "python3 scripts/check_spares.py build/pnr/final.def"
+says = "on eco_spare_b00_inv_0_y"
+needs = ["build/pnr/final.def"]
+
+[[fault]]
+name = "spare_cluster_removed"
+build = "python3 tests/faults/spare_fault.py cluster-removed build/pnr/final.def"
+command = "python3 scripts/check_spares.py build/pnr/final.def"
+says = "; missing b"
+needs = ["build/pnr/final.def"]

@@ -114,6 +114,8 @@ $(PNR_DIR)/%.odb: flow/%.tcl
 	test -f $@
 
 # scan shift simulation of the placed or final netlist, or NETLIST=FILE
+# The spare flops stand in no chain, so the chains must hold every other scan
+# flop of the netlist.
 # The kit models RVT cells only, so the LVT cells are simulated by a renamed
 # copy of the same models in the build folder. NETLIST can name any netlist,
 # so the run is never taken as up to date.
@@ -132,8 +134,9 @@ $(SIM_DIR)/scan/pass: $(SIM_DIR)/scan/cells_lvt.v tests/scan/scan_shift.f tests/
 	test -f $(SCAN_NETLIST) || (echo "FAIL: no netlist $(SCAN_NETLIST)"; exit 1)
 	chains=$$(sed -n 's/^ *input *\[\([0-9]*\):0\] *scan_in *;.*/\1/p' $(SCAN_NETLIST)); \
 	test -n "$$chains" || (echo "FAIL: no scan_in bus in $(SCAN_NETLIST)"; exit 1); \
-	flops=$$(grep -c '^ *SDFH' $(SCAN_NETLIST)); \
-	echo "scan shift of $(SCAN_NETLIST), $$((chains + 1)) chains, $$flops scan flops"; \
+	flops=$$(grep '^ *SDFH' $(SCAN_NETLIST) | grep -cv '^ *[A-Za-z0-9_]* *spare_'); \
+	spares=$$(grep '^ *SDFH' $(SCAN_NETLIST) | grep -c '^ *[A-Za-z0-9_]* *spare_'); \
+	echo "scan shift of $(SCAN_NETLIST), $$((chains + 1)) chains, $$flops scan flops and $$spares spare flops, which no chain holds"; \
 	$(POPPY) sim -nospecify -f tests/scan/scan_shift.f -v $(SIM_DIR)/scan/cells_lvt.v $(SCAN_NETLIST) \
 	    --top scan_shift_tb +define+SCAN_CHAINS=$$((chains + 1)) +define+SOURCE_CHAINS=$(SCAN_SOURCE_CHAINS) \
 	    +define+SCAN_FLOPS=$$flops \

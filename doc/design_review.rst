@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed twice before and during the design work, by reading it
 against the requirements and working concrete cases through it, once more
-when release 1.2 added the 1 GHz grade, and again for release 1.3's ECO of
-the output code range. Each fault that was shown with a failing case is
-listed here with its fix and the test or run that covers it.
+when release 1.2 added the 1 GHz grade, again for release 1.3's ECO of the
+output code range, and for release 1.4's spare cells and the move of that ECO
+into the RTL. Each fault that was shown with a failing case is listed here
+with its fix and the test or run that covers it.
 Bench runs are named by their plusargs (see :doc:`verification`).
 
 First review
@@ -239,11 +240,13 @@ ECO 1 review
 ------------
 
 Release 1.3 clamps every sample that a stage sends on to 4 .. 1019 (see
-:doc:`interface`) and is made as an ECO on release 1.2's final database. The
+:doc:`interface`) and was made as an ECO on release 1.2's final database. The
 ECO's part of the plan was read against the requirements and the rest of the
 plan, with cases worked through the clamp, the cascade, the equivalence
-proof, the frozen comparison and the physical steps. The ECO's levels are ``jimma_scl_eco1`` at 900 MHz
-and ``jimma_scl_eco1_1ghz`` at 1 GHz.
+proof, the frozen comparison and the physical steps. The ECO's levels were
+``jimma_scl_eco1`` at 900 MHz and ``jimma_scl_eco1_1ghz`` at 1 GHz, and the
+make targets below belong to release 1.3 (commit 2c8a4f1). Both levels and
+the ECO stage were retired with release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +316,97 @@ and ``jimma_scl_eco1_1ghz`` at 1 GHz.
        after ``make equiv-final`` has proven release 1.2's netlist equal to
        its RTL; ``make eco1-equiv-final`` (the ECO netlist equal to the
        patched RTL)
+
+Spare cells and ECO 1 in the RTL
+--------------------------------
+
+Release 1.4 is a new base layout of the same block at both grades. The clamp
+of ECO 1 is written into the RTL, and clusters of spare cells are placed so
+that a later fix can be made in metal alone (see :doc:`specification`,
+section Spare cells). The plan's part for this release was read against the
+requirements and the whole plan, with cases worked through the flow with the
+spares present, through a metal-only fix that uses them, and through the
+targets against release 1.3's figures. S1 to S5 are this review's rows and
+not the second review's S1 and S2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A dont_touch spare flop stops the clock-tree build. With every spare
+       set dont_touch at insertion, the spare scan flops included, the tree
+       builder stops on the first of them even though its clock pin is
+       tied, so neither grade gets a layout.
+     - high
+     - Spare gates and their ties are dont_touch from insertion
+       (``flow/spares.tcl``, called from ``flow/place.tcl``). The spare
+       flops stay free until the tree is built, and ``flow/cts.tcl`` sets
+       them dont_touch right after it, once it has seen that each clock pin
+       is still on its cluster's tie net.
+     - the flow reaching its clock-tree and routed stages at both grades with
+       the spares present; run 26, which records the spare flops' status at
+       each stage
+   * - S2
+     - Moving the clamp into ``rtl/`` would fail the lock at the base levels,
+       since the sign-off frozen check describes the RTL as frozen by the
+       lock.
+     - low
+     - None needed. The lock holds the limits and the testbench, not the
+       RTL, and release 1.2 changed the RTL under the same lock. The limits
+       of the two ECO 1 levels leave the lock, since those levels are
+       retired.
+     - CI's lock check at ``jimma_scl`` and ``jimma_scl_1ghz`` (ci-function
+       and ci-function-1ghz) on the landing that takes the clamp into the
+       RTL
+   * - S3
+     - RVT spares cannot carry a fix on the tightest paths at 1 GHz. The
+       ready network and each stage's horizontal sum are LVT paths with about
+       60 to 70 ps of slack there. A 30 um detour to an RVT spare and back,
+       plus one RVT gate at SS, costs about 60 to 80 ps, so a missed term in
+       the stall OR could be fixed at 900 MHz only. A metal-only fix cannot
+       change a cell's threshold voltage.
+     - medium
+     - LVT clusters at drive 2 (drive 1 for AOI22 and OAI22, the kit's
+       largest) within 10 um of every ready-network register and of the
+       middle of each stage's horizontal-sum registers, ten in release 1.4's
+       layout. The specification states which paths a metal-only fix can
+       reach at 1 GHz and which only at 900 MHz.
+     - the spare check's two LVT items (``scripts/check_spares.py``, run by
+       check-place in CI and by check-final); the table "Which paths a
+       metal-only fix can reach" in the specification
+   * - S4
+     - The reach rule left out the ingress area and the macro channels. A
+       grid of 24 clusters at 40 x 24 um covers the logic band only, so an
+       ingress cell in the west column could lie about 100 um from the
+       nearest cluster, and cells in the channels were not counted.
+     - low
+     - Reach is measured from every placed standard cell of the design,
+       channel cells included, to the centre of an RVT cluster. Two to four
+       clusters go into the ingress area, and insertion adds a cluster at any
+       design cell that is still out of reach.
+     - the spare check's reach item, which fails on any design cell farther
+       than 32 um from an RVT cluster, and its grid item, which fails when a
+       band cluster is missing; a project fault that removes one band
+       cluster
+   * - S5
+     - Targets pinned to release 1.3's figures left no room for a new
+       layout's spread. The RTL, synthesis, tree and hold repair are all new,
+       so the hold-buffer count is a fresh sample and exceeds release 1.3's
+       1,909 about as often as not, and a two-sided power band of 1% is
+       0.77 mW while the whole tree and hold repair are built again.
+     - low
+     - One-sided targets: power at most 2% above release 1.3's (78.2 mW at
+       900 MHz, 86.4 mW at 1 GHz), wire length at most 2% above (460,468
+       um), hold buffers at most 2,000. Setup at SS keeps +50 ps at 1 GHz,
+       hold at FF +10 ps, and cycles and throughput stay equal to release
+       1.3's.
+     - the release goals in ``signoff/jimma_scl.toml`` and
+       ``signoff/jimma_scl_1ghz.toml``; the hold-buffer count, which
+       sign-off does not measure, and the before-and-after table in the
+       record of run 26

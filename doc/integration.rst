@@ -35,9 +35,16 @@ the same views byte for byte and the same recorded figures, and its release
 runs (``--release``) gave SIGNOFF PASS at both levels
 (``runs/r21_release_rebuild.rst``).
 
-Release 1.3 is an ECO on this layout. It changes only the range of the
-rendition samples, and its abstract and pin table are release 1.2's, byte for
-byte (see `Release 1.3 (ECO 1)`_).
+Release 1.3 (commit 2c8a4f1) was an ECO on this layout. It changed only the
+range of the rendition samples, and its abstract and pin table were release
+1.2's, byte for byte (see `Release 1.3 (ECO 1)`_). Release 1.4 is a new
+layout of the same block at both grades, with release 1.3's output range
+written into the RTL and spare cells for a later metal-only fix (see
+`Metal-only ECO`_). Its outline, pins, pin order, M7 stripes and power grid
+are release 1.3's, and sign-off requires its abstract and pin table to equal
+the committed ones byte for byte. Run 26 records its layout. The figures in
+these notes that name release 1.2's layout have not been taken again on
+release 1.4's.
 
 Views
 -----
@@ -77,13 +84,16 @@ layout in ``build/pnr/``:
      - constraints/shift.sdc, constraints/shift_resolved.sdc
    * - Pin table: name, direction, edge, layer, centre and width of each pin
      - jimma_scl_pins.csv
+   * - Spare table: name, cluster, master, placement origin and orientation
+       of each spare cell (from release 1.4)
+     - jimma_scl_spares.csv
    * - Timing models against the layout (``make model-check``)
      - timing/model_check.rst
 
 ``views/`` keeps committed copies of the LEF abstract, the five Liberty
-models and the pin table, which ``make views`` builds. Sign-off checks that
-the copies match the layout, so they are taken again from ``build/handoff/``
-after every new layout. The floorplan places every signal pin from
+models, the pin table and, from release 1.4, the spare table, which
+``make views`` builds. Sign-off checks that the copies match the layout, so
+they are taken again from ``build/handoff/`` after every new layout. The floorplan places every signal pin from
 ``flow/pins.csv``, the pin table of release 1.1, so both grades and release
 1.1 share one pin plan. The abstract and the pin table of release 1.2 are
 release 1.1's, byte for byte. The five Liberty models are new.
@@ -1349,40 +1359,80 @@ layout of release 1.2 as run 19 built it.
      - 59.7
      - +0.30
 
+Metal-only ECO
+--------------
+
+From release 1.4 the layout carries clusters of spare cells, so that a
+functional fix after tape-out changes only the metal and via layers. The
+specification (section Spare cells) says where the clusters are, what each
+holds and which paths a fix can reach at each grade.
+``views/jimma_scl_spares.csv`` lists every spare with its cluster, master,
+placement origin (x and y in um) and orientation. ``make views`` generates
+it from the final layout (``scripts/spare_table.py``), and the rebuilt check
+of sign-off compares it with the layout, so it is committed again with every
+new layout, like the abstract and the pin table.
+
+Every input of a spare is on its cluster's tie-low net,
+``spare_<cluster>_tie_low``, and no output is connected. A fix that uses a
+spare disconnects the inputs that it needs from the tie net, wires them and
+the output to the design's nets in metal, and leaves the other inputs of
+that cell on the tie, so that no input floats. The tie and the spares that
+the fix does not use stay as they are. No cell is added, moved or resized,
+so the base layers stay those of release 1.4.
+
+The spare flops (two SDFHx1 in each RVT cluster) have D, SI, SE and the
+clock pin on the tie net. The tied clock pin keeps them off the clock tree,
+and no scan chain passes through them. A fix that uses one must disconnect
+its clock pin from the tie and wire it to the clk net, from a leaf of the
+tree near the cluster, and then check the skew and hold that the added load
+brings. SE and SI can stay on the tie, so the flop stays out of the chains.
+The flop has no reset, so a register that must clear needs a gate on D, the
+way the design's synchronous resets are built.
+
+The ready network and each stage's horizontal sum are the tightest paths at
+1 GHz. A fix there at 1 GHz uses the LVT clusters placed beside them, since
+a detour to an RVT cluster would use up their slack. Other paths use the RVT
+clusters within 32 um, and at 1 GHz only where they have about 80 ps of
+setup slack at SS or more. The timing of a fix is read on its own layout at
+the grade that the copy must keep.
+
 Release 1.3 (ECO 1)
 -------------------
 
 Release 1.3 holds every rendition sample within 4 .. 1019 instead of
 0 .. 1023, for the reason given with the vertical filter in
-:doc:`interface`. Nothing else that the top sees changes. The pins, their
-order, the outline, the M7 stripes and the M8 and M9 straps are release
-1.2's, and no port, flag, cycle, latency or configuration field changes. A
-release 1.3 copy therefore takes the place of a release 1.2 copy with no
-change to the top's floorplan, routing or constraints. The top's own tests
-and any model of the block that it simulates must follow the new range.
+:doc:`interface`, and so does every later release. Nothing else that the top
+sees changed. The pins, their order, the outline, the M7 stripes and the M8
+and M9 straps were release 1.2's, and no port, flag, cycle, latency or
+configuration field changed. A release 1.3 copy therefore took the place of a
+release 1.2 copy with no change to the top's floorplan, routing or
+constraints. The top's own tests and any model of the block that it
+simulates must follow the new range.
 
-The change is made as an ECO on release 1.2's final database. The ECO adds
-33 cells, 11 in each stage's vertical filter and all RVT, in sites that held
-fill, and the registers of result[2:0] in each stage take their D inputs
-from them. Every cell of release 1.2 stays locked in its place during the
-ECO, and no flop is added, so the clock tree and the scan chains are release
-1.2's. The 33 new nets and the 30 whose pins changed are routed again.
+The change was made as an ECO on release 1.2's final database. The ECO
+added 33 cells, 11 in each stage's vertical filter and all RVT, in sites that
+held fill, and the registers of result[2:0] in each stage took their D inputs
+from them. Every cell of release 1.2 stayed locked in its place during the
+ECO, and no flop was added, so the clock tree and the scan chains were
+release 1.2's. The 33 new nets and the 30 whose pins changed were routed
+again. Those cells took base layers, which is why release 1.4 lays the
+block out anew with spare cells.
 
-``make eco1-handoff`` builds the ECO's hand-off set in
-``build/eco1/handoff/`` from the ECO layout in ``build/eco1/pnr/``. It holds
+In release 1.3, ``make eco1-handoff`` built the ECO's hand-off set in
+``build/eco1/handoff/`` from the ECO layout in ``build/eco1/pnr/``. It held
 the same files as the set of release 1.2 (see `Views`_), with the same
 constraints and the model check against the ECO layout
-(``timing/model_check.rst``), in which every model agrees with the flat ECO
+(``timing/model_check.rst``), in which every model agreed with the flat ECO
 layout within 0.84 ps at its corner and in its mode (run 22's build, made at
-commit 2c8a4f1), as release 1.2's did. The GDS, the netlist, the parasitics and the
-timing models are the ECO's own. The abstract and the pin table are release
-1.2's. ``make eco1-views`` compares them with ``views/jimma_scl.lef`` and
-``views/jimma_scl_pins.csv`` by cmp and stops on any difference, and the
-rebuilt check of the ECO levels compares them again. The ECO's timing models
-are committed in ``views/eco1/``.
+commit 2c8a4f1), as release 1.2's did. The GDS, the netlist, the parasitics
+and the timing models were the ECO's own. The abstract and the pin table were
+release 1.2's. ``make eco1-views`` compared them with
+``views/jimma_scl.lef`` and ``views/jimma_scl_pins.csv`` by cmp and stopped
+on any difference, and the rebuilt check of the ECO levels compared them
+again. The ECO's timing models were committed in ``views/eco1/``.
 
-``scripts/compare_models.py views views/eco1 NAME ...`` compares the ECO's
-models with release 1.2's arc by arc. Every table is in both sets:
+``scripts/compare_models.py views views/eco1 NAME ...`` compared the ECO's
+models with release 1.2's arc by arc. Every table was in both sets:
 
 .. list-table:: Timing models of release 1.3 against release 1.2
    :header-rows: 1
@@ -1418,19 +1468,21 @@ models with release 1.2's arc by arc. Every table is in both sets:
      - 139
      - 0.01
 
-Every table that differs belongs to an arc of clk: clock to output, setup
+Every table that differed belonged to an arc of clk: clock to output, setup
 and hold at the rendition and scan ports (and at the reset and test inputs
 in the shift models), and the minimum clk period in the TT, FF and shift FF
-models. No src_clk arc changes. A delay or constraint table differs by
+models. No src_clk arc changed. A delay or constraint table differed by
 0.01 ps, the last digit that the models print, and the minimum period by
-0.006 ps or less (656.697 against 656.691 ps at TT), so either set times a
+0.006 ps or less (656.697 against 656.691 ps at TT), so either set timed a
 copy the same. Besides the tables, only the area attribute of each model
-changes, by 2.712 um2.
+changed, by 2.712 um2.
 
-Release 1.2's set stays checkable beside the ECO's. Its sources, constraints
-and flow are unchanged, so ``make handoff`` still builds its database in
-``build/pnr/`` and its set in ``build/handoff/``, and its committed views stay
-in ``views/``. ``make signoff`` signs off both of its levels and then the
-ECO's, ``jimma_scl_eco1`` at 900 MHz and ``jimma_scl_eco1_1ghz`` at 1 GHz,
-which have the limits of ``jimma_scl`` and ``jimma_scl_1ghz`` and a frozen
-table against release 1.2's final DEF.
+In release 1.3, release 1.2's set stayed checkable beside the ECO's. Its
+sources, constraints and flow were unchanged, so ``make handoff`` still built
+its database in ``build/pnr/`` and its set in ``build/handoff/``, and its
+committed views stayed in ``views/``. ``make signoff`` signed off both of its
+levels and then the ECO's, ``jimma_scl_eco1`` at 900 MHz and
+``jimma_scl_eco1_1ghz`` at 1 GHz, which had the limits of ``jimma_scl`` and
+``jimma_scl_1ghz`` and a frozen table against release 1.2's final DEF.
+Release 1.4 retired the ECO stage, ``eco/eco1/``, ``views/eco1/`` and both
+ECO levels. Release 1.3 is rebuilt from its own commit, 2c8a4f1.

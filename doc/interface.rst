@@ -342,13 +342,13 @@ replaced by the last row that arrived, and rows beyond the ones needed are
 read and have no effect.
 
 The vertical filter's output is what a stage sends to its rendition and to
-the next stage, so every rendition sample, luma and chroma alike, lies within
-4 .. 1019. The renditions also feed the monitor outputs, whose serial digital
-interface reserves codes 0 to 3 and 1020 to 1023 for timing references
-(ITU-R BT.1120, Digital interfaces for HDTV studio signals, the data format
-section). Releases up to 1.2 clamp to 0 .. 1023 here, as
-``model/scl_model.py`` still does. ``make eco1-copy`` patches a copy of the
-model with the new bounds.
+the next stage, so from release 1.3 on every rendition sample, luma and
+chroma alike, lies within 4 .. 1019. The renditions also feed the monitor
+outputs, whose serial digital interface reserves codes 0 to 3 and 1020 to
+1023 for timing references (ITU-R BT.1120, Digital interfaces for HDTV
+studio signals, the data format section). Releases up to 1.2 clamp to
+0 .. 1023 here. ``model/scl_model.py`` has the bounds 4 and 1019 from
+release 1.4, while release 1.3 applied them to a patched copy of the model.
 
 Rendition streams
 -----------------

@@ -173,13 +173,15 @@ outputs that the renditions also feed (ITU-R BT.1120, the data format
 section). Releases up to 1.2 clamp to 0 .. 1023, and the horizontal filter's
 internal clamp stays there. Codes 0 to 3 share bits 9 to 3 with 4
 (0000000100), and 1020 to 1023 share them with 1019 (1111111011), so only
-result[2:0] of each stage can change, and no cycle does. Release 1.3 makes
+result[2:0] of each stage can change, and no cycle does. Release 1.3 made
 the change as an ECO on release 1.2's layout, with 11 cells per stage that
-follow the old clamp (see :doc:`integration`). The worst of the new paths
-runs from sum[13] to result[1] in stage 2 through three of them (ones_upper,
-above and bit1). On the ECO layout's global routes at SS it keeps 443.3 ps
+followed the old clamp (see :doc:`integration`). The worst of the new paths
+ran from sum[13] to result[1] in stage 2 through three of them (ones_upper,
+above and bit1). On the ECO layout's global routes at SS it kept 443.3 ps
 of setup slack at 1 GHz (run 22), against 682 to 725 ps at the same endpoints in
-release 1.2.
+release 1.2. From release 1.4 the bounds 4 and 1019 are written in the
+shift-and-clamp step of ``rtl/scl_vfilter.sv`` itself, and synthesis builds
+the clamp with the rest of the stage.
 
 Ingress, configuration and the frame barrier
 --------------------------------------------
@@ -637,3 +639,175 @@ need.
 Static IR drop is held to 2.5% per rail at the power corner, with 2.0 mW added
 for each SRAM at 900 MHz and 2.22 mW at 1 GHz. The block takes the whole 2.5% from its M9 pins down; the drop
 of the chip grid above the block adds to it and must be budgeted by the top.
+
+Spare cells
+-----------
+
+From release 1.4 the layout carries spare cells, so that a functional fix
+after tape-out can be made in the metal layers alone. A spare is a cell of
+the kit with every input tied low and no output connected. The spares come
+in clusters, each with one tie-low cell that drives every input of the
+cluster, the scan flops' D, SI, SE and clock pins included.
+``flow/spares.tcl`` finds every place by query on the globally placed design,
+inserts the clusters after scan stitching, and leaves them to legal
+placement with the rest of the cells.
+
+There are four kinds of cluster:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 48 10 20
+
+   * - Kind
+     - Name
+     - Where
+     - Cells
+     - Release 1.4
+   * - Band grid
+     - b<row><column>
+     - at the middle of each tile of a grid over the logic band, from the
+       macro row's west edge to the core's east edge, tiles at most 40 um
+       wide and 24 um high
+     - RVT
+     - 27, 3 rows of 9, 31.4 x 23.5 um apart
+   * - Ingress
+     - i<n>
+     - spread along the longer side of the box of the placed ingress cells
+       in the west column, two to four clusters
+     - RVT
+     - 2
+   * - LVT
+     - v<n>
+     - at each ready-network register that has no LVT cluster within 6 um,
+       and at the middle of each stage's horizontal-sum registers
+       (reduced_sum)
+     - LVT
+     - 10, 7 at the ready network and 3 at the sums
+   * - Cover
+     - x<n>
+     - at any design cell still more than 28 um from every RVT cluster once
+       the others are placed
+     - RVT
+     - 1, in the south-west corner below the ingress area
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Function
+     - RVT cluster
+     - LVT cluster
+   * - Inverter
+     - 4 INVx1
+     - 2 INVx2
+   * - Buffer
+     - 2 BUFx2
+     - 2 BUFx2
+   * - NAND2
+     - 4 NAND2xp5
+     - 2 NAND2x2
+   * - NOR2
+     - 4 NOR2xp33
+     - 2 NOR2x2
+   * - AOI22
+     - 2 AOI22xp5
+     - 1 AOI22x1
+   * - OAI22
+     - 2 OAI22xp5
+     - 1 OAI22x1
+   * - XOR2
+     - 2 XOR2xp5
+     - 1 XOR2x2
+   * - AO21
+     - 2 AO21x1
+     - 1 AO21x2
+   * - Scan flop
+     - 2 SDFHx1
+     - none
+   * - Tie-low
+     - 1 TIELOx1 (RVT)
+     - 1 TIELOx1 (RVT)
+   * - Cells in all
+     - 25
+     - 13
+
+An RVT cluster is enough for the usual small fixes: a missed term, an
+inverted condition, an extra pipeline bit or a mux. The LVT cells are at
+drive 2, apart from AOI22 and OAI22, which the kit has at drive 1 at most.
+The LVT clusters hold no flop. The ready network cannot take another
+register anyway, since its four-cycle bound fixes its depth, and a fix that
+needs a register elsewhere takes one from an RVT cluster. The placement of
+release 1.4's layout (run 26) has 40 clusters and 880 spares, 760 RVT and
+120 LVT, which is about 1.6% of the placed standard cells, against a first
+estimate of about 1.2%. The band has 27 clusters rather than the 24 that the
+40 um pitch alone would give, because the columns are set close enough that
+a tile's corners lie within 28 um of its centre.
+
+The rules that the spare check (``scripts/check_spares.py``) holds on the
+placed and the final layout are these:
+
+- every placed standard cell of the design, the cells in the macro channels
+  and the west column included, lies within 32 um (Manhattan) of the centre
+  of an RVT cluster;
+- the band grid has no gap, and neighbouring clusters are at most 40 um
+  apart along x and 24 um along y;
+- each of the eight ready-network registers (the three port stall
+  registers, the three bits of the mid-die register, the OR register and
+  the read enable) and the middle of each stage's horizontal-sum registers
+  lie within 10 um of an LVT cluster;
+- every spare input is on its own cluster's tie net, which its tie alone
+  drives, and no spare output is on a net;
+- no spare is on a scan chain.
+
+Insertion aims at 28 um so that legal placement and the later repairs can
+move cells by up to 4 um without breaking the 32 um reach.
+
+Each spare is named ``spare_<cluster>_<kind>_<n>``, such as
+``spare_b05_nand2_1``, where the kind is the function in lower case (inv,
+buf, nand2, nor2, aoi22, oai22, xor2, ao21, sdf). The tie is
+``spare_<cluster>_tie`` and drives the net ``spare_<cluster>_tie_low``.
+
+The spare gates, the ties and the tie nets are dont_touch from insertion, so
+that repair and buffer removal never size, buffer or delete them. The spare
+flops are left free until the clock tree is built, because the tree builder
+stops on a dont_touch flop even when its clock pin is tied. They are set
+dont_touch right after the tree. Scan stitching has run before the spares
+exist, and the chain reorder after the tree skips every cell named
+``spare_*``, so no chain passes through a spare and the chain lengths are
+those of the design alone. The clock tree never takes a spare flop as a sink,
+because its clock pin is on the tie net. The project's own figures of cells,
+flops, scan chains and the RVT share count the design's cells and leave the
+spares apart. The spare check reports the spares on their own.
+
+A fix on a path takes the net to a spare and back, so its cost is the
+detour plus the gate. The design review (row S3 of its release 1.4 section)
+puts a detour of about 30 um to an RVT spare and back, plus one RVT gate at
+SS, at about 60 to 80 ps. That figure is the review's estimate and has not
+been measured on release 1.4's layout. At 900 MHz every path in clk has
+111 ps more slack than at 1 GHz, and release 1.3's worst setup slack at SS
+there was +173 ps, so any path can take that cost at 900 MHz. At 1 GHz the
+ready network and the horizontal sums lie within about 10 ps of the block's
+worst slack, which was +62.2 ps in release 1.3. A detour to an RVT spare
+would use up their 60 to 70 ps, so they have LVT clusters of their own
+within 10 um. What an LVT gate at drive 2 within 10 um costs has not been
+measured either.
+
+.. list-table:: Which paths a metal-only fix can reach
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Paths
+     - At 1 GHz
+     - At 900 MHz
+   * - The ready network (stall OR, port stall, read enable) and each
+       stage's horizontal sum
+     - through the LVT clusters beside them only
+     - through any spare within reach
+   * - Other paths with at least about 80 ps of setup slack at SS at 1 GHz
+     - through RVT spares within 32 um
+     - through any spare within reach
+   * - Paths with less than that
+     - not reachable
+     - through any spare within reach
+
+Which of these rows a given path falls in is read from the timing of the
+layout that the fix goes onto, at SS and at the grade that must be kept.

@@ -140,7 +140,7 @@ nominal period. The 1 GHz level runs every run with ``+period_ns=1.0
        either side form short packets and the next frame gives no output.
      - R8
      - S1, S2
-   * - test=src_reset, +seed=1, +seed=2
+   * - test=src_reset
      - src_rst_n alone, four times in mid-frame and once in mid-packet. After
        a pulse of 40 ns (next frame offered while in reset) and one of 7 ns
        (next frame offered in the first cycle after release), the next frame
@@ -148,9 +148,17 @@ nominal period. The 1 GHz level runs every run with ``+period_ns=1.0
        either waits until src_ready has fallen and risen, or goes on with the
        rest of the cut frame from the first cycle after release and holds
        only the next frame back. After the mid-packet reset a frame with no
-       packet must give no output. The seeds set different clock phases.
+       packet must give no output. Up to release 1.3 the base levels also
+       ran it with +seed=2, which only set another clock phase.
      - R4, R8
      - S1
+   * - test=edges
+     - Sharp edges under sharpening tables through all three stages, so that
+       every rendition would send codes 0 to 3 and 1020 to 1023 without the
+       output clamp (see `ECO 1 (release 1.3)`_). From release 1.4 it takes
+       the place of test=src_reset +seed=2 at both levels.
+     -
+     -
    * - test=malformed
      - Long, short, extra and missing lines, a luma-only frame, junk beats
        between frames, sof without eof, a chroma flag that changes inside a
@@ -246,7 +254,8 @@ src_clk derived from clk, and ``design_1ghz.json`` adds
 
 The cycles and times in the table are release 1.1's at 900 MHz and were
 taken in Verilator on one thread, with the build (about 20 s) not counted.
-They have not been taken again for release 1.2.
+They have not been taken again for release 1.2. test=edges came later, and
+its cycles and time have not been taken in this way.
 
 .. list-table::
    :header-rows: 1
@@ -278,9 +287,9 @@ They have not been taken again for release 1.2.
    * - +test=src_reset
      - 22,510
      - 1.0
-   * - +test=src_reset +seed=2
-     - 22,474
-     - 0.8
+   * - +test=edges
+     - not taken
+     - not taken
    * - +test=malformed
      - 69,250
      - 2.1
@@ -297,6 +306,16 @@ sign-off bench check allows for all runs; under a full load they came to
 FIGURE source_samples_per_cycle 0.9797 at 900 MHz and 0.8968 at 1 GHz on
 release 1.2's RTL.
 
+Up to release 1.3 the base levels ran +test=src_reset +seed=2 (22,474
+cycles and 0.8 s in release 1.1) where test=edges stands now. From release
+1.4 both levels run test=edges instead, as release 1.3's ECO levels did,
+because the check takes no more than twelve runs. The second seed of
+src_reset moved the source clock's start by 10 ps, while the source clock's
+phase drifts through every run at both grades anyway. With test=edges in
+its place the ECO levels kept release 1.2's coverage and mutant scores (see
+`ECO 1 (release 1.3)`_), so the second seed added no coverage and no mutant
+kill. The seed 1 run of src_reset stays.
+
 At 1 GHz the runs are longer in clk cycles, because the source is slower
 against clk. In the simulator on release 1.2's RTL the workload takes 869,473
 cycles against 796,066 at 900 MHz, and test=fullwidth 186,964 against
@@ -306,21 +325,53 @@ cycles against 796,066 at 900 MHz, and test=fullwidth 186,964 against
 Continuous integration
 ----------------------
 
-``make ci``, which ``.ci/run`` calls, runs eleven steps and ends with a count
-of those that passed and failed. The first two steps (ci-function and
-ci-function-1ghz) check lock, design and bench at release 1.2's two levels.
-ci-eco1 checks lock, design, bench, coverage and mutants at the 900 MHz ECO
-level on the patched copy, which it makes first, and ci-eco1-1ghz lock,
-design and bench at the 1 GHz ECO level. Up to commit c8cf4d7 the first
-step also ran coverage and mutants; release 1.2's RTL is frozen and differs
-from the copy's only in the clamp, so they now run on the copy alone. The early sign-off
-check of the placement runs at all four levels, side by side with a quarter
-of the jobs each; the ECO levels are held to their constraints on release
-1.2's placement, which the ECO keeps. Sign-off runs side
-by side the checks of one step, and CI gives them 8 jobs
+``make ci``, which ``.ci/run`` calls, runs eight steps and ends with a count
+of those that passed and failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - What it runs, from release 1.4
+   * - ci-function
+     - lock, design, bench, coverage and mutants at ``jimma_scl`` (900 MHz)
+   * - ci-function-1ghz
+     - lock, design and bench at ``jimma_scl_1ghz``
+   * - place
+     - synthesis and the flow through placement, with the spare cells
+       inserted
+   * - equiv-place
+     - the equivalence checker on the placed netlist against the RTL
+   * - early
+     - the early sign-off check of the placement at both grades, side by
+       side with half the jobs each
+   * - check-place
+     - the placed design's own checks: the Vt mix, the floorplan and scan
+       targets, and the spare check
+   * - ci-scan
+     - scan shift through every chain of the placed netlist
+   * - reset-sim
+     - the four-state reset check of the RTL
+
+Sign-off runs side by side the checks of one step, and CI gives them 8 jobs
 (``SIGNOFF_JOBS``), while the flow through placement keeps its pinned 4
-threads. Mutants are most of the time: every mutant repeats the bench runs.
-Nothing ran twice, so no check was dropped to save time. Times are
+threads. Mutants are most of the time, because every mutant repeats the
+bench runs. Release 1.4 retired the ECO levels and their steps (ci-eco1,
+ci-eco1-1ghz and eco1-reset-sim), and coverage and mutants went back to
+ci-function. No CI time of release 1.4 has been taken yet.
+
+The table below gives the times of earlier releases. Up to commit c8cf4d7
+the first step ran coverage and mutants too. In release 1.3 the first two
+steps checked lock, design and bench at release 1.2's two levels, and
+ci-eco1 checked lock, design, bench, coverage and mutants at the 900 MHz ECO
+level on the patched copy, which it made first. ci-eco1-1ghz checked lock,
+design and bench at the 1 GHz ECO level. Release 1.2's RTL was frozen and
+differed from the copy's only in the clamp, so coverage and mutants ran on
+the copy alone. The early sign-off check of the placement ran at all four
+levels, side by side with a quarter of the jobs each, and the ECO levels
+were held to their constraints on release 1.2's placement, which the ECO
+kept. Nothing ran twice, so no check was dropped to save time. Times are
 wall-clock seconds in a fresh clone with an empty HOME, on a shared machine
 (the 8456285 and 770c154 columns beside a whole sign-off run). The release
 1.2 columns come from commits 8456285, whose early checks ran one after the
@@ -330,14 +381,14 @@ documents to it, on the machine that replaced the one of run 20, beside run
 1.3's CI, which ran beside run 22's whole sign-off of release 1.2's 900 MHz
 and 1 GHz levels. Both passed (11 passed, 0 failed). The first took 37
 minutes 17 seconds, far over the 20 minutes that CI aims at, so coverage and
-mutants now run at the ECO level alone, and the second took 25 minutes 46
-seconds. Neither has been timed alone; the early checks of four levels and
-the mutants are most of the time. The 3b0333e column is the same CI on the
+mutants were moved to the ECO level alone, and the second took 25 minutes 46
+seconds. Neither was timed alone, and the early checks of four levels and
+the mutants were most of the time. The 3b0333e column is the same CI on the
 machine that replaced run 22's, in a fresh clone with an empty HOME, beside
-run 24's build for its first five minutes and alone after that: 11 passed,
-0 failed, in 9 minutes 6 seconds, within the 20 minutes that CI aims at.
-Its steps took a half to a quarter of d8604da's, on a machine with little
-else to run.
+run 24's build for its first five minutes and alone after that. It gave 11
+passed and 0 failed in 9 minutes 6 seconds, within the 20 minutes that CI
+aims at. Its steps took a half to a quarter of d8604da's, on a machine with
+little else to run.
 
 .. list-table::
    :header-rows: 1
@@ -583,7 +634,9 @@ the one delay at which scan_out repeats scan_in. It fails on a broken chain,
 an unknown bit, a chain on the wrong clock, a chain over 500 flops, or chain
 lengths that do not add up to the netlist's scan flops. On the placed netlist
 of commit d42eb63 it found 29 clk chains of 464 or 465 flops and one src_clk
-chain of 424. ``tests/reset/reset_x_tb.sv`` runs the RTL in four states, holds
+chain of 424. From release 1.4 the netlist also holds the spare scan flops,
+which are on no chain, so that count must leave them out.
+``tests/reset/reset_x_tb.sv`` runs the RTL in four states, holds
 each reset alone and both together, and fails if src_ready or any rendition
 output is unknown after the release. Both were seen to fail on broken copies:
 a cut, a joined and a shortened chain, and a register with its reset removed
@@ -704,21 +757,29 @@ proof, it was not taken.
 ECO 1 (release 1.3)
 -------------------
 
-ECO 1 holds every sample that a stage sends within 4 .. 1019. Release 1.2's
-RTL, model, cases and testbench stay as they are, and ``make eco1-copy``
-applies ``eco/eco1/rtl.patch`` and ``eco/eco1/model.patch`` to a copy of
-``rtl/``, ``model/``, ``tools/`` and the case generator in
-``build/eco1/src/``. The copy's generator then writes every case again from
-the patched model, together with one new case, test=edges. The two ECO levels
-(``design_eco1.json`` and ``design_eco1_1ghz.json``) read the copy's RTL and
-give every run ``+cases=build/eco1/src/tests/cases``, which the locked bench
-reads; the sign-off command names those runs with ``cases=cases`` at the end.
+ECO 1 holds every sample that a stage sends within 4 .. 1019. From release
+1.4 the clamp, the model's bounds and test=edges are in ``rtl/``,
+``model/scl_model.py`` and ``tests/cases/make_cases.py`` themselves, and
+every case in ``tests/cases/`` is written by that model. The base levels run
+test=edges, and ``eco/eco1/``, its make targets and the two ECO levels are
+retired. Release 1.3 is rebuilt from its own commit, 2c8a4f1. The rest of
+this section is release 1.3's verification.
 
-No stimulus changes. ``eco/eco1/compare_cases.py`` requires every plan and
+In release 1.3, release 1.2's RTL, model, cases and testbench stayed as they
+were, and ``make eco1-copy`` applied ``eco/eco1/rtl.patch`` and
+``eco/eco1/model.patch`` to a copy of ``rtl/``, ``model/``, ``tools/`` and
+the case generator in ``build/eco1/src/``. The copy's generator then wrote
+every case again from the patched model, together with one new case,
+test=edges. The two ECO levels (``design_eco1.json`` and
+``design_eco1_1ghz.json``) read the copy's RTL and gave every run
+``+cases=build/eco1/src/tests/cases``, which the locked bench reads, and the
+sign-off command named those runs with ``cases=cases`` at the end.
+
+No stimulus changed. ``eco/eco1/compare_cases.py`` required every plan and
 source file of the copy to equal release 1.2's byte for byte, every expected
 stream to pair with release 1.2's word for word with only sample values
 different, and every expected sample to lie within 4 .. 1019. The samples
-that change are those that release 1.2 sent at 0 .. 3 or 1020 .. 1023:
+that changed are those that release 1.2 sent at 0 .. 3 or 1020 .. 1023:
 
 .. list-table::
    :header-rows: 1
@@ -785,7 +846,8 @@ that change are those that release 1.2 sent at 0 .. 3 or 1020 .. 1023:
      - 38,799 of 956,780
 
 The counts of src_reset include every candidate frame that its expected
-file lists for the source reset.
+file lists for the source reset. The base levels' cases in ``tests/cases/``
+now hold the same streams as the copy's did.
 
 test=edges drives sharp edges through all three stages (192 samples wide,
 scaled to 128, 96 and 64) under sharpening tables: the interpolating sets
@@ -796,28 +858,28 @@ white (940), and flat blocks at 0 .. 6, 9, 1014 and 1017 .. 1023, which give
 the vertical sums exactly at and beside each bound. ``compare_cases.py
 --edges`` runs release 1.2's model on the case and requires samples at
 0 .. 3 and at 1020 .. 1023 in every rendition, frame and component (Y, Cb
-and Cr); the black-to-white frame alone reaches both. That check fails with
-tables that have no negative taps (nine lines, one per rendition and
+and Cr), and the black-to-white frame alone reaches both. That check failed
+with tables that have no negative taps (nine lines, one per rendition and
 component) and with the stock tables of the other cases (eleven lines).
 
-Run on release 1.2's RTL (``make eco1-edges-on-release``), test=edges fails
+Run on release 1.2's RTL (``make eco1-edges-on-release``), test=edges failed
 at its first sample, as it must::
 
   BENCH FAIL rend0: got data 0 sof 1 eol 0 eof 0 chroma 0, expected data 4 sof 1 eol 0 eof 0 chroma 0 at position 0 of the frame (sample 0, frame 0, time 1170000)
 
 The bench stops at its first failure, so the other renditions' failures rest
 on the model check above. On the patched RTL all twelve runs of each ECO
-level pass in the simulator (``make eco1-sim``) and in the sign-off bench
-check, and the workload gives release 1.2's figures: 796,066 cycles and
+level passed in the simulator (``make eco1-sim``) and in the sign-off bench
+check, and the workload gave release 1.2's figures: 796,066 cycles and
 0.9797 samples per cycle at 900 MHz, 869,473 and 0.8968 at 1 GHz.
 
-Twelve runs are the most that the bench check takes, so test=edges takes the
+Twelve runs are the most that the bench check takes, so test=edges took the
 place of test=src_reset +seed=2 at the ECO levels. That seed moves the
 source clock's start by 10 ps and changes the one random encoder of the
 case, while the source clock's phase drifts through every run at both
 grades anyway. Coverage (98.9% of lines, 97.8% of branches) and the mutant
 scores (27 of 30, and 19 of 20 in control logic, with release 1.2's four
-survivors 23, 28, 29 and 97) are the same as release 1.2's at both ECO
+survivors 23, 28, 29 and 97) were the same as release 1.2's at both ECO
 levels. The draw put no mutant in the new clamp, so the clamp was mutated by
 hand in a copy, one change at a time, and run on test=edges: every changed
 bound (``sum < 6``, ``< 0``, ``< 12``, ``> 1017``, ``> 1023``, ``> 1011``,
@@ -826,12 +888,12 @@ and their negations) and every changed result (5, 6, 0 or 12 for 4; 1018,
 survive, and they are equivalent, since a sum of 4 gives 4 and one of 1019
 gives 1019 either way.
 
-The project faults are planted in release 1.2's sources, as at the base
-levels, and ``make eco1-copy`` carries them into the copy; the crossing
-fault also synthesizes the faulty copy (``make eco1-synth
-eco1-netlist-def``), and the floorplan faults rewire the ECO's final DEF.
-``make eco1-reset-sim`` runs the four-state reset check on the patched RTL,
-and ``make signoff`` shifts every scan chain of the ECO netlist.
+The project faults were planted in release 1.2's sources, as at the base
+levels, and ``make eco1-copy`` carried them into the copy. The crossing
+fault also synthesized the faulty copy (``make eco1-synth
+eco1-netlist-def``), and the floorplan faults rewired the ECO's final DEF.
+``make eco1-reset-sim`` ran the four-state reset check on the patched RTL,
+and ``make signoff`` shifted every scan chain of the ECO netlist.
 
 What is not checked
 -------------------
@@ -942,6 +1004,12 @@ synchronizer drives registers of its own clock, so taking its ordinary flops
 away makes no crossing there. The 11 bench runs of that time passed with
 the fault, because a simulation without delays can't show the race that
 those flops prevent.
+
+``tests/faults/spare_fault.py`` makes two faults for the spare check of
+release 1.4 in the final DEF. One moves the A input of the design gate
+nearest a band cluster onto the output of that cluster's first spare
+inverter, which the check's outputs item must catch. The other deletes the
+middle band cluster with its tie net, which its grid item must catch.
 
 The scan faults come from ``tests/faults/scan_chain_fault.py``, which moves
 three pin connections in the NETS section of the DEF. Every scan flop stays

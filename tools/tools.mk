@@ -226,3 +226,11 @@ place-review: $(PNR_DIR)/place.odb scripts/placement_review.tcl
 	    || (tail -n 20 $(REVIEW_DIR)/congestion_grid.log; exit 1)
 	$(PYTHON) scripts/layout_maps.py congestion $(REVIEW_DIR)/place.def $(REVIEW_DIR)/congestion_grid.txt \
 	    $(REVIEW_DIR)/congestion.rpt $(REVIEW_DIR)/congestion_place.png
+
+# count and dont_touch status of the spare cells in each saved stage
+.PHONY: spare-status
+spare-status: $(PNR_DIR)/final.odb
+	for stage in place cts route eco final; do \
+	    SPARE_STAGE=$$stage $(LAYPNR) -exit -no_init scripts/spare_status.tcl > $(PNR_DIR)/spare_status_$$stage.log 2>&1; \
+	    grep '^spares:' $(PNR_DIR)/spare_status_$$stage.log || { tail -n 5 $(PNR_DIR)/spare_status_$$stage.log; exit 1; }; \
+	done

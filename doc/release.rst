@@ -1,10 +1,96 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of jimma_scl is a new base layout of the same block at both
+grades, readied for tape-out. ECO 1's clamp to 4 .. 1019 is written into the
+RTL, which now differs from release 1.2's by exactly release 1.3's patch,
+and 40 clusters of spare cells are placed so that a functional fix after
+tape-out can be made in the metal layers alone (see the specification's
+section on spare cells). The outline, macro row, pins and pin order, power
+grid, M7 stripes, clocks, constraints, unit areas and the flow's settings
+are unchanged, and the LEF abstract and the pin table are release 1.3's byte
+for byte. It is signed off at ``jimma_scl`` (900 MHz) and ``jimma_scl_1ghz``
+(1 GHz) with their locked limits, and the two ECO 1 levels are retired.
+Release 1.3 still builds from its own commit, 2c8a4f1.
+
+Its figures come from run 26, ``make signoff THREADS=4
+SIGNOFF_ARGS=--record`` in a fresh clone of commit d136702: SIGNOFF PASS at
+both levels (30 checks each), then the project's own checks passed (Vt mix,
+floorplan and scan targets, the spare check, scan shift through all 30
+chains, the four-state reset check, equivalence of the final netlist).
+
+What changed
+~~~~~~~~~~~~
+
+- ``rtl/scl_vfilter.sv``, ``model/scl_model.py`` and
+  ``tests/cases/make_cases.py`` take release 1.3's patches, and the cases are
+  written again. Both levels run test=edges in place of the second
+  src_reset seed, since the bench check takes twelve runs.
+- ``flow/spares.tcl`` inserts the spares after global placement and scan
+  stitching: 27 RVT clusters on a 9 x 3 grid over the logic band, 2 over the
+  ingress area, 10 LVT clusters at drive 2 beside the ready network's
+  registers and each stage's horizontal sum, and 1 cover cluster, 880 cells
+  in all. The gates are dont_touch from insertion, the flops from the clock
+  tree on.
+- ``scripts/check_spares.py`` holds the clusters, grid, reach, LVT
+  distances, ties, open outputs and chains, in CI on the placement and in
+  ``make signoff`` on the final layout; two project faults show it failing.
+  The Vt and scan counts leave the spares apart, and ``views/`` gains the
+  table of every spare.
+- The ECO levels, ``eco/eco1/``, their make targets, CI steps and rows of the
+  record are removed. CI passed in 7 minutes 56 seconds.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are run 22's and release 1.4's run 26's; the whole
+table, with the timing models' differences, is in
+``runs/r26_release_1_4.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Target
+   * - Setup WNS at SS, 900 MHz / 1 GHz (ps)
+     - +173.2 / +62.2
+     - +195.4 / +84.4
+     - met; at least +50 at 1 GHz
+   * - Hold WNS at FF (ps)
+     - +14.1
+     - +14.4
+     - at least +10
+   * - Power on the workload at TT, 900 MHz / 1 GHz (mW)
+     - 76.66 / 84.70
+     - 76.83 / 84.88
+     - at most 78.2 / 86.4
+   * - Routed wire (um)
+     - 451,440
+     - 453,015
+     - at most 460,468
+   * - Hold buffers
+     - 1,909
+     - 1,515
+     - at most 2,000
+   * - Placed cells (spares)
+     - 57,537 (0)
+     - 58,912 (880)
+     -
+   * - Cycles and throughput, 900 MHz / 1 GHz
+     - 796,066, 0.9797 / 869,473, 0.8968
+     - the same
+     - equal
+
 Release 1.3
 -----------
 
-Release 1.3 of jimma_scl is commit 2c8a4f1. It is ECO 1 of release 1.2's
+Release 1.3 of jimma_scl is commit 2c8a4f1, which still builds it; its ECO
+levels and patch folder were retired in release 1.4. It is ECO 1 of release 1.2's
 layout: every sample that a stage sends on, luma, Cb and Cr, lies within
 4 .. 1019 instead of 0 .. 1023, because the renditions also feed the
 transcoder's monitor outputs, whose serial digital interface reserves codes

@@ -257,3 +257,14 @@ first column.
      - 0
      - 0
      - 9,507
+   * - r26_release_1_4
+     - d136702
+     - clean checkout: ``make signoff --record`` of release 1.4's new layout
+       with spares, both levels PASS, own checks pass (WNS at 1 GHz;
+       +195.4 at 900 MHz)
+     - +84.4
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 9,682

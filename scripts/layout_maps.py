@@ -445,7 +445,7 @@ def draw_units(def_path, png_path, areas_path=None):
     # legend
     counts = collections.Counter(int(label[number]) for number in cells)
     entries = [("%s (%s)" % (title, prefix), colour, counts[unit]) for unit, (prefix, title, colour) in enumerate(UNITS)]
-    entries.append(("Other: resets, clocks, scan enable, hold", OTHER_COLOUR, counts[OTHER]))
+    entries.append(("Other: resets, clocks, scan enable, hold, spares", OTHER_COLOUR, counts[OTHER]))
     baseline = TITLE + view.height + 30
     for number, (title, colour, members) in enumerate(entries):
         left = MARGIN + (number % 3) * 385

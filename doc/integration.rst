@@ -727,7 +727,9 @@ Setup and hold are the worst over every bit and port of a row. The check fails
 when a figure of any port differs from the layout by more than 1% and by more
 than 0.5 ps, when a figure is found in one view only, when an arc of the model
 has no figure, and when a figure falls in no row of the tables. Every figure
-agrees on the layout of release 1.2 in both modes. The largest difference is
+agrees on the layout of release 1.4 in both modes, and the largest
+difference in the tables below is 0.96 ps, on the latest clock to output of
+scan_out[19]. On the layout of release 1.2 the largest difference was
 0.84 ps (0.15%), on the latest clock to output of scan_out[28] at SS. Of the
 1,408 figures behind the five tables, 156 differ by more than 0.5 ps, all of
 them latest clock-to-output figures at SS and TT, and none by more than 0.20%.
@@ -764,8 +766,8 @@ the layout's figures are the same with and without them.
 After a new layout the tables below are made again with ``make model-check``
 (``build/handoff/timing/model_check.rst``) and replace these.
 
-Made by ``make model-check`` with the model check of commit 2c1ec52, on the
-layout of release 1.2 as run 19 built it.
+Made by ``make model-check`` at commit e24f021, on release 1.4's layout as the work tree built it, which
+run 26 rebuilt equal (its views and spare table compared by sign-off).
 
 .. list-table:: Functional mode, SS, 0.63 V, 100 C
    :header-rows: 1
@@ -775,101 +777,101 @@ layout of release 1.2 as run 19 built it.
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 281.8
-     - 281.8
-     - -0.08 (src_data[18])
-   * - Hold, src_* inputs to src_clk (ps)
-     - 36.7
-     - 36.5
-     - +0.20 (src_data[16])
-   * - Setup, rendN_ready to clk (ps)
-     - 73.8
-     - 73.8
-     - -0.05 (rend2_ready)
-   * - Hold, rendN_ready to clk (ps)
-     - 264.4
-     - 264.3
-     - +0.10 (rend0_ready)
-   * - Setup, rst_n to clk (ps)
-     - -270.1
-     - -270.1
-     - -0.05
-   * - Setup, src_rst_n to src_clk (ps)
-     - -51.3
-     - -51.2
-     - -0.08
-   * - Setup, scan_in to clk (ps)
-     - -67.6
-     - -67.6
-     - -0.09 (scan_in[5])
-   * - Hold, scan_in to clk (ps)
      - 252.0
-     - 251.8
-     - +0.16 (scan_in[5])
+     - 252.2
+     - -0.21 (src_valid)
+   * - Hold, src_* inputs to src_clk (ps)
+     - 43.9
+     - 43.6
+     - +0.31 (src_data[10])
+   * - Setup, rendN_ready to clk (ps)
+     - 41.8
+     - 41.9
+     - -0.05 (rend0_ready)
+   * - Hold, rendN_ready to clk (ps)
+     - 256.2
+     - 256.1
+     - +0.10 (rend1_ready)
+   * - Setup, rst_n to clk (ps)
+     - -238.6
+     - -238.6
+     - -0.03
+   * - Setup, src_rst_n to src_clk (ps)
+     - -59.1
+     - -59.0
+     - -0.19
+   * - Setup, scan_in to clk (ps)
+     - -71.6
+     - -71.5
+     - -0.06 (scan_in[14])
+   * - Hold, scan_in to clk (ps)
+     - 263.5
+     - 263.3
+     - +0.13 (scan_in[13])
    * - Setup, scan_in to src_clk (ps)
-     - 89.3
-     - 89.4
-     - -0.08
+     - 90.1
+     - 90.2
+     - -0.19
    * - Hold, scan_in to src_clk (ps)
-     - 23.9
-     - 23.7
-     - +0.19
+     - 24.5
+     - 24.2
+     - +0.31
    * - src_clk to src_ready, latest (ps)
-     - 324.5
-     - 323.9
-     - +0.66
+     - 322.9
+     - 322.2
+     - +0.72
    * - src_clk to src_ready, earliest (ps)
-     - 258.3
-     - 258.2
-     - +0.15
+     - 257.2
+     - 256.9
+     - +0.26
    * - clk to rendition outputs, latest (ps)
-     - 621.8
-     - 621.1
-     - +0.81 (rend2_valid)
+     - 648.0
+     - 647.3
+     - +0.80 (rend1_chroma)
    * - clk to rendition outputs, earliest (ps)
-     - 472.5
-     - 472.5
-     - -0.21 (rend0_data[7])
+     - 454.6
+     - 454.5
+     - -0.26 (rend1_valid)
    * - clk to scan_out, latest (ps)
-     - 646.2
-     - 645.4
-     - +0.84 (scan_out[28])
+     - 642.7
+     - 641.9
+     - +0.96 (scan_out[19])
    * - clk to scan_out, earliest (ps)
-     - 486.7
-     - 486.8
-     - -0.30 (scan_out[3])
+     - 477.1
+     - 477.1
+     - -0.31 (scan_out[8])
    * - src_clk to scan_out, latest (ps)
-     - 314.8
-     - 314.5
-     - +0.32
+     - 324.1
+     - 323.4
+     - +0.73
    * - src_clk to scan_out, earliest (ps)
-     - 269.8
-     - 269.7
-     - +0.15
+     - 273.0
+     - 272.9
+     - +0.11
    * - clk pin capacitance (fF)
-     - 1.35
-     - 1.35
+     - 1.34
+     - 1.34
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 2.58
-     - 2.58
+     - 3.03
+     - 3.03
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 202.5
-     - 202.3
+     - 209.1
+     - 208.9
      - +0.19
    * - clk insertion delay, latest (ps)
-     - 360.8
-     - 360.6
+     - 371.1
+     - 370.9
      - +0.20
    * - src_clk insertion delay, earliest (ps)
-     - 102.8
-     - 102.6
-     - +0.22
+     - 106.1
+     - 105.8
+     - +0.35
    * - src_clk insertion delay, latest (ps)
-     - 114.6
-     - 114.3
-     - +0.26
+     - 117.4
+     - 117.0
+     - +0.38
 
 .. list-table:: Functional mode, TT, 0.7 V, 25 C
    :header-rows: 1
@@ -879,101 +881,101 @@ layout of release 1.2 as run 19 built it.
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 205.4
-     - 205.5
-     - -0.12 (src_data[18])
+     - 181.7
+     - 182.0
+     - -0.29 (src_valid)
    * - Hold, src_* inputs to src_clk (ps)
-     - 27.7
-     - 27.4
-     - +0.25 (src_cfg)
+     - 31.8
+     - 31.5
+     - +0.38 (src_data[18])
    * - Setup, rendN_ready to clk (ps)
-     - 44.8
-     - 44.8
-     - -0.04 (rend2_ready)
+     - 26.6
+     - 26.6
+     - -0.05 (rend0_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 197.7
-     - 197.7
-     - +0.08 (rend2_ready)
+     - 193.7
+     - 193.6
+     - +0.09 (rend1_ready)
    * - Setup, rst_n to clk (ps)
-     - -187.4
-     - -187.4
+     - -168.0
+     - -168.0
      - -0.04
    * - Setup, src_rst_n to src_clk (ps)
-     - -28.3
-     - -28.2
-     - -0.12
+     - -33.2
+     - -32.9
+     - -0.28
    * - Setup, scan_in to clk (ps)
-     - -55.4
-     - -55.3
-     - -0.07 (scan_in[5])
+     - -61.3
+     - -61.3
+     - -0.05 (scan_in[1])
    * - Hold, scan_in to clk (ps)
-     - 192.4
-     - 192.3
-     - +0.12 (scan_in[5])
+     - 199.5
+     - 199.4
+     - +0.10 (scan_in[0])
    * - Setup, scan_in to src_clk (ps)
-     - 68.0
      - 68.1
-     - -0.12
+     - 68.4
+     - -0.28
    * - Hold, scan_in to src_clk (ps)
-     - 23.6
-     - 23.4
-     - +0.25
+     - 24.1
+     - 23.7
+     - +0.37
    * - src_clk to src_ready, latest (ps)
-     - 215.7
-     - 215.3
-     - +0.38
+     - 214.6
+     - 214.2
+     - +0.48
    * - src_clk to src_ready, earliest (ps)
-     - 176.1
-     - 175.9
-     - +0.18
+     - 175.5
+     - 175.1
+     - +0.33
    * - clk to rendition outputs, latest (ps)
-     - 428.5
-     - 428.1
-     - +0.62 (rend2_data[9])
+     - 446.6
+     - 446.3
+     - +0.64 (rend2_data[1])
    * - clk to rendition outputs, earliest (ps)
-     - 334.5
-     - 334.4
-     - +0.09 (rend2_data[4])
+     - 325.1
+     - 324.9
+     - -0.14 (rend0_data[7])
    * - clk to scan_out, latest (ps)
-     - 449.0
-     - 448.4
-     - +0.67 (scan_out[2])
+     - 447.3
+     - 446.7
+     - +0.69 (scan_out[0])
    * - clk to scan_out, earliest (ps)
-     - 341.3
-     - 341.2
-     - -0.20 (scan_out[12])
+     - 336.7
+     - 336.7
+     - -0.20 (scan_out[13])
    * - src_clk to scan_out, latest (ps)
-     - 210.2
-     - 209.9
-     - +0.38
+     - 216.2
+     - 215.7
+     - +0.51
    * - src_clk to scan_out, earliest (ps)
-     - 181.2
-     - 181.0
-     - +0.18
+     - 184.7
+     - 184.5
+     - +0.21
    * - clk pin capacitance (fF)
-     - 1.44
-     - 1.44
+     - 1.42
+     - 1.42
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 2.66
-     - 2.66
+     - 3.12
+     - 3.12
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 151.9
-     - 151.8
-     - +0.14
+     - 158.7
+     - 158.6
+     - +0.15
    * - clk insertion delay, latest (ps)
-     - 257.8
-     - 257.7
+     - 268.1
+     - 267.9
      - +0.15
    * - src_clk insertion delay, earliest (ps)
-     - 71.5
-     - 71.2
-     - +0.23
+     - 73.5
+     - 73.1
+     - +0.40
    * - src_clk insertion delay, latest (ps)
-     - 79.5
-     - 79.2
-     - +0.29
+     - 81.0
+     - 80.6
+     - +0.41
 
 .. list-table:: Functional mode, FF, 0.77 V, 0 C
    :header-rows: 1
@@ -983,101 +985,101 @@ layout of release 1.2 as run 19 built it.
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 167.2
-     - 167.4
-     - -0.17 (src_data[9])
+     - 146.2
+     - 146.5
+     - -0.29 (src_data[12])
    * - Hold, src_* inputs to src_clk (ps)
-     - 27.6
-     - 27.3
-     - +0.27 (src_data[18])
+     - 31.0
+     - 30.7
+     - +0.37 (src_valid)
    * - Setup, rendN_ready to clk (ps)
-     - 35.0
-     - 35.0
-     - -0.04 (rend2_ready)
+     - 21.7
+     - 21.7
+     - -0.04 (rend0_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 160.4
-     - 160.3
-     - +0.08 (rend0_ready)
-   * - Setup, rst_n to clk (ps)
-     - -137.1
-     - -137.1
-     - -0.05
-   * - Setup, src_rst_n to src_clk (ps)
-     - -12.5
-     - -12.3
-     - -0.17
-   * - Setup, scan_in to clk (ps)
-     - -42.5
-     - -42.5
-     - -0.06 (scan_in[5])
-   * - Hold, scan_in to clk (ps)
+     - 158.1
      - 158.0
-     - 157.9
-     - +0.10 (scan_in[5])
+     - +0.08 (rend1_ready)
+   * - Setup, rst_n to clk (ps)
+     - -123.0
+     - -123.0
+     - -0.04
+   * - Setup, src_rst_n to src_clk (ps)
+     - -15.5
+     - -15.2
+     - -0.29
+   * - Setup, scan_in to clk (ps)
+     - -48.5
+     - -48.5
+     - -0.05 (scan_in[14])
+   * - Hold, scan_in to clk (ps)
+     - 164.5
+     - 164.4
+     - +0.09 (scan_in[15])
    * - Setup, scan_in to src_clk (ps)
-     - 54.8
+     - 54.7
      - 55.0
-     - -0.16
+     - -0.29
    * - Hold, scan_in to src_clk (ps)
-     - 25.0
-     - 24.7
-     - +0.27
+     - 25.5
+     - 25.1
+     - +0.36
    * - src_clk to src_ready, latest (ps)
-     - 155.4
-     - 155.0
-     - +0.37
+     - 154.9
+     - 154.4
+     - +0.45
    * - src_clk to src_ready, earliest (ps)
-     - 129.7
-     - 129.4
-     - +0.23
+     - 129.3
+     - 128.9
+     - +0.35
    * - clk to rendition outputs, latest (ps)
-     - 318.6
-     - 318.2
-     - +0.37 (rend0_sof)
+     - 332.2
+     - 332.0
+     - +0.36 (rend2_data[1])
    * - clk to rendition outputs, earliest (ps)
-     - 254.2
-     - 254.2
-     - -0.10 (rend0_chroma)
+     - 249.6
+     - 249.5
+     - -0.12 (rend0_data[2])
    * - clk to scan_out, latest (ps)
-     - 337.1
-     - 336.7
+     - 335.2
+     - 334.8
      - +0.43 (scan_out[6])
    * - clk to scan_out, earliest (ps)
-     - 256.9
-     - 257.0
-     - -0.17 (scan_out[6])
+     - 256.4
+     - 256.4
+     - -0.15 (scan_out[19])
    * - src_clk to scan_out, latest (ps)
-     - 151.4
-     - 151.0
-     - +0.38
+     - 155.6
+     - 155.1
+     - +0.49
    * - src_clk to scan_out, earliest (ps)
-     - 130.9
-     - 130.7
-     - +0.23
+     - 134.2
+     - 133.9
+     - +0.26
    * - clk pin capacitance (fF)
-     - 1.57
-     - 1.57
+     - 1.55
+     - 1.55
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 2.79
-     - 2.79
+     - 3.25
+     - 3.25
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 121.6
-     - 121.5
+     - 128.1
+     - 128.0
      - +0.12
    * - clk insertion delay, latest (ps)
-     - 200.2
-     - 200.1
+     - 209.2
+     - 209.1
      - +0.13
    * - src_clk insertion delay, earliest (ps)
-     - 53.9
-     - 53.6
-     - +0.25
+     - 55.1
+     - 54.8
+     - +0.37
    * - src_clk insertion delay, latest (ps)
-     - 60.0
-     - 59.7
-     - +0.30
+     - 61.0
+     - 60.6
+     - +0.40
 
 .. list-table:: Shift mode, SS, 0.63 V, 100 C
    :header-rows: 1
@@ -1087,137 +1089,137 @@ layout of release 1.2 as run 19 built it.
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 281.8
-     - 281.8
-     - -0.08 (src_data[18])
+     - 252.0
+     - 252.2
+     - -0.21 (src_valid)
    * - Hold, src_* inputs to src_clk (ps)
-     - 36.7
-     - 36.5
-     - +0.20 (src_data[16])
+     - 43.9
+     - 43.6
+     - +0.31 (src_data[10])
    * - Setup, rendN_ready to clk (ps)
-     - 73.8
-     - 73.8
-     - -0.05 (rend2_ready)
+     - 41.8
+     - 41.9
+     - -0.05 (rend0_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 264.4
-     - 264.3
-     - +0.10 (rend0_ready)
+     - 256.2
+     - 256.1
+     - +0.10 (rend1_ready)
    * - Setup, rst_n to clk (ps)
-     - 401.3
-     - 401.1
-     - +0.14
+     - 311.3
+     - 311.3
+     - -0.02
    * - Setup, src_rst_n to src_clk (ps)
-     - 109.6
-     - 109.7
-     - -0.07
+     - 101.1
+     - 101.3
+     - -0.19
    * - Setup, src_rst_n to clk (ps)
-     - -129.6
-     - -129.5
+     - -144.3
+     - -144.2
      - -0.05
    * - Setup, scan_en to clk (ps)
-     - 1127.4
-     - 1127.6
-     - -0.22
-   * - Hold, scan_en to clk (ps)
-     - 307.6
-     - 307.5
-     - +0.17
-   * - Setup, scan_en to src_clk (ps)
-     - 780.3
-     - 780.6
-     - -0.26
-   * - Hold, scan_en to src_clk (ps)
-     - -147.3
-     - -147.5
-     - +0.24
-   * - Setup, test_mode to clk (ps)
-     - 424.0
-     - 424.0
+     - 1174.6
+     - 1174.7
      - -0.05
+   * - Hold, scan_en to clk (ps)
+     - 284.6
+     - 284.5
+     - +0.13
+   * - Setup, scan_en to src_clk (ps)
+     - 723.6
+     - 723.8
+     - -0.20
+   * - Hold, scan_en to src_clk (ps)
+     - -224.8
+     - -225.1
+     - +0.31
+   * - Setup, test_mode to clk (ps)
+     - 340.6
+     - 340.6
+     - -0.04
    * - Hold, test_mode to clk (ps)
-     - 242.4
-     - 242.2
-     - +0.12
+     - 232.1
+     - 232.0
+     - +0.10
    * - Setup, test_mode to src_clk (ps)
-     - 278.1
-     - 278.2
-     - -0.09
+     - 205.7
+     - 205.9
+     - -0.20
    * - Hold, test_mode to src_clk (ps)
-     - -80.1
-     - -80.3
-     - +0.18
+     - -23.2
+     - -23.5
+     - +0.29
    * - Setup, scan_in to clk (ps)
-     - -67.6
-     - -67.6
-     - -0.09 (scan_in[5])
+     - -71.6
+     - -71.5
+     - -0.06 (scan_in[22])
    * - Hold, scan_in to clk (ps)
-     - 252.0
-     - 251.8
-     - +0.16 (scan_in[5])
+     - 263.5
+     - 263.3
+     - +0.13 (scan_in[13])
    * - Setup, scan_in to src_clk (ps)
-     - 89.3
-     - 89.4
-     - -0.08
+     - 90.1
+     - 90.2
+     - -0.19
    * - Hold, scan_in to src_clk (ps)
-     - 23.9
-     - 23.7
-     - +0.19
+     - 24.5
+     - 24.2
+     - +0.31
    * - src_clk to src_ready, latest (ps)
-     - 324.5
-     - 323.9
-     - +0.66
+     - 322.9
+     - 322.2
+     - +0.72
    * - src_clk to src_ready, earliest (ps)
-     - 258.3
-     - 258.2
-     - +0.15
+     - 257.2
+     - 256.9
+     - +0.26
    * - clk to rendition outputs, latest (ps)
-     - 621.8
-     - 621.1
-     - +0.81 (rend2_valid)
+     - 648.0
+     - 647.3
+     - +0.80 (rend1_chroma)
    * - clk to rendition outputs, earliest (ps)
-     - 472.5
-     - 472.5
-     - -0.21 (rend0_data[7])
+     - 454.6
+     - 454.5
+     - -0.26 (rend1_valid)
    * - clk to scan_out, latest (ps)
-     - 646.2
-     - 645.4
-     - +0.84 (scan_out[28])
+     - 642.7
+     - 641.9
+     - +0.96 (scan_out[19])
    * - clk to scan_out, earliest (ps)
-     - 486.7
-     - 486.8
-     - -0.31 (scan_out[3])
+     - 477.1
+     - 477.1
+     - -0.31 (scan_out[8])
    * - src_clk to scan_out, latest (ps)
-     - 314.8
-     - 314.5
-     - +0.32
+     - 324.1
+     - 323.4
+     - +0.73
    * - src_clk to scan_out, earliest (ps)
-     - 269.8
-     - 269.7
-     - +0.15
+     - 273.0
+     - 272.9
+     - +0.11
    * - clk pin capacitance (fF)
-     - 1.35
-     - 1.35
+     - 1.34
+     - 1.34
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 2.58
-     - 2.58
+     - 3.03
+     - 3.03
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 202.5
-     - 202.3
+     - 209.1
+     - 208.9
      - +0.19
    * - clk insertion delay, latest (ps)
-     - 360.8
-     - 360.6
+     - 371.1
+     - 370.9
      - +0.20
    * - src_clk insertion delay, earliest (ps)
-     - 102.8
-     - 102.6
-     - +0.22
+     - 106.1
+     - 105.8
+     - +0.35
    * - src_clk insertion delay, latest (ps)
-     - 114.6
-     - 114.3
-     - +0.26
+     - 117.4
+     - 117.0
+     - +0.38
 
 .. list-table:: Shift mode, FF, 0.77 V, 0 C
    :header-rows: 1
@@ -1227,137 +1229,137 @@ layout of release 1.2 as run 19 built it.
      - Layout
      - Largest difference
    * - Setup, src_* inputs to src_clk (ps)
-     - 167.2
-     - 167.4
-     - -0.17 (src_data[9])
+     - 146.2
+     - 146.5
+     - -0.29 (src_data[1])
    * - Hold, src_* inputs to src_clk (ps)
-     - 27.6
-     - 27.3
-     - +0.27 (src_data[18])
+     - 31.0
+     - 30.7
+     - +0.37 (src_valid)
    * - Setup, rendN_ready to clk (ps)
-     - 35.0
-     - 35.0
+     - 21.7
+     - 21.7
      - -0.04 (rend0_ready)
    * - Hold, rendN_ready to clk (ps)
-     - 160.4
-     - 160.3
-     - +0.08 (rend0_ready)
+     - 158.1
+     - 158.0
+     - +0.08 (rend1_ready)
    * - Setup, rst_n to clk (ps)
-     - 219.6
-     - 219.6
-     - -0.02
-   * - Setup, src_rst_n to src_clk (ps)
-     - 67.6
-     - 67.7
-     - -0.16
-   * - Setup, src_rst_n to clk (ps)
-     - -69.7
-     - -69.6
-     - -0.05
-   * - Setup, scan_en to clk (ps)
-     - 530.0
-     - 530.1
-     - -0.09
-   * - Hold, scan_en to clk (ps)
-     - 178.5
-     - 178.4
-     - +0.08
-   * - Setup, scan_en to src_clk (ps)
-     - 393.3
-     - 393.4
-     - -0.18
-   * - Hold, scan_en to src_clk (ps)
-     - -74.3
-     - -74.6
-     - +0.26
-   * - Setup, test_mode to clk (ps)
-     - 232.9
-     - 232.9
+     - 169.1
+     - 169.2
      - -0.04
+   * - Setup, src_rst_n to src_clk (ps)
+     - 64.2
+     - 64.5
+     - -0.29
+   * - Setup, src_rst_n to clk (ps)
+     - -78.6
+     - -78.5
+     - -0.04
+   * - Setup, scan_en to clk (ps)
+     - 522.7
+     - 522.8
+     - -0.05
+   * - Hold, scan_en to clk (ps)
+     - 171.0
+     - 170.9
+     - +0.09
+   * - Setup, scan_en to src_clk (ps)
+     - 354.7
+     - 355.0
+     - -0.29
+   * - Hold, scan_en to src_clk (ps)
+     - -107.5
+     - -107.9
+     - +0.37
+   * - Setup, test_mode to clk (ps)
+     - 182.6
+     - 182.6
+     - -0.05
    * - Hold, test_mode to clk (ps)
-     - 142.0
-     - 141.9
+     - 146.3
+     - 146.3
      - +0.09
    * - Setup, test_mode to src_clk (ps)
-     - 162.9
-     - 163.1
-     - -0.17
+     - 124.2
+     - 124.5
+     - -0.29
    * - Hold, test_mode to src_clk (ps)
-     - -29.5
-     - -29.8
-     - +0.26
-   * - Setup, scan_in to clk (ps)
-     - -42.5
-     - -42.5
-     - -0.06 (scan_in[5])
-   * - Hold, scan_in to clk (ps)
-     - 158.0
-     - 157.9
-     - +0.10 (scan_in[5])
-   * - Setup, scan_in to src_clk (ps)
-     - 54.8
-     - 55.0
-     - -0.17
-   * - Hold, scan_in to src_clk (ps)
-     - 25.0
-     - 24.7
-     - +0.27
-   * - src_clk to src_ready, latest (ps)
-     - 155.4
-     - 155.0
+     - -4.3
+     - -4.7
      - +0.37
+   * - Setup, scan_in to clk (ps)
+     - -48.6
+     - -48.5
+     - -0.05 (scan_in[14])
+   * - Hold, scan_in to clk (ps)
+     - 164.5
+     - 164.4
+     - +0.09 (scan_in[15])
+   * - Setup, scan_in to src_clk (ps)
+     - 54.7
+     - 55.0
+     - -0.29
+   * - Hold, scan_in to src_clk (ps)
+     - 25.5
+     - 25.1
+     - +0.36
+   * - src_clk to src_ready, latest (ps)
+     - 154.9
+     - 154.4
+     - +0.45
    * - src_clk to src_ready, earliest (ps)
-     - 129.7
-     - 129.4
-     - +0.23
+     - 129.3
+     - 128.9
+     - +0.35
    * - clk to rendition outputs, latest (ps)
-     - 318.6
-     - 318.2
-     - +0.37 (rend0_sof)
+     - 332.2
+     - 332.0
+     - +0.36 (rend2_data[1])
    * - clk to rendition outputs, earliest (ps)
-     - 254.2
-     - 254.2
-     - -0.10 (rend0_chroma)
+     - 249.6
+     - 249.5
+     - -0.12 (rend0_data[2])
    * - clk to scan_out, latest (ps)
-     - 337.1
-     - 336.7
+     - 335.2
+     - 334.8
      - +0.43 (scan_out[6])
    * - clk to scan_out, earliest (ps)
-     - 256.9
-     - 257.0
-     - -0.17 (scan_out[6])
+     - 256.4
+     - 256.4
+     - -0.15 (scan_out[19])
    * - src_clk to scan_out, latest (ps)
-     - 151.4
-     - 151.0
-     - +0.38
+     - 155.6
+     - 155.1
+     - +0.49
    * - src_clk to scan_out, earliest (ps)
-     - 130.9
-     - 130.7
-     - +0.23
+     - 134.2
+     - 133.9
+     - +0.26
    * - clk pin capacitance (fF)
-     - 1.57
-     - 1.57
+     - 1.55
+     - 1.55
      - +0.00
    * - src_clk pin capacitance (fF)
-     - 2.79
-     - 2.79
+     - 3.25
+     - 3.25
      - +0.00
    * - clk insertion delay, earliest (ps)
-     - 121.6
-     - 121.5
+     - 128.1
+     - 128.0
      - +0.12
    * - clk insertion delay, latest (ps)
-     - 200.2
-     - 200.1
+     - 209.2
+     - 209.1
      - +0.13
    * - src_clk insertion delay, earliest (ps)
-     - 53.9
-     - 53.6
-     - +0.25
+     - 55.1
+     - 54.8
+     - +0.37
    * - src_clk insertion delay, latest (ps)
-     - 60.0
-     - 59.7
-     - +0.30
+     - 61.0
+     - 60.6
+     - +0.40
 
 Metal-only ECO
 --------------

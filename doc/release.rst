@@ -4,8 +4,8 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 of jimma_scl is a new base layout of the same block at both
-grades, readied for tape-out. ECO 1's clamp to 4 .. 1019 is written into the
+Release 1.4 of jimma_scl is commit e24f021. It is a new base layout of the
+same block at both grades, readied for tape-out. ECO 1's clamp to 4 .. 1019 is written into the
 RTL, which now differs from release 1.2's by exactly release 1.3's patch,
 and 40 clusters of spare cells are placed so that a functional fix after
 tape-out can be made in the metal layers alone (see the specification's
@@ -20,7 +20,10 @@ Its figures come from run 26, ``make signoff THREADS=4
 SIGNOFF_ARGS=--record`` in a fresh clone of commit d136702: SIGNOFF PASS at
 both levels (30 checks each), then the project's own checks passed (Vt mix,
 floorplan and scan targets, the spare check, scan shift through all 30
-chains, the four-state reset check, equivalence of the final netlist).
+chains, the four-state reset check, equivalence of the final netlist). In
+run 27 the same checkout, brought to e24f021, gave SIGNOFF PASS with
+``--release`` at both levels: 31 checks passed at each, release true, and
+the 20 recorded figures equal to run 26's.
 
 What changed
 ~~~~~~~~~~~~

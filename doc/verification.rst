@@ -359,7 +359,14 @@ Sign-off runs side by side the checks of one step, and CI gives them 8 jobs
 threads. Mutants are most of the time, because every mutant repeats the
 bench runs. Release 1.4 retired the ECO levels and their steps (ci-eco1,
 ci-eco1-1ghz and eco1-reset-sim), and coverage and mutants went back to
-ci-function. No CI time of release 1.4 has been taken yet.
+ci-function. In a fresh clone of d136702 with an empty HOME, beside run
+26's sign-off, CI gave "8 passed, 0 failed" in 7 minutes 56 seconds:
+ci-function 256 s, ci-function-1ghz 26 s, place 37 s, equiv-place 18 s,
+early 128 s, check-place 8 s, ci-scan 2 s and reset-sim 1 s. In a fresh
+clone of e24f021, which adds run 26's record, it passed again in 9 minutes
+56 seconds beside the 900 MHz release run: ci-function 343 s,
+ci-function-1ghz 29 s, place 47 s, equiv-place 18 s, early 149 s,
+check-place 7 s, ci-scan 2 s and reset-sim 1 s.
 
 The table below gives the times of earlier releases. Up to commit c8cf4d7
 the first step ran coverage and mutants too. In release 1.3 the first two

@@ -268,3 +268,14 @@ first column.
      - 0
      - 0
      - 9,682
+   * - r27_release_1_4
+     - e24f021
+     - release runs (--release) of release 1.4 at both levels in run 26's
+       checkout: PASS, release true, record unchanged (WNS at 1 GHz;
+       +195.4 at 900 MHz)
+     - +84.4
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 9,682

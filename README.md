@@ -27,13 +27,17 @@ Every figure below comes from run 26
 ([runs/r26_release_1_4.rst](runs/r26_release_1_4.rst)): a fresh clone of
 commit d136702 ran `make signoff THREADS=4 SIGNOFF_ARGS=--record`, which
 built the layout from synthesis to GDS, gave SIGNOFF PASS at both levels and
-then passed the project's own checks. Timing is at SS 0.63 V 100 C with 5%
+then passed the project's own checks. Release 1.4 is commit e24f021, which
+adds that run's record; in run 27
+([runs/r27_release_1_4.rst](runs/r27_release_1_4.rst)) the same checkout,
+brought to e24f021, gave SIGNOFF PASS with `--release` at both levels (31
+checks each, release true, record 20 of 20). Timing is at SS 0.63 V 100 C with 5%
 OCV and the uncertainty, hold also at FF, on extracted parasitics, in both
 modes. TNS is 0 in every mode and corner.
 
 | Target | Required | 900 MHz (`jimma_scl`) | 1 GHz (`jimma_scl_1ghz`) |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, every locked limit | PASS, 30 checks | PASS, 30 checks |
+| Sign-off | SIGNOFF PASS, every locked limit | PASS, 30 checks; --release PASS (run 27) | PASS, 30 checks; --release PASS (run 27) |
 | Setup at SS, func / shift | met; at 1 GHz at least +50 ps | +195.4 ps / +377.7 ps | +84.4 ps / +377.7 ps |
 | Setup at FF, func / shift | met | +376.8 ps / +683.8 ps | +265.8 ps / +683.8 ps |
 | Hold at FF / SS | at least +10 ps at FF | +14.4 ps / +48.0 ps | the same layout |
@@ -59,9 +63,6 @@ Release 1.3's figures beside these are in run 26's record.
 
 ## Open or not checked
 
-- The release runs (`signoff run ... --release`) of release 1.4 are
-  recorded in run 27 once made; until then release 1.4 is signed off by
-  run 26 alone.
 - A metal-only fix at 1 GHz reaches the ready network and the horizontal
   sums only through their LVT clusters; what such a fix costs there is the
   design review's estimate, not a measurement.
@@ -105,8 +106,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with NumPy, and Tcl.
 | `make views`, `make handoff`, `make model-check` | the views that `views/` keeps (abstract, Liberty, pin table, spare table), the whole hand-off set in `build/handoff/`, the models against the flat layout |
 | `make pictures`, `make spare-status` | the layout pictures in `runs/`; the spare cells' dont_touch status in each stage |
 
-`make ci` passed in a fresh clone of d136702 with an empty HOME, "8 passed,
-0 failed", in 7 minutes 56 seconds. `.ci/run` installs from Debian what CI
+`make ci` passed in a fresh clone of e24f021 with an empty HOME, "8 passed,
+0 failed", in 9 minutes 56 seconds (7 minutes 56 seconds on d136702). `.ci/run` installs from Debian what CI
 runs and the machine lacks, and calls `make ci`. `build/` may be a link to a
 cache folder.
 
@@ -114,7 +115,7 @@ cache folder.
 
 | Release | Commit | What it is | Record |
 | --- | --- | --- | --- |
-| 1.4 | the commit that records run 26 (built from d136702) | new base layout: ECO 1 in the RTL, spare cells | run 26 |
+| 1.4 | e24f021 | new base layout: ECO 1 in the RTL, spare cells | runs 26 and 27 |
 | 1.3 | 2c8a4f1 | ECO 1 on release 1.2's database | runs 22 to 25 |
 | 1.2 | 770c154 | the 1 GHz grade | runs 19 to 21 |
 | 1.1 | ea56fed | placement by the plan | runs 15 and 16 |

@@ -366,7 +366,10 @@ early 128 s, check-place 8 s, ci-scan 2 s and reset-sim 1 s. In a fresh
 clone of e24f021, which adds run 26's record, it passed again in 9 minutes
 56 seconds beside the 900 MHz release run: ci-function 343 s,
 ci-function-1ghz 29 s, place 47 s, equiv-place 18 s, early 149 s,
-check-place 7 s, ci-scan 2 s and reset-sim 1 s.
+check-place 7 s, ci-scan 2 s and reset-sim 1 s. Alone on the machine, in
+a fresh clone of bd71cfb (run 27's record), it took 7 minutes 12 seconds:
+ci-function 256 s, ci-function-1ghz 23 s, place 28 s, equiv-place 15 s,
+early 103 s, check-place 6 s, ci-scan 1 s and reset-sim 1 s.
 
 The table below gives the times of earlier releases. Up to commit c8cf4d7
 the first step ran coverage and mutants too. In release 1.3 the first two

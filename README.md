@@ -71,8 +71,9 @@ Release 1.3's figures beside these are in run 26's record.
   on 103 of the die's 512 windows.
 - The SRAM macro has a typical view only: paths through it carry a 10%
   derate, and power and IR drop are estimates.
-- The sign-off RTL check rests some compare points on random cycles; the
-  equivalence checker proves the netlists equal to the RTL.
+- The sign-off RTL check rests 170 of 46,333 compare points on 20,000
+  random cycles (run 26); the equivalence checker proves the netlists equal
+  to the RTL.
 - No bench run reaches the worst case that a rendition FIFO's threshold
   guards, so a threshold one entry too high is not caught.
 - The encoders' random ready in the locked testbench does not follow +seed,
@@ -106,8 +107,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with NumPy, and Tcl.
 | `make views`, `make handoff`, `make model-check` | the views that `views/` keeps (abstract, Liberty, pin table, spare table), the whole hand-off set in `build/handoff/`, the models against the flat layout |
 | `make pictures`, `make spare-status` | the layout pictures in `runs/`; the spare cells' dont_touch status in each stage |
 
-`make ci` passed in a fresh clone of e24f021 with an empty HOME, "8 passed,
-0 failed", in 9 minutes 56 seconds (7 minutes 56 seconds on d136702). `.ci/run` installs from Debian what CI
+`make ci` passed in a fresh clone of bd71cfb with an empty HOME, alone on
+the machine, "8 passed, 0 failed", in 7 minutes 12 seconds (e24f021 and
+d136702 passed beside sign-off runs in 9:56 and 7:56). `.ci/run` installs from Debian what CI
 runs and the machine lacks, and calls `make ci`. `build/` may be a link to a
 cache folder.
 

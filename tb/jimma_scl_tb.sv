@@ -1,7 +1,9 @@
 `timescale 1ns / 1ps
 
 // Self-checking top-level testbench of jimma_scl
-module jimma_scl_tb;
+module jimma_scl_tb #(
+  parameter int H_TAPS = 8
+);
 
   localparam int MAX_BEATS = 1 << 23;
   localparam int MAX_EVENTS = 32;
@@ -60,7 +62,9 @@ module jimma_scl_tb;
   logic [SCAN_CHAINS-1:0] scan_in;
   wire  [SCAN_CHAINS-1:0] scan_out;
 
-  jimma_scl dut (
+  jimma_scl #(
+    .H_TAPS (H_TAPS)
+  ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .src_clk      (src_clk),

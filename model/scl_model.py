@@ -14,6 +14,18 @@ MAX_OUT_WIDTH = (2560, 1920, 1280)
 RENDITIONS = 3
 UNITY_STEP = 0x10000
 
+
+def set_h_taps(taps):
+    """Take the RTL's H_TAPS parameter (4 to 8) in place of 8, for the packet
+    layout and the horizontal filter."""
+    global H_TAPS, BLOCK_WORDS, PACKET_WORDS
+    if not 4 <= taps <= 8:
+        raise ValueError(f"H_TAPS {taps} is outside 4 .. 8")
+    H_TAPS = taps
+    BLOCK_WORDS = 9 + 4 * H_TAPS + 16
+    PACKET_WORDS = 1 + 3 * BLOCK_WORDS
+
+
 # sample flag bits, as packed by pack_sample
 SOF = 1 << 10
 EOL = 1 << 11

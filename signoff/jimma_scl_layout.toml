@@ -1,4 +1,5 @@
-# jimma_scl: what both speed grades share, one layout and its checks
+# jimma_scl: what both speed grades share, one layout and its checks, and the
+# bench at 4 horizontal taps
 
 [files]
 synth = "build/syn/jimma_scl.v"
@@ -8,6 +9,15 @@ gds = "build/pnr/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
+
+# The bench with the horizontal filter at 4 taps, the fewest that the
+# specification allows, on a configuration that is not valid whose rows
+# outlast their input (tests/cases/make_cases.py, case_cut_rows).
+[[extra_bench]]
+top = "jimma_scl_tb_taps4"
+files = ["tb/fakeram_256x128.sv", "tb/scl_rendition_check.sv", "tb/jimma_scl_tb.sv",
+         "tests/taps4/jimma_scl_tb_taps4.sv"]
+plusargs = ["+test=cut_rows"]
 
 # scan is stitched after placement
 [[inserted]]

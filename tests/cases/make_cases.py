@@ -654,9 +654,42 @@ def case_edges():
     return case
 
 
+def case_cut_rows():
+    """Rows that outlast their input, for the bench at H_TAPS = 4.
+
+    Two packets that are not valid, each with every rendition disabled so that
+    nothing is expected of them: at src_width 8, stage 1 makes rows of 2560
+    from 8 samples; at src_width 64, stage 3 makes rows of 416 from 64. The
+    horizontal filter ends each such row at the next row's first sample, so
+    rows reach the vertical filter a few cycles apart. Each is followed by a
+    valid packet and frame, which come out exactly. The packet layout is that
+    of H_TAPS = 4: run it with jimma_scl_tb's H_TAPS at 4.
+    """
+    model.set_h_taps(4)
+    try:
+        rng = np.random.default_rng(131)
+        case = Case("cut_rows")
+        case.feed([Beat(0)])
+        for src_width, widths in ((8, (2560, 4, 4)), (64, (64, 64, 416))):
+            rends = [rendition(0, width, 4, 0x10000, 0x10000) for width in widths]
+            words = model.packet_words(src_width, rends)
+            check = model.ScalerModel()
+            check.run(model.packet_beats(words))
+            assert check.config.complete and not model.config_is_valid(check.config)
+            case.packet(words)
+            case.frame(picture(rng, src_width, 4))
+            width = 64
+            packet_for(case, width, cascade(width, [(48, 12, 0x14000), (32, 8, 0x18000),
+                                                    (16, 4, 0x20000)]))
+            case.frame(picture(rng, width, 16))
+        return case
+    finally:
+        model.set_h_taps(8)
+
+
 CASES = [case_workload, case_fullwidth, case_stalls, case_config, case_disable,
          case_core_reset, case_src_reset, case_malformed, case_packets, case_fill,
-         case_edges]
+         case_edges, case_cut_rows]
 
 # too large for the repository, written only with --long DIR
 LONG_CASES = [case_frame2160]

@@ -51,6 +51,29 @@ $(SIM_DIR)/%/pass: tb/bench.f $(LEVEL_JSON) $(RTL) $(wildcard tb/*.sv tb/*.v)
 	done < $(@D)/runs.txt
 	touch $@
 
+# the bench with the horizontal filter at 4 taps, at 900 MHz, every time it is
+# asked for: sign-off runs that bench only under coverage and mutants
+TAPS4_TOP := jimma_scl_tb_taps4
+TAPS4_RUNS := +test=cut_rows
+
+.PHONY: $(SIM_DIR)/taps4/pass
+$(SIM_DIR)/taps4/pass:
+	mkdir -p $(@D)
+	rm -f $@
+	for plusargs in $(TAPS4_RUNS); do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',_'); \
+	    $(POPPY) sim -f tb/bench.f tests/taps4/$(TAPS4_TOP).sv --top $(TAPS4_TOP) $$plusargs \
+	        +period_ns=$(PERIOD_NS_$(DESIGN)) < /dev/null > $(@D)/$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(@D)/$$name.log)" = "BENCH PASS" ]; then \
+	        echo "pass taps4 $$plusargs"; \
+	    else \
+	        grep -h "ERROR\|BENCH FAIL" $(@D)/$$name.log | sort | uniq -c | head -n 5; \
+	        echo "FAIL taps4 $$plusargs (exit $$status, $(@D)/$$name.log)"; exit 1; \
+	    fi; \
+	done
+	touch $@
+
 # one 3840 x 2160 frame in Verilator, outside CI: make long-sim
 # The case is too large for the repository, so it is made in the build folder.
 VERILATOR ?= verilator

@@ -34,7 +34,7 @@ export SYNTH_NETLIST := $(NETLIST)
 export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth units sim scan-sim reset-sim long-sim equiv equiv-place equiv-final
+.PHONY: all synth units sim taps4-sim scan-sim reset-sim long-sim equiv equiv-place equiv-final equiv-release FORCE
 .PHONY: floorplan place cts route eco final early signoff clean ci ci-function ci-function-1ghz ci-scan check-place check-final pictures
 all: final
 
@@ -54,8 +54,9 @@ UNIT_ingress := scl_ingress
 UNIT_rate := scl_rate
 units: $(foreach unit,$(UNITS),$(SYN_DIR)/units/$(unit).v)
 
-# simulation of every bench run
-sim: $(LEVELS:%=$(SIM_DIR)/%/pass)
+# simulation of every bench run, and of the bench at 4 horizontal taps
+sim: $(LEVELS:%=$(SIM_DIR)/%/pass) taps4-sim
+taps4-sim: $(SIM_DIR)/taps4/pass
 scan-sim: $(SIM_DIR)/scan/pass
 reset-sim: $(SIM_DIR)/reset/pass
 long-sim: $(LEVELS:%=$(LONG_DIR)/%/pass)
@@ -67,8 +68,14 @@ EQ_NETLIST_final := $(PNR_DIR)/final.v
 $(EQ_DIR)/synth/pass: $(NETLIST)
 $(EQ_DIR)/place/pass: $(PNR_DIR)/place.odb
 $(EQ_DIR)/final/pass: $(PNR_DIR)/final.odb
+# the RTL against a final netlist built from other sources, such as a
+# release's: make equiv-release RELEASE_NETLIST=FILE
+EQ_NETLIST_release = $(RELEASE_NETLIST)
+$(EQ_DIR)/release/pass: FORCE
+FORCE:
 equiv: $(EQ_DIR)/synth/pass
 equiv-place: $(EQ_DIR)/place/pass
+equiv-release: $(EQ_DIR)/release/pass
 equiv-final: $(EQ_DIR)/final/pass
 
 # layout stages, flow/STAGE.tcl each
@@ -148,12 +155,13 @@ early: $(PNR_DIR)/place.odb
 	test $$failed -eq 0
 
 # Continuous integration: function and bench with coverage and mutants at
-# 900 MHz, design and bench at 1 GHz, the flow through placement, equivalence
+# 900 MHz, design and bench at 1 GHz, the bench at 4 horizontal taps, the
+# flow through placement, equivalence
 # of the placed netlist, the early sign-off check at both grades, and the
 # floorplan, threshold-voltage, scan and reset checks.
 # Every step runs and prints its time, and the last line counts the steps that
 # passed and failed.
-CI_STEPS := ci-function ci-function-1ghz place equiv-place early check-place ci-scan reset-sim
+CI_STEPS := ci-function ci-function-1ghz taps4-sim place equiv-place early check-place ci-scan reset-sim
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -187,6 +195,7 @@ signoff: $(NETLIST) $(PNR_DIR)/final.odb
 	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
 	test -z "$$failed" || { echo "sign-off failed at:$$failed"; exit 1; }
+	$(MAKE) taps4-sim
 	$(MAKE) check-final
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) reset-sim

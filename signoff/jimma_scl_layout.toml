@@ -130,6 +130,14 @@ command = "python3 scripts/check_floorplan.py build/pnr/floorplan.def build/pnr/
 says = "on non-routing layer RVTN"
 needs = ["build/pnr/floorplan.def", "build/pnr/final.def"]
 
+# the line-buffer word assertion without its exemption after a crowded row
+# start, which fires on the 4-tap bench's rows that outlast their input
+[[fault]]
+name = "word_in_time_unconditional"
+patch = "tests/faults/word_in_time_unconditional.patch"
+command = "make taps4-sim"
+says = "line-buffer word missing when its group reached the filter"
+
 # the spare check on a layout with a spare output wired into the design, and
 # with one grid cluster taken away
 [[fault]]

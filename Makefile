@@ -34,7 +34,7 @@ export SYNTH_NETLIST := $(NETLIST)
 export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth units sim taps4-sim scan-sim reset-sim long-sim equiv equiv-place equiv-final equiv-release FORCE
+.PHONY: all synth units sim taps4-sim check-bench scan-sim reset-sim long-sim equiv equiv-place equiv-final equiv-release FORCE
 .PHONY: floorplan place cts route eco final early signoff clean ci ci-function ci-function-1ghz ci-scan check-place check-final pictures
 all: final
 
@@ -155,13 +155,13 @@ early: $(PNR_DIR)/place.odb
 	test $$failed -eq 0
 
 # Continuous integration: function and bench with coverage and mutants at
-# 900 MHz, design and bench at 1 GHz, the bench at 4 horizontal taps, the
-# flow through placement, equivalence
+# 900 MHz, design and bench at 1 GHz, the bench's parameters, the bench at 4
+# horizontal taps, the flow through placement, equivalence
 # of the placed netlist, the early sign-off check at both grades, and the
 # floorplan, threshold-voltage, scan and reset checks.
 # Every step runs and prints its time, and the last line counts the steps that
 # passed and failed.
-CI_STEPS := ci-function ci-function-1ghz taps4-sim place equiv-place early check-place ci-scan reset-sim
+CI_STEPS := ci-function ci-function-1ghz check-bench taps4-sim place equiv-place early check-place ci-scan reset-sim
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -176,6 +176,11 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The design's parameters under the bench, for each grade: the bench passes its
+# own H_TAPS, whose default must equal the RTL's (signoff/pending).
+check-bench:
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_bench_parameters.py $(LEVEL_JSON_$(level)) &&) true
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
@@ -195,6 +200,7 @@ signoff: $(NETLIST) $(PNR_DIR)/final.odb
 	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
 	test -z "$$failed" || { echo "sign-off failed at:$$failed"; exit 1; }
+	$(MAKE) check-bench
 	$(MAKE) taps4-sim
 	$(MAKE) check-final
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/final.v

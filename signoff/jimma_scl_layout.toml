@@ -138,6 +138,14 @@ patch = "tests/faults/word_in_time_unconditional.patch"
 command = "make taps4-sim"
 says = "line-buffer word missing when its group reached the filter"
 
+# the own check that stands in for the design check's bench/parameters item
+# (signoff/pending), on a bench whose H_TAPS default differs from the RTL's
+[[fault]]
+name = "bench_parameter_default_differs"
+build = "sed -i 's/parameter int H_TAPS = 8/parameter int H_TAPS = 4/' tb/jimma_scl_tb.sv"
+command = "make check-bench"
+says = "H_TAPS: the bench's default 4 differs from the design's 8"
+
 # the spare check on a layout with a spare output wired into the design, and
 # with one grid cluster taken away
 [[fault]]

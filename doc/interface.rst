@@ -128,7 +128,8 @@ on that order.
      - the beat is a configuration word; the other flags are ignored
 
 The source is never asked to keep a beat waiting for more than the ready
-network and the frame barrier need. src_valid may fall and rise at any time.
+network, the frame barrier and the sixteen idle cycles after each line need.
+src_valid may fall and rise at any time.
 
 Configuration packet
 --------------------
@@ -210,15 +211,16 @@ the model applies the same ones.
 The input width of stage 1 is src_width, and the input width of stages 2 and
 3 is the previous stage's out_width.
 
-A configuration is called valid when src_width is at least 8, every
-out_width and out_height is at least 4 and 2, and in each stage the last
-output position of a row lies inside the input row, for luma and for chroma:
-h_phase + (n_out - 1) x h_step < n_in x 65536, where n_out and n_in count
-samples on luma rows and Cb/Cr pairs on chroma rows. The outputs below are
-specified for valid configurations. With any other configuration the sample
-values, row lengths and flags at the ports are not specified, but the frame
-barrier still falls after every frame, no line buffer is addressed outside its
-range, and the block goes on working once a valid packet arrives.
+A configuration is called valid when src_width is at least 8, every out_width
+and out_height is at least 4 and 2, and in each stage the last output position
+of a row lies inside the input row, for luma and for chroma: h_phase +
+(n_out - 1) x h_step < n_in x 65536, where n_out and n_in count samples on
+luma rows and Cb/Cr pairs on chroma rows. The outputs below are specified for
+valid configurations. With any other configuration the sample values (which
+still lie within 4 .. 1019), row lengths and flags at the ports are not
+specified, but the frame barrier still falls after every frame, no line buffer
+is addressed outside its range, and the block goes on working once a valid
+packet arrives.
 
 Packet commit rule
 ~~~~~~~~~~~~~~~~~~
@@ -403,12 +405,13 @@ raises ready.
 
 Every rendition port always drains what its FIFO holds, whatever its enable.
 
-With all renditions enabled and every encoder always ready, the block reads
-at least 810 M source samples per second over a frame. That is 0.9 samples
-per clk cycle at 900 MHz and 0.81 at 1 GHz. The source port (450 MHz, two
-samples a beat) caps intake at 0.9 samples per clk cycle at 1 GHz, and the
-frame barrier brings a 2160p frame to about 0.899, so the bound is stated in
-samples per second and not per cycle.
+With all renditions enabled and every encoder always ready, the block reads at
+least 810 M source samples per second over a 3840 x 2160 frame scaled to
+2560 x 1440, 1920 x 1080 and 1280 x 720. That is 0.9 samples per clk cycle at
+900 MHz and 0.81 at 1 GHz. The source port (450 MHz, two samples a beat) caps
+intake at 0.9 samples per clk cycle at 1 GHz, and the frame barrier brings a
+2160p frame to about 0.899, so the bound is stated in samples per second and
+not per cycle.
 
 Resets
 ------
@@ -428,12 +431,14 @@ count. A packet that it cuts leaves every rendition disabled. A frame in
 progress at the ingress is ended as if eof had come after the last beat that
 was read, so each enabled rendition still receives a whole frame with its eof,
 with the missing rows replaced as described above. The configuration is kept.
-The beats in the FIFO and those taken by the port from the fall of src_rst_n
-until src_ready falls are lost, at most 24 beats in all. After a pulse shorter than about three
-src_clk periods this can include a beat offered just after the pulse has
-ended, because src_ready is a plain register and falls only once the reset
-has come through its synchronizer. A source that must not lose its first beat
-after a reset waits until it has seen src_ready fall and rise again.
+The core can still read beats for a few cycles after src_rst_n falls, until
+the reset has crossed to it. The beats it has not read by then and those taken
+by the port until src_ready falls are lost, at most 24 in all. After a pulse
+shorter than about three src_clk periods this can include a beat offered just
+after the pulse has ended, because src_ready is a plain register and falls
+only once the reset has come through its synchronizer. A source that must not
+lose its first beat after a reset waits until it has seen src_ready fall and
+rise again.
 
 .. list-table::
    :header-rows: 1

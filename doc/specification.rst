@@ -135,7 +135,15 @@ priority, the next group's word is read ahead into a two-entry buffer, and a
 write that meets a read waits at most two cycles in a write register. Luma and
 chroma groups have their own address ranges. A bank mux selects the read bus
 of the addressed macro and is registered before the filter. The macros' chip
-enable is held low in test_mode.
+enable is held low in test_mode. Each row's first sample reopens the buffer,
+so a row is served once the row before has met its words, which the sixteen
+idle cycles between rows give. Under a configuration that is not valid, a
+row whose outputs outlast its input is ended at the next row's first sample,
+which can follow its eol by 5 cycles (at 4 or 5 taps), inside the filter's
+6-cycle pipeline. Such a crowded start takes the words of the row before and
+delays its own first words, which then feed only output that is not
+specified. The assertion word_in_time holds every word in time except in the
+12 cycles after a crowded start.
 
 .. list-table:: Line-buffer words (2 x W_out / 4)
    :header-rows: 1

@@ -3,7 +3,8 @@ Verification
 
 jimma_scl is verified at its ports by one self-checking testbench
 (``tb/jimma_scl_tb.sv``) against a reference model written from the interface
-specification (``model/scl_model.py``), at each of its two speed grades.
+specification (``model/scl_model.py``), at each of its two speed grades, and
+in one run with the horizontal filter at 4 taps.
 The model turns a sequence of source beats and resets into the exact sample
 stream of each rendition. A generator
 runs the model and writes, for each bench run, the source beats, a plan of
@@ -322,10 +323,33 @@ cycles against 796,066 at 900 MHz, and test=fullwidth 186,964 against
 171,185, both about 9% more, while the other runs grow by 4% or less. The
 1 GHz set therefore has the least room in the check's 40 s.
 
+The bench at 4 horizontal taps
+------------------------------
+
+``tests/taps4/jimma_scl_tb_taps4.sv`` runs the locked bench with H_TAPS at 4,
+the fewest taps that the specification allows, on one case, test=cut_rows.
+Its packets have the 4-tap layout (L = 124), which the model takes with
+``set_h_taps(4)``. Two packets that are not valid, each with every rendition
+disabled, make rows that outlast their input: at src_width 8, stage 1 makes
+rows of 2560 samples from 8, and at src_width 64, stage 3 makes rows of 416
+from 64. The horizontal filter ends each such row at the next row's first
+sample, which reaches the vertical filter 5 cycles after the eol. Nothing is
+expected of those frames, so the run checks that no sample leaves, that no
+assertion of the RTL fires, and that the valid packet and frame after each
+come out exactly. With word_in_time as release 1.4 had it (claiming the word
+after a crowded row start too, see the specification's Stage pipeline), the
+run fails with six word_in_time errors, in stages 1 and 3.
+
+Sign-off runs this bench as an extra bench, under coverage and mutants only,
+so its pass or fail comes from ``make taps4-sim``, which runs it in the
+simulator, in ``make sim``, in CI and in ``make signoff``. The fault
+word_in_time_unconditional (below) puts release 1.4's assertion back and
+fails it.
+
 Continuous integration
 ----------------------
 
-``make ci``, which ``.ci/run`` calls, runs eight steps and ends with a count
+``make ci``, which ``.ci/run`` calls, runs ten steps and ends with a count
 of those that passed and failed:
 
 .. list-table::
@@ -338,6 +362,12 @@ of those that passed and failed:
      - lock, design, bench, coverage and mutants at ``jimma_scl`` (900 MHz)
    * - ci-function-1ghz
      - lock, design and bench at ``jimma_scl_1ghz``
+   * - check-bench
+     - the design's parameters under the bench at both grades
+       (``scripts/check_bench_parameters.py``), which stands in for the design
+       check's item bench/parameters (``signoff/pending``)
+   * - taps4-sim
+     - the bench at 4 horizontal taps, test=cut_rows, in the simulator
    * - place
      - synthesis and the flow through placement, with the spare cells
        inserted
@@ -911,8 +941,14 @@ What is not checked
 - The four-cycle bound between a port stall and the last FIFO read is not
   visible at the ports. The RTL asserts it, and the bench checks only its
   effect on the source port (16 beats).
-- Output under an invalid configuration is not specified, and no run uses
-  one, so the barrier and recovery after such a packet are unchecked.
+- Output under a configuration that is not valid is not specified.
+  test=cut_rows at 4 taps runs two such packets with every rendition
+  disabled and checks the barrier, the assertions and the valid frame after
+  each; no run enables a rendition under such a packet, so the range of its
+  samples is not checked at the ports.
+- Only 8 taps (every run) and 4 taps (test=cut_rows) are simulated. In a
+  probe at 5 and 7 taps, the valid frame after a packet that is not valid
+  differed from the model at its first sample; this was not looked into.
 - The block does not depend on the source holding valid until a transfer,
   and the bench source always holds it.
 - src_ready after a core reset is not checked beyond the normal flow, since
@@ -930,13 +966,14 @@ What is not checked
 Project faults
 --------------
 
-Ten faults of the design's own are planted by the sign-off faults check at
-each level, each in a copy of the project, and each must fail a check or a
+Fourteen faults of the design's own are planted by the sign-off faults check
+at each level, each in a copy of the project, and each must fail a check or a
 test that passes on the clean copy. The patches and scripts are in
 ``tests/faults/``. The four bench faults stand at the end of each level's
 configuration (``signoff/jimma_scl.toml`` and
 ``signoff/jimma_scl_1ghz.toml``), each naming that level's run, and the
-other six in ``signoff/jimma_scl_layout.toml``, which both include.
+other ten in ``signoff/jimma_scl_layout.toml``, which both include. The
+spare faults are described after the table.
 
 .. list-table::
    :header-rows: 1
@@ -1001,6 +1038,17 @@ other six in ``signoff/jimma_scl_layout.toml``, which both include.
    * - abstract_shape_on_implant
      - A copy of the committed abstract with one obstruction on RVTN.
      - ``scripts/check_floorplan.py``: "on non-routing layer RVTN".
+   * - word_in_time_unconditional
+     - The vertical filter's assertion word_in_time as release 1.4 had it,
+       without its exemption after a crowded row start
+       (``rtl/scl_vfilter.sv``).
+     - ``make taps4-sim``, test=cut_rows at 4 taps: "line-buffer word missing
+       when its group reached the filter", in stages 1 and 3.
+   * - bench_parameter_default_differs
+     - The bench's H_TAPS default set to 4 in the copy's
+       ``tb/jimma_scl_tb.sv``.
+     - ``make check-bench``: "H_TAPS: the bench's default 4 differs from the
+       design's 8".
 
 The crossing search reads only the netlist, so the reset fault needs no
 layout. Its build synthesizes the faulty RTL (about 20 s) and writes the

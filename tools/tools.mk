@@ -74,6 +74,24 @@ $(SIM_DIR)/taps4/pass:
 	done
 	touch $@
 
+# a sweep of random configurations that are not valid at H_TAPS 4 to 8, with
+# renditions disabled and enabled, outside CI: make sweep-sim
+# SWEEP_SEEDS seeds of each kind at each H_TAPS; every run must pass
+# tools/sweep_run.sh.
+SWEEP_DIR := $(BUILD)/sweep
+SWEEP_SEEDS ?= 13
+
+.PHONY: sweep-sim
+sweep-sim:
+	rm -rf $(SWEEP_DIR)
+	mkdir -p $(SWEEP_DIR)
+	$(PYTHON) tests/taps4/sweep_cases.py $(SWEEP_DIR) 0 $$(($(SWEEP_SEEDS) - 1)) > $(SWEEP_DIR)/cases.log
+	$(PYTHON) tests/taps4/sweep_cases.py $(SWEEP_DIR) 0 $$(($(SWEEP_SEEDS) - 1)) --enabled >> $(SWEEP_DIR)/cases.log
+	xargs -P $(THREADS) -L 1 tools/sweep_run.sh $(SWEEP_DIR) < $(SWEEP_DIR)/runs.txt | sort -k 2 > $(SWEEP_DIR)/summary.txt
+	cat $(SWEEP_DIR)/summary.txt
+	echo "$$(grep -c '^ok ' $(SWEEP_DIR)/summary.txt) of $$(wc -l < $(SWEEP_DIR)/runs.txt) runs passed"
+	test "$$(grep -c '^ok ' $(SWEEP_DIR)/summary.txt)" -eq "$$(wc -l < $(SWEEP_DIR)/runs.txt)"
+
 # one 3840 x 2160 frame in Verilator, outside CI: make long-sim
 # The case is too large for the repository, so it is made in the build folder.
 VERILATOR ?= verilator

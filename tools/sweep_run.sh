@@ -1,0 +1,29 @@
+#!/bin/bash
+# One run of the sweep of configurations that are not valid, in the simulator:
+#   tools/sweep_run.sh DIR NAME TAPS KIND
+# It passes when no assertion of the RTL fires, the run reaches its end with a
+# BENCH line and no watchdog, and, where the expectation means something
+# (renditions disabled at 4, 6 and 8 taps), the run ends in BENCH PASS. The
+# model is not bit-true to the RTL at 5 and 7 taps, so there the valid frame
+# at the end is not judged.
+dir=$1; name=$2; taps=$3; kind=$4
+top=sweep_tb_$taps
+wrapper=$dir/$top.sv
+if [ ! -f "$wrapper" ]; then
+    printf '`timescale 1ns / 1ps\nmodule %s;\n  jimma_scl_tb #(.H_TAPS(%d)) tb ();\nendmodule\n' "$top" "$taps" > "$wrapper.$$"
+    mv "$wrapper.$$" "$wrapper"
+fi
+log=$dir/$name.log
+poppy sim -f tb/bench.f "$wrapper" --top "$top" +test="$name" +cases="$dir" +period_ns=1.111 \
+    < /dev/null > "$log" 2>&1
+status=$?
+rtl=$(grep -c "Scope: $top\.tb\.dut\." "$log")
+bench=$(grep -h "^BENCH " "$log" | tail -n 1 | cut -c1-60)
+verdict=ok
+[ "$rtl" -eq 0 ] || verdict=FAIL
+[ -n "$bench" ] || verdict=FAIL
+grep -q "watchdog" "$log" && verdict=FAIL
+if [ "$kind" = disabled ] && [ $((taps % 2)) -eq 0 ] && [ "$bench" != "BENCH PASS" ]; then
+    verdict=FAIL
+fi
+echo "$verdict $name taps $taps $kind: exit $status, $rtl RTL assertion errors, ${bench:-no BENCH line}"

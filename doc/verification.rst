@@ -346,6 +346,17 @@ simulator, in ``make sim``, in CI and in ``make signoff``. The fault
 word_in_time_unconditional (below) puts release 1.4's assertion back and
 fails it.
 
+``make sweep-sim``, outside CI, runs the locked bench at every H_TAPS from 4
+to 8 on random configurations that are not valid
+(``tests/taps4/sweep_cases.py``): 13 seeds at each length with every
+rendition disabled under them, and 13 with renditions enabled at random,
+130 runs in about a minute on 4 threads. A run passes when no assertion of
+the RTL fires, it ends without the watchdog, and, with renditions disabled
+at 4, 6 or 8 taps, the valid frame at its end comes out exactly
+(``tools/sweep_run.sh``). All 130 pass. With release 1.4's word_in_time,
+10 of the 12 runs at 4 and 5 taps of a 3-seed sweep fail on it, and none at
+6 to 8 taps.
+
 Continuous integration
 ----------------------
 

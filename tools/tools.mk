@@ -189,6 +189,54 @@ $(SIM_DIR)/scan/pass: $(SIM_DIR)/scan/cells_lvt.v tests/scan/scan_shift.f tests/
 	fi
 	touch $@
 
+# The bench on the synthesized and the final netlist in Verilator, zero delay,
+# from a random start: every run of each level's set on the final netlist and
+# the 900 MHz set on the synthesized one. It stands in for sign-off's gate
+# simulation, which can't build the locked bench on a netlist
+# (signoff/pending). The netlist goes under a shim with the RTL's parameters
+# (scripts/netlist_shim.py); the LVT cells take a renamed copy of the kit's
+# RVT models.
+GATE_DIR := $(SIM_DIR)/gates
+GATE_NETLIST_synth := $(NETLIST)
+GATE_NETLIST_final := $(PNR_DIR)/final.v
+GATE_LEVELS_synth := $(DESIGN)
+GATE_LEVELS_final := $(LEVELS)
+GATE_JOBS ?= $(THREADS)
+GATE_FLAGS := --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+    -Wno-ZERODLY -Wno-MULTIDRIVEN --x-initial unique --x-assign unique
+
+$(GATE_DIR)/cells_lvt.v: $(CELL_MODELS)
+	mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+$(GATE_DIR)/%/bench: $(GATE_DIR)/cells_lvt.v scripts/netlist_shim.py tb/bench.f $(wildcard tb/*.sv)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	test -f $(GATE_NETLIST_$*) || (echo "FAIL: no netlist $(GATE_NETLIST_$*)"; exit 1)
+	$(PYTHON) scripts/netlist_shim.py $(GATE_NETLIST_$*) $(@D)/shim.v
+	$(VERILATOR) $(GATE_FLAGS) -j $(GATE_JOBS) --top-module $(BENCH_TOP) --Mdir $(@D)/obj -o ../bench \
+	    $(CELL_MODELS) $(GATE_DIR)/cells_lvt.v tb/fakeram_256x128.sv tb/scl_rendition_check.sv \
+	    tb/jimma_scl_tb.sv $(@D)/shim.v > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
+
+$(GATE_DIR)/synth/bench: $(NETLIST)
+$(GATE_DIR)/final/bench: $(PNR_DIR)/final.odb
+
+$(GATE_DIR)/%/pass: $(GATE_DIR)/%/bench
+	rm -f $@ $(@D)/runs.txt
+	$(foreach level,$(GATE_LEVELS_$*),$(PYTHON) -c 'import json, sys; \
+	    [print(sys.argv[2], run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+	    $(LEVEL_JSON_$(level)) $(level) >> $(@D)/runs.txt;)
+	test -s $(@D)/runs.txt
+	n=0; while read -r level plusargs; do \
+	    n=$$((n + 1)); \
+	    case $$level in $(DESIGN)) period=$(PERIOD_NS_$(DESIGN));; *) period=$(PERIOD_NS_$(DESIGN)_1ghz);; esac; \
+	    echo "$$level $$n $$period $$plusargs"; \
+	done < $(@D)/runs.txt > $(@D)/jobs.txt
+	xargs -P $(GATE_JOBS) -L 1 tools/gate_run.sh $(@D) < $(@D)/jobs.txt | sort > $(@D)/summary.txt
+	cat $(@D)/summary.txt
+	test "$$(grep -c '^pass ' $(@D)/summary.txt)" -eq "$$(wc -l < $(@D)/jobs.txt)"
+	touch $@
+
 # four-state reset simulation of the RTL, with both resets and with each alone
 # A lone reset leaves the other domain at its unknown start, so the design's
 # own assertions are off in those two runs.

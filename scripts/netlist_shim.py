@@ -9,7 +9,10 @@ the simulation at its start if a parameter differs from the value that the
 netlist was built with (the RTL's defaults), so a netlist is never simulated
 as another H_TAPS.
 
-    python3 scripts/netlist_shim.py NETLIST OUT.v [RTL_TOP]
+    python3 scripts/netlist_shim.py NETLIST OUT.v [RTL_TOP] [--saif]
+
+With --saif the shim also dumps the netlist's activity as SAIF, into the file
+that +saif=FILE names, for a power estimate (Verilator's --trace-saif).
 
 Anything that can't be read is a failure.
 """
@@ -31,10 +34,12 @@ def rtl_parameters(path, top):
 
 
 def main():
-    if len(sys.argv) < 3:
+    arguments = [a for a in sys.argv[1:] if a != "--saif"]
+    saif = "--saif" in sys.argv[1:]
+    if len(arguments) < 2:
         raise SystemExit(__doc__)
-    netlist, out = sys.argv[1], sys.argv[2]
-    rtl_top = sys.argv[3] if len(sys.argv) > 3 else "rtl/jimma_scl.sv"
+    netlist, out = arguments[0], arguments[1]
+    rtl_top = arguments[2] if len(arguments) > 2 else "rtl/jimma_scl.sv"
     top = "jimma_scl"
     text = open(netlist).read()
     headers = re.findall(r"^\s*module\s+(\w+)", text, re.M)
@@ -67,6 +72,14 @@ def main():
                      f"bench gives %0d\", {name});")
     lines.append("  end")
     lines.append("")
+    if saif:
+        lines.append("  string saif_file;")
+        lines.append("  initial begin")
+        lines.append('    if (!$value$plusargs("saif=%s", saif_file)) $fatal(1, "give +saif=FILE");')
+        lines.append("    $dumpfile(saif_file);")
+        lines.append("    $dumpvars(0, u_netlist);")
+        lines.append("  end")
+        lines.append("")
     lines.append(f"  {top}_netlist u_netlist (")
     lines.append(",\n".join(f"    .{name} ({name})" for _, _, name in ports))
     lines.append("  );")

@@ -237,6 +237,55 @@ $(GATE_DIR)/%/pass: $(GATE_DIR)/%/bench
 	test "$$(grep -c '^pass ' $(@D)/summary.txt)" -eq "$$(wc -l < $(@D)/jobs.txt)"
 	touch $@
 
+# Power and static IR drop of the final layout at TT on each level's workload,
+# from the activity of the workload run on the final netlist (SAIF), with the
+# limits' power for each SRAM macro (scripts/power_estimate.tcl): the
+# project's estimate, which stands in for sign-off's power and IR checks
+# (signoff/pending). Each figure is held to the level's power_mw goal and to
+# the limits' ir_drop_pct.
+POWER_DIR := $(SIM_DIR)/power
+POWER_RUN_$(DESIGN) := +test=workload
+POWER_RUN_$(DESIGN)_1ghz := +test=workload +src_period_ns=$(SOURCE_PERIOD_NS)
+POWER_SDC_$(DESIGN) := $(SDC_FUNC_900)
+POWER_SDC_$(DESIGN)_1ghz := $(SDC_FUNC)
+POWER_SCOPE := jimma_scl_tb/dut/u_netlist
+
+$(POWER_DIR)/bench: $(GATE_DIR)/cells_lvt.v scripts/netlist_shim.py tb/bench.f $(wildcard tb/*.sv) $(PNR_DIR)/final.odb
+	rm -rf $(@D)/obj $(@D)/shim.v
+	mkdir -p $(@D)
+	$(PYTHON) scripts/netlist_shim.py $(PNR_DIR)/final.v $(@D)/shim.v --saif
+	$(VERILATOR) $(GATE_FLAGS) --trace-saif --trace-underscore -j $(GATE_JOBS) --top-module $(BENCH_TOP) \
+	    --Mdir $(@D)/obj -o ../bench $(CELL_MODELS) $(GATE_DIR)/cells_lvt.v tb/fakeram_256x128.sv \
+	    tb/scl_rendition_check.sv tb/jimma_scl_tb.sv $(@D)/shim.v > $(@D)/build.log 2>&1 \
+	    || (tail -n 20 $(@D)/build.log; exit 1)
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/bench
+	rm -f $@
+	$(POWER_DIR)/bench $(POWER_RUN_$*) +period_ns=$(PERIOD_NS_$*) +saif=$@.part +verilator+quiet \
+	    < /dev/null > $(POWER_DIR)/$*.run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(POWER_DIR)/$*.run.log)" != "BENCH PASS" ]; then \
+	    echo "FAIL: workload on the final netlist at $* (exit $$status, $(POWER_DIR)/$*.run.log)"; exit 1; \
+	fi
+	mv $@.part $@
+
+$(POWER_DIR)/%.txt: $(POWER_DIR)/%.saif scripts/power_estimate.tcl
+	macro_mw=$$($(PYTHON) -c 'import sys, tomllib; \
+	    print(tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]["fakeram_256x128"])' \
+	    signoff/$*.limits.toml) || exit 1; \
+	RESULTS_DIR=$(PNR_DIR) POWER_SAIF=$< POWER_SCOPE=$(POWER_SCOPE) POWER_SDC=$(POWER_SDC_$*) \
+	    POWER_OUTPUT=$(POWER_DIR)/$* POWER_MACRO_MW=$$macro_mw \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(POWER_DIR)/$*.log scripts/power_estimate.tcl \
+	    > /dev/null 2>&1 || (tail -n 20 $(POWER_DIR)/$*.log; exit 1)
+	grep -h "^report total\|^power_mw\|^ir_drop_percent" $(POWER_DIR)/$*.log > $@.part
+	test "$$(grep -c '^power_mw\|^ir_drop_percent' $@.part)" -eq 2 || (cat $@.part; exit 1)
+	mv $@.part $@
+
+$(POWER_DIR)/pass: $(LEVELS:%=$(POWER_DIR)/%.txt)
+	rm -f $@
+	$(PYTHON) scripts/power_goals.py $(foreach level,$(LEVELS),$(level) $(POWER_DIR)/$(level).txt)
+	touch $@
+
 # four-state reset simulation of the RTL, with both resets and with each alone
 # A lone reset leaves the other domain at its unknown start, so the design's
 # own assertions are off in those two runs.

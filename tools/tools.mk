@@ -286,6 +286,27 @@ $(POWER_DIR)/pass: $(LEVELS:%=$(POWER_DIR)/%.txt)
 	$(PYTHON) scripts/power_goals.py $(foreach level,$(LEVELS),$(level) $(POWER_DIR)/$(level).txt)
 	touch $@
 
+# The project's own mutants (tests/mutants/mutants.py, seed 1): 40 over all
+# sites and 30 among the control sites of the RTL, each built with the locked
+# bench in Verilator and run through the 900 MHz runs until one fails
+# (tools/mutant_run.sh), scored against the sign-off's bars
+# (scripts/mutant_summary.py). It stands in for sign-off's mutants, which
+# can't build the locked bench on the RTL as it writes it (signoff/pending).
+MUTANT_DIR := $(BUILD)/mutants
+MUTANT_SEED ?= 1
+
+.PHONY: $(MUTANT_DIR)/pass
+$(MUTANT_DIR)/pass: $(RTL) tests/mutants/mutants.py tools/mutant_run.sh scripts/mutant_summary.py
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)
+	$(PYTHON) tests/mutants/mutants.py draw $(MUTANT_DIR)/list.tsv $(MUTANT_SEED)
+	grep -v '^#' $(MUTANT_DIR)/list.tsv | cut -f 1 | \
+	    xargs -P $(THREADS) -I {} tools/mutant_run.sh $(MUTANT_DIR)/list.tsv $(MUTANT_DIR)/runs {} \
+	    | sort -k 2 -n > $(MUTANT_DIR)/results.txt
+	cat $(MUTANT_DIR)/results.txt
+	$(PYTHON) scripts/mutant_summary.py $(MUTANT_DIR)/results.txt
+	touch $@
+
 # four-state reset simulation of the RTL, with both resets and with each alone
 # A lone reset leaves the other domain at its unknown start, so the design's
 # own assertions are off in those two runs.

@@ -34,7 +34,7 @@ export SYNTH_NETLIST := $(NETLIST)
 export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth units sim taps4-sim check-bench gate-sim power-estimate scan-sim reset-sim long-sim equiv equiv-place equiv-final equiv-release FORCE
+.PHONY: all synth units sim taps4-sim check-bench gate-sim power-estimate own-mutants scan-sim reset-sim long-sim equiv equiv-place equiv-final equiv-release FORCE
 .PHONY: floorplan place cts route eco final early signoff clean ci ci-function ci-function-1ghz ci-scan check-place check-final pictures
 all: final
 
@@ -60,6 +60,7 @@ taps4-sim: $(SIM_DIR)/taps4/pass
 scan-sim: $(SIM_DIR)/scan/pass
 gate-sim: $(GATE_DIR)/synth/pass $(GATE_DIR)/final/pass
 power-estimate: $(POWER_DIR)/pass
+own-mutants: $(MUTANT_DIR)/pass
 reset-sim: $(SIM_DIR)/reset/pass
 long-sim: $(LEVELS:%=$(LONG_DIR)/%/pass)
 

@@ -195,7 +195,8 @@ ci-scan:
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/place.v
 
 # The whole sign-off run of each grade, then the project's own checks of what
-# it leaves out. Both grades run even if the first fails.
+# it leaves out or can't run (signoff/pending). Both grades run even if the
+# first fails.
 # SIGNOFF_ARGS (--record, --release) go to the sign-off runs
 signoff: $(NETLIST) $(PNR_DIR)/final.odb
 	failed=""; \
@@ -205,6 +206,9 @@ signoff: $(NETLIST) $(PNR_DIR)/final.odb
 	test -z "$$failed" || { echo "sign-off failed at:$$failed"; exit 1; }
 	$(MAKE) check-bench
 	$(MAKE) taps4-sim
+	$(MAKE) gate-sim
+	$(MAKE) power-estimate
+	$(MAKE) own-mutants
 	$(MAKE) check-final
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) reset-sim

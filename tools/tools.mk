@@ -195,7 +195,7 @@ $(SIM_DIR)/scan/pass: $(SIM_DIR)/scan/cells_lvt.v tests/scan/scan_shift.f tests/
 # simulation, which can't build the locked bench on a netlist
 # (signoff/pending). The netlist goes under a shim with the RTL's parameters
 # (scripts/netlist_shim.py); the LVT cells take a renamed copy of the kit's
-# RVT models.
+# RVT combinational models.
 GATE_DIR := $(SIM_DIR)/gates
 GATE_NETLIST_synth := $(NETLIST)
 GATE_NETLIST_final := $(PNR_DIR)/final.v
@@ -204,18 +204,26 @@ GATE_LEVELS_final := $(LEVELS)
 GATE_JOBS ?= $(THREADS)
 GATE_FLAGS := --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
     -Wno-ZERODLY -Wno-MULTIDRIVEN --x-initial unique --x-assign unique
+# The kit's sequential models update their flops through primitives that
+# Verilator evaluates with blocking updates, so a flop can take the new value
+# of the flop before it on the same edge (a three-flop shift register moves
+# one bit through all three on one edge). The sequential cells therefore take
+# the project's own models, tests/gates/seq_cells.v; the combinational ones
+# keep the kit's, and no LVT sequential cell is used.
+GATE_KIT_MODELS := $(filter-out %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))
+GATE_MODELS := $(GATE_KIT_MODELS) tests/gates/seq_cells.v $(GATE_DIR)/cells_lvt.v
 
-$(GATE_DIR)/cells_lvt.v: $(CELL_MODELS)
+$(GATE_DIR)/cells_lvt.v: $(GATE_KIT_MODELS)
 	mkdir -p $(@D)
 	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
 
-$(GATE_DIR)/%/bench: $(GATE_DIR)/cells_lvt.v scripts/netlist_shim.py tb/bench.f $(wildcard tb/*.sv)
+$(GATE_DIR)/%/bench: $(GATE_DIR)/cells_lvt.v tests/gates/seq_cells.v scripts/netlist_shim.py tb/bench.f $(wildcard tb/*.sv)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	test -f $(GATE_NETLIST_$*) || (echo "FAIL: no netlist $(GATE_NETLIST_$*)"; exit 1)
 	$(PYTHON) scripts/netlist_shim.py $(GATE_NETLIST_$*) $(@D)/shim.v
 	$(VERILATOR) $(GATE_FLAGS) -j $(GATE_JOBS) --top-module $(BENCH_TOP) --Mdir $(@D)/obj -o ../bench \
-	    $(CELL_MODELS) $(GATE_DIR)/cells_lvt.v tb/fakeram_256x128.sv tb/scl_rendition_check.sv \
+	    $(GATE_MODELS) tb/fakeram_256x128.sv tb/scl_rendition_check.sv \
 	    tb/jimma_scl_tb.sv $(@D)/shim.v > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
 
 $(GATE_DIR)/synth/bench: $(NETLIST)
@@ -250,12 +258,12 @@ POWER_SDC_$(DESIGN) := $(SDC_FUNC_900)
 POWER_SDC_$(DESIGN)_1ghz := $(SDC_FUNC)
 POWER_SCOPE := jimma_scl_tb/dut/u_netlist
 
-$(POWER_DIR)/bench: $(GATE_DIR)/cells_lvt.v scripts/netlist_shim.py tb/bench.f $(wildcard tb/*.sv) $(PNR_DIR)/final.odb
+$(POWER_DIR)/bench: $(GATE_DIR)/cells_lvt.v tests/gates/seq_cells.v scripts/netlist_shim.py tb/bench.f $(wildcard tb/*.sv) $(PNR_DIR)/final.odb
 	rm -rf $(@D)/obj $(@D)/shim.v
 	mkdir -p $(@D)
 	$(PYTHON) scripts/netlist_shim.py $(PNR_DIR)/final.v $(@D)/shim.v --saif
 	$(VERILATOR) $(GATE_FLAGS) --trace-saif --trace-underscore -j $(GATE_JOBS) --top-module $(BENCH_TOP) \
-	    --Mdir $(@D)/obj -o ../bench $(CELL_MODELS) $(GATE_DIR)/cells_lvt.v tb/fakeram_256x128.sv \
+	    --Mdir $(@D)/obj -o ../bench $(GATE_MODELS) tb/fakeram_256x128.sv \
 	    tb/scl_rendition_check.sv tb/jimma_scl_tb.sv $(@D)/shim.v > $(@D)/build.log 2>&1 \
 	    || (tail -n 20 $(@D)/build.log; exit 1)
 

@@ -46,6 +46,15 @@ the committed ones byte for byte. Run 26 records its layout. The figures in
 these notes that name release 1.2's layout have not been taken again on
 release 1.4's.
 
+The commits after release 1.4 change one assertion of the RTL
+(word_in_time in ``rtl/scl_vfilter.sv``, which no longer fires at 4
+horizontal taps on a configuration that is not valid) and nothing that is
+synthesized: the netlists, the layout and every view are release 1.4's byte
+for byte (runs 28 and 29). A top that simulates the block's RTL takes the
+new assertion with the new RTL. Sign-off of these commits is OPEN on items
+that the sign-off command can't run with the locked bench (see the
+README), so no new release is cut; the views to use are release 1.4's.
+
 Views
 -----
 

@@ -674,6 +674,71 @@ matcher (5, 8, 13, 98, 101 and 108) were all caught.
      - Not observable. The vertical filter, the next stage and the rendition
        FIFOs use the chroma flag only together with a valid sample.
 
+Checks that stand in for pending sign-off items
+-----------------------------------------------
+
+The locked bench passes its own H_TAPS to the design. The sign-off design
+check counts that as an override, and every sign-off check that builds the
+bench on a netlist stops in Verilator with PINNOTFOUND, since a netlist's
+module has no parameter: mutants (on the RTL as the check writes it), gate
+simulation, power and IR, and with them the power goal and the recorded
+power. These items are open in ``signoff/pending`` with reasons that start
+with 'tool:', and ``make signoff`` runs the project's own checks in their
+place. They are not sign-off, and they measure in their own ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - What it runs
+   * - ``make check-bench``
+     - ``scripts/check_bench_parameters.py`` on each level's design
+       description: every parameter given at the design's instance must be
+       the bench's parameter of the same name, with the RTL's default. Fault
+       bench_parameter_default_differs sets the bench's default to 4 and
+       fails it.
+   * - ``make gate-sim``
+     - the locked bench in Verilator on the synthesized netlist (the 900 MHz
+       runs) and on the final netlist (both levels' runs), 36 runs, each from
+       a random start (every register and memory filled at random, seed =
+       the run's number), zero delay. The netlist stands under a shim
+       (``scripts/netlist_shim.py``) with the RTL's parameters, which stops
+       the run if the bench gives another value.
+   * - ``make power-estimate``
+     - the workload of each level on the final netlist under the same shim,
+       with its activity written as SAIF; then the router's shell reads the
+       final layout, its TT parasitics, the level's constraints and the SAIF,
+       reports power at TT with each SRAM macro at the limits' 2.0 mW, and
+       solves the static IR drop on VDD (``scripts/power_estimate.tcl``),
+       taking the lowest voltage at any instance's VDD pin.
+       ``scripts/power_goals.py`` holds each figure to the level's power
+       goal and to the 2.5% IR limit.
+   * - ``make own-mutants``
+     - 70 mutants drawn with a fixed seed from the RTL's text
+       (``tests/mutants/mutants.py``): 40 over all 577 sites and 30 among the
+       250 control sites (if conditions and the ==, !=, && and || inside
+       them), assertions and their support wires left out. Each is built
+       with the locked bench in Verilator and run through the 900 MHz runs
+       until one fails; the bars are the sign-off's, 85% and 70% of the
+       mutants that build.
+
+The kit's Verilog models of flops update through sequential primitives,
+which Verilator evaluates with blocking updates: in a three-flop shift
+register of DFFHQNx1 (or SDFHx1) one bit moved through all three flops on
+one edge, and on the synthesized netlist every bench run failed at its first
+output sample. The gate simulation and the power run therefore take the
+project's own zero-delay models of the sequential cells
+(``tests/gates/seq_cells.v``: DFFHQN, SDFH, DFFASRHQN and the clock gates,
+each capturing by nonblocking assignment), and the kit's models of the
+combinational cells. The RTL bench in Verilator (``make long-sim``, own
+mutants) still takes the kit's models for the few kit cells that the RTL
+instantiates (reset synchronizers, clock gates). The simulator of
+``make sim``, ``make scan-sim`` and ``make reset-sim`` is not subject to
+this: its scan check measures each chain's length as the delay at which
+scan_out repeats scan_in, and the lengths add up to every scan flop of the
+netlist, which a flop taking its neighbour's new value would cut short.
+
 Scan and reset checks
 ---------------------
 

@@ -9,8 +9,9 @@
 # Environment: RESULTS_DIR (final.odb, jimma_scl_TT.spef), POWER_SAIF,
 # POWER_SCOPE (the netlist's instance path in the SAIF), POWER_SDC (the
 # level's functional constraints), POWER_OUTPUT (file stem of the reports),
-# POWER_MACRO_MW (the power that the limits give each SRAM macro, which
-# replaces the macro group of the report, from the limits' [power] macro_mw).
+# POWER_MACRO_MW (the limits' [power] macro_mw, which is added to each SRAM
+# macro instance on top of its Liberty power, in the total and in the IR
+# solve).
 # The last lines of the log give "power_mw N" and "ir_drop_percent N"; a
 # figure that can't be read stops the script with an error.
 
@@ -49,16 +50,35 @@ close $file
 if {![string is double -strict $total_w] || ![string is double -strict $macro_w]} {
     error "no Total or Macro row read from $output.power.rpt"
 }
-set macros [llength [get_cells -hierarchical -filter "ref_name == $tech_macro"]]
+set macro_cells [get_cells -hierarchical -filter "ref_name == $tech_macro"]
+set macros [llength $macro_cells]
 if {!$macros} {
     error "no $tech_macro instance found"
 }
-set design_w [expr {$total_w - $macro_w + $macros * $macro_mw / 1000.0}]
+set design_w [expr {$total_w + $macros * $macro_mw / 1000.0}]
+
+# each macro's Liberty power, to which the IR solve adds macro_mw
+report_power -instances $macro_cells > $output.macros.rpt
+set macro_power {}
+set file [open $output.macros.rpt]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
+        && [string is double -strict $total]} {
+        lappend macro_power $name $total
+    }
+}
+close $file
+if {[llength $macro_power] != 2 * $macros} {
+    error "read [expr {[llength $macro_power] / 2}] of $macros macros from $output.macros.rpt"
+}
 
 # static IR drop on VDD, with the supply held at the block's M9 pins; the
 # worst figure is the lowest voltage at any instance's VDD pin
 set_pdnsim_net_voltage -net VDD -voltage $volts
 set_pdnsim_net_voltage -net VSS -voltage 0
+foreach {name total} $macro_power {
+    set_pdnsim_inst_power -inst $name -power [expr {$total + $macro_mw / 1000.0}]
+}
 analyze_power_grid -net VDD -voltage_file $output.ir_vdd.rpt -error_file $output.ir_vdd_errors.rpt
 set worst_v ""
 set pins 0
@@ -83,5 +103,5 @@ if {!$pins} {
 }
 
 puts "report total [format %.2f [expr {$total_w * 1000.0}]] mW, of which the macro group [format %.2f [expr {$macro_w * 1000.0}]] mW"
-puts "power_mw [format %.2f [expr {$design_w * 1000.0}]] ($macros macros at $macro_mw mW each)"
+puts "power_mw [format %.2f [expr {$design_w * 1000.0}]] (the report's total and $macro_mw mW added to each of $macros macros)"
 puts "ir_drop_percent [format %.2f [expr {($volts - $worst_v) / $volts * 100.0}]] (lowest of $pins VDD pins, [format %.4f $worst_v] V)"

@@ -315,6 +315,36 @@ $(MUTANT_DIR)/pass: $(RTL) tests/mutants/mutants.py tools/mutant_run.sh scripts/
 	$(PYTHON) scripts/mutant_summary.py $(MUTANT_DIR)/results.txt
 	touch $@
 
+# One drawn mutant's module against the RTL's, from reset, for a survivor
+# that no input may tell apart: make mutant-equiv MUTANT=N MODULE=NAME
+# The mutant's module is synthesized alone from a copy of the RTL, and the
+# reference is the unmutated module. Only one clk domain is judged, so
+# MODULE must have no other clock. Exit 0 is a proof; 1 gives the
+# difference as waves.
+MUTANT_EQ_DIR := $(BUILD)/mutant_equiv
+MUTANT_RESET ?= rst
+
+.PHONY: mutant-equiv
+mutant-equiv: tests/mutants/mutants.py tools/mutant_equiv.yaml tools/synth.tcl tools/tech.tcl
+	test -n "$(MUTANT)" -a -n "$(MODULE)" || (echo "FAIL: give MUTANT=N and MODULE=NAME"; exit 1)
+	rm -rf $(MUTANT_EQ_DIR)/m$(MUTANT)
+	mkdir -p $(MUTANT_EQ_DIR)/m$(MUTANT)/in $(MUTANT_EQ_DIR)/m$(MUTANT)/tools
+	$(PYTHON) tests/mutants/mutants.py draw $(MUTANT_EQ_DIR)/list.tsv $(MUTANT_SEED) > /dev/null
+	$(PYTHON) tests/mutants/mutants.py apply $(MUTANT_EQ_DIR)/list.tsv $(MUTANT) $(MUTANT_EQ_DIR)/m$(MUTANT)
+	cp tools/synth.tcl tools/tech.tcl $(MUTANT_EQ_DIR)/m$(MUTANT)/tools/
+	$(GATESYN) ref --top $(MODULE) -o $(MUTANT_EQ_DIR)/m$(MUTANT)/in/reference.v $(RTL) \
+	    2> $(MUTANT_EQ_DIR)/m$(MUTANT)/reference.log || (tail -n 20 $(MUTANT_EQ_DIR)/m$(MUTANT)/reference.log; exit 1)
+	$(GATESYN) $(MUTANT_EQ_DIR)/m$(MUTANT)/tools/synth.tcl $(realpath $(BUILD))/mutant_equiv/m$(MUTANT)/syn $(MODULE) \
+	    2> $(MUTANT_EQ_DIR)/m$(MUTANT)/synth.log || (tail -n 20 $(MUTANT_EQ_DIR)/m$(MUTANT)/synth.log; exit 1)
+	cp $(MUTANT_EQ_DIR)/m$(MUTANT)/syn/$(MODULE).v $(MUTANT_EQ_DIR)/m$(MUTANT)/in/mutant.v
+	here=$(patsubst $(BUILD)/%,%,$(MUTANT_EQ_DIR))/m$(MUTANT); \
+	liberty=$$(printf "'%s', " $(LIBERTY_SS)); \
+	sed -e "s|@MODULE@|$(MODULE)|g" -e "s|@MUTANT@|$(MUTANT)|" -e "s|@RESET@|$(MUTANT_RESET)|" \
+	    -e "s|@FOLDER@|$$here|g" -e "s|@LIBERTY@|$${liberty%, }|" \
+	    tools/mutant_equiv.yaml > $(MUTANT_EQ_DIR)/m$(MUTANT)/job.yaml; \
+	cd $$(realpath $(BUILD)) && $(EQCHECK) --config $$here/job.yaml > $$here/eqcheck.out 2>&1; \
+	status=$$?; grep -h "Verdict" $$here/eqcheck.out; exit $$status
+
 # four-state reset simulation of the RTL, with both resets and with each alone
 # A lone reset leaves the other domain at its unknown start, so the design's
 # own assertions are off in those two runs.

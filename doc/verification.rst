@@ -674,6 +674,76 @@ matcher (5, 8, 13, 98, 101 and 108) were all caught.
      - Not observable. The vertical filter, the next stage and the rendition
        FIFOs use the chroma flag only together with a valid sample.
 
+Survivors of the own mutants
+----------------------------
+
+``make own-mutants`` left four survivors of its 70 before the elaboration
+check was counted. We followed each to the ports. None can be told apart from
+the RTL by anything that the interface specifies, so no case was added, and
+54 is now killed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 4 (any)
+     - ``scl_hfilter.sv`` line 186: ``skipping`` reset to 1.
+     - Equivalent from reset. ``skipping`` is read only while ``active`` is
+       1, and ``active`` rises only with ``new_row``, in whose cycle
+       ``skipping_next`` is set from ``cap_hit`` or cleared, so the reset
+       value is never read. The equivalence checker proves the mutant's
+       synthesized module equal to the RTL's from one cycle of reset, with
+       every input free (``make mutant-equiv MUTANT=4
+       MODULE=scl_hfilter``).
+   * - 30 (any)
+     - ``scl_ingress.sv`` line 128: the reset of ``read_last`` negated, so it
+       is 0 outside reset.
+     - Reachable, but only in timing that the interface leaves free. The
+       ingress can then read in two cycles in a row. Inside a frame the
+       serializer's ``accept`` already spaces the reads, so only cfg beats
+       and dropped beats go faster, and a sof after them can be read one
+       cycle earlier. In the locked bench, with a probe outside the design
+       that was not kept, the mutant read in the cycle after a read 66 times
+       in test=core_reset, 114 in test=packets and 69 in test=config, and
+       the RTL never did. src_ready was low on 2,027 src_clk edges of
+       core_reset against 2,055. Every stream was the same and every run
+       passed. The interface bounds src_ready only in reset and under a
+       stall, and the one-read-in-two rule is internal, so no test written
+       from the interface can fail on this mutant.
+   * - 48 (control)
+     - ``scl_hfilter.sv`` line 152: the row-start branch of ``count_after``
+       negated.
+     - Equivalent at the ports, by the argument below, which no tool has
+       proven. The module alone is not equivalent: with free inputs the
+       checker finds a difference at ``hf_data[0]`` from a row longer than
+       ``in_width``. But no such row reaches a horizontal filter. The
+       serializer cuts or pads every line to exactly src_width samples
+       (test=malformed sends longer lines, and the mutant passes it), and a
+       stage sends at most out_width samples in a row, which is the next
+       stage's ``in_width``. Every row ends with eol and is followed by at
+       least 16 idle cycles, which is more than the 12 shifts (luma) or 15
+       (chroma) before a row's first output at 8 taps, so every row that a stage
+       sends has at least two samples. With rows of 2 to ``in_width``
+       samples and ``in_width`` at least 4, the mutant's ``cap_hit`` never
+       fires, and the RTL's fires only on a row's last sample, which has
+       eol. With ``in_width`` at 0 both fire on every sample. So
+       ``input_end`` and ``skipping_next`` agree, and ``sample_count`` is
+       read nowhere else. Under a configuration that is not valid, the
+       16 idle cycles rest on the vertical filter holding a row's last
+       sample until the next row starts. A probe counted the rows at each
+       stage's input in the twelve bench runs and in 60 cases of the sweep
+       generator at 8 taps: no row had one sample or more than
+       ``in_width``. The mutant passes those 60 cases.
+   * - 54 (control)
+     - ``scl_rate.sv`` line 74: the depth check negated.
+     - Killed by the elaboration check. The mutant's build log has
+       "%Warning-USERERROR: ... scl_rate.sv:75:5: rendition FIFO depth does
+       not exceed its in-flight bound", and the build of the RTL has no
+       such line.
+
 Checks that stand in for pending sign-off items
 -----------------------------------------------
 
@@ -721,7 +791,10 @@ place. They are not sign-off, and they measure in their own ways.
        them), assertions and their support wires left out. Each is built
        with the locked bench in Verilator and run through the 900 MHz runs
        until one fails; the bars are the sign-off's, 85% and 70% of the
-       mutants that build.
+       mutants that build. Verilator reports the design's elaboration-time
+       check (the depth check in ``scl_rate.sv``) as a USERERROR warning and
+       builds on, so such a build counts as killed, while a build that fails
+       for another reason is unbuilt.
 
 The kit's Verilog models of flops update through sequential primitives,
 which Verilator evaluates with blocking updates: in a three-flop shift

@@ -677,10 +677,10 @@ matcher (5, 8, 13, 98, 101 and 108) were all caught.
 Survivors of the own mutants
 ----------------------------
 
-``make own-mutants`` left four survivors of its 70 before the elaboration
-check was counted. We followed each to the ports. None can be told apart from
-the RTL by anything that the interface specifies, so no case was added, and
-54 is now killed.
+``make own-mutants`` leaves three of its 70 mutants alive, and a fourth (54)
+is killed only by the design's elaboration check. We followed each to the
+ports. None of the three can be told apart from the RTL by anything that the
+interface specifies, so no case stands for them.
 
 .. list-table::
    :header-rows: 1
@@ -779,9 +779,10 @@ place. They are not sign-off, and they measure in their own ways.
      - the workload of each level on the final netlist under the same shim,
        with its activity written as SAIF; then the router's shell reads the
        final layout, its TT parasitics, the level's constraints and the SAIF,
-       reports power at TT with each SRAM macro at the limits' 2.0 mW, and
-       solves the static IR drop on VDD (``scripts/power_estimate.tcl``),
-       taking the lowest voltage at any instance's VDD pin.
+       reports power at TT with the limits' 2.0 mW added to each SRAM
+       macro's own, and solves the static IR drop on VDD with the same
+       macro power (``scripts/power_estimate.tcl``), taking the lowest
+       voltage at any instance's VDD pin.
        ``scripts/power_goals.py`` holds each figure to the level's power
        goal and to the 2.5% IR limit.
    * - ``make own-mutants``

@@ -279,3 +279,37 @@ first column.
      - 0
      - 0
      - 9,682
+   * - r28_word_in_time
+     - f6abc67
+     - fresh clone: ``make signoff`` of the mended assertion on release
+       1.4's layout, built again byte for byte; both levels FAIL on the
+       checks that can't build the locked bench (WNS at 1 GHz; +195.4 at
+       900 MHz)
+     - +84.4
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 9,682
+   * - r29_stand_ins
+     - 8b01ec9
+     - run 28's checkout: the stand-ins for the pending items, then the
+       900 MHz sign-off OPEN; cut off by the machine's shutdown in the
+       1 GHz run (WNS at 900 MHz)
+     - +195.4
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 9,682
+   * - r30_signoff
+     - 653edcf
+     - fresh clone on a new machine: layout byte for byte release 1.4's,
+       both levels OPEN on the pending items alone, own checks pass
+       (WNS at 1 GHz; +195.4 at 900 MHz)
+     - +84.4
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 9,682

@@ -1,6 +1,36 @@
 Releases
 ========
 
+After release 1.4 (not released)
+--------------------------------
+
+The commits after release 1.4 mend one RTL assertion and correct documents;
+no new release is cut, because sign-off of them is OPEN, not PASS.
+
+- The vertical filter's assertion word_in_time fired at H_TAPS = 4 on a
+  configuration that is not valid, where a row that the horizontal filter
+  ends early is followed by the next within the filter's pipeline. It now
+  releases its promise for the 12 cycles after such a crowded row start
+  (specification, Stage pipeline). The synthesized netlist is release 1.4's
+  byte for byte, and the equivalence checker proves the RTL equal to
+  release 1.4's final netlist.
+- test=cut_rows runs the locked bench at 4 taps on two such packets
+  (``make taps4-sim``), and ``make sweep-sim`` runs 130 random ones at 4 to
+  8 taps; no assertion fires.
+- The interface page states which beats a source reset loses, the frame
+  that the throughput bound is for, what holds the source, and the sample
+  range under a configuration that is not valid.
+- The locked testbench now passes its own H_TAPS to the design. The
+  sign-off command counts that as an override and can't build the bench on
+  a netlist, so seven items are open with reasons that start with 'tool:'
+  (``signoff/pending``), and the project's own checks stand in for them:
+  ``make check-bench``, ``make gate-sim``, ``make power-estimate`` and
+  ``make own-mutants``.
+
+Run 30 built release 1.4's layout again from these sources, byte for byte,
+and its sign-off ended OPEN at both levels, every failure on the pending
+list. The views to hand off stay release 1.4's.
+
 Release 1.4
 -----------
 

@@ -779,10 +779,11 @@ place. They are not sign-off, and they measure in their own ways.
      - the workload of each level on the final netlist under the same shim,
        with its activity written as SAIF; then the router's shell reads the
        final layout, its TT parasitics, the level's constraints and the SAIF,
-       reports power at TT with the limits' 2.0 mW added to each SRAM
-       macro's own, and solves the static IR drop on VDD with the same
-       macro power (``scripts/power_estimate.tcl``), taking the lowest
-       voltage at any instance's VDD pin.
+       reports power at TT with the limits' macro power (2.0 mW at 900 MHz,
+       2.22 mW at 1 GHz) added to each SRAM macro's own, and solves the
+       static IR drop on VDD with the same macro power
+       (``scripts/power_estimate.tcl``), taking the lowest voltage at any
+       instance's VDD pin.
        ``scripts/power_goals.py`` holds each figure to the level's power
        goal and to the 2.5% IR limit.
    * - ``make own-mutants``

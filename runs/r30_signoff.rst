@@ -182,6 +182,25 @@ MODULE=scl_hfilter``; the same job on mutant 48 ends NOT-EQUIVALENT at
 an argument that no tool has proven, and mutant 30 changes only src_ready's
 timing, which the interface leaves free. No case was added for them.
 
+Odd tap counts
+--------------
+
+A probe outside the checkout followed the difference between the RTL and the
+model at 5 and 7 taps (runs 28 and 29 had seen it after packets that are not
+valid). It comes on a plain valid frame too (a 64-wide frame of 16 rows
+scaled to 48, 32 and 16 wide: "got data 827 ..., expected data 311" at 5
+taps, 315 at 7, BENCH PASS at 6), and it starts at stage 1's horizontal
+filter. There the window is taken when its newest sample is s[i + HALF],
+with HALF = H_TAPS / 2 truncated (``scl_hfilter.sv``, the column counters'
+start), so at 5 taps it covers i - 2 .. i + 2. The interface's formula, tap
+k at s[i - TAPS/2 + 1 + k], gives i - 1 .. i + 3 when TAPS/2 is rounded
+down, which is how the model reads it; rounded up it gives the RTL's
+window. With the model's window moved one sample left, 0 of 162 captured
+stage-1 outputs differed at 5 and at 7 taps (158 and 159 differed before),
+and the bench passed on cases made that way. So the two sides differ only
+in that unstated rounding. The hardened block has 8 taps, where both agree,
+and neither the RTL, the model nor the interface was changed here.
+
 CI
 --
 

@@ -119,9 +119,13 @@ Release 1.3's figures beside these are in run 26's record.
   (`make long-sim`, own mutants) still takes the kit's models for the few
   kit cells in the RTL (reset synchronizers, clock gates).
 - Sign-off and CI simulate only 8 taps (every run) and 4 taps
-  (test=cut_rows); `make sweep-sim` runs 4 to 8 taps outside them. In a
-  probe at 5 and 7 taps, the valid frame after a packet that is not valid
-  differed from the model at its first sample; this was not looked into.
+  (test=cut_rows); `make sweep-sim` runs 4 to 8 taps outside them, and
+  judges no output at 5 and 7. At those odd counts the RTL and the model
+  differ on every valid frame: the horizontal filter's window starts one
+  sample to the left of the interface's formula (Horizontal filter, tap k
+  at i - TAPS/2 + 1 + k) read with TAPS/2 rounded down, as the model reads
+  it, and the interface does not say how TAPS/2 is rounded. The hardened
+  block has 8 taps, and neither side was changed (run 30's record).
 - A metal-only fix at 1 GHz reaches the ready network and the horizontal
   sums only through their LVT clusters; what such a fix costs there is the
   design review's estimate, not a measurement.

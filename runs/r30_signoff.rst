@@ -208,3 +208,6 @@ CI
 sign-off run, gave "10 passed, 0 failed" in 362 s: ci-function 66 s,
 ci-function-1ghz 41, check-bench 0, taps4-sim 2, place 53, equiv-place 21,
 early 168, check-place 8, ci-scan 2, reset-sim 1.
+
+Again in a fresh clone of 7b59068 (documents changed since), beside only a
+probe's short simulations: "10 passed, 0 failed" in 366 s, early 194 s the longest step.

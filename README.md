@@ -173,8 +173,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with NumPy, and Tcl.
 | `make views`, `make handoff`, `make model-check` | the views that `views/` keeps (abstract, Liberty, pin table, spare table), the whole hand-off set in `build/handoff/`, the models against the flat layout |
 | `make pictures`, `make spare-status` | the layout pictures in `runs/`; the spare cells' dont_touch status in each stage |
 
-`make ci` passed in a fresh clone of 4ede770 with an empty HOME, beside a
-sign-off run, "10 passed, 0 failed", in 6 minutes 2 seconds (run 30's
+`make ci` passed in a fresh clone of 7b59068 with an empty HOME, beside only
+a probe's short simulations, "10 passed, 0 failed", in 6 minutes 6 seconds (run 30's
 record). `.ci/run` installs from Debian what CI runs and the machine lacks,
 and calls `make ci`. `build/` may be a link to a cache folder.
 

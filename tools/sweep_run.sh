@@ -7,17 +7,12 @@
 # model is not bit-true to the RTL at 5 and 7 taps, so there the valid frame
 # at the end is not judged.
 dir=$1; name=$2; taps=$3; kind=$4
-top=sweep_tb_$taps
-wrapper=$dir/$top.sv
-if [ ! -f "$wrapper" ]; then
-    printf '`timescale 1ns / 1ps\nmodule %s;\n  jimma_scl_tb #(.H_TAPS(%d)) tb ();\nendmodule\n' "$top" "$taps" > "$wrapper.$$"
-    mv "$wrapper.$$" "$wrapper"
-fi
+top=jimma_scl_tb
 log=$dir/$name.log
-poppy sim -f tb/bench.f "$wrapper" --top "$top" +test="$name" +cases="$dir" +period_ns=1.111 \
+poppy sim -f tb/bench.f +define+JIMMA_SCL_H_TAPS="$taps" --top "$top" +test="$name" +cases="$dir" +period_ns=1.111 \
     < /dev/null > "$log" 2>&1
 status=$?
-rtl=$(grep -c "Scope: $top\.tb\.dut\." "$log")
+rtl=$(grep -c "Scope: $top\.dut\." "$log")
 bench=$(grep -h "^BENCH " "$log" | tail -n 1 | cut -c1-60)
 verdict=ok
 [ "$rtl" -eq 0 ] || verdict=FAIL

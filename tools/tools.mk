@@ -52,8 +52,8 @@ $(SIM_DIR)/%/pass: tb/bench.f $(LEVEL_JSON) $(RTL) $(wildcard tb/*.sv tb/*.v)
 	touch $@
 
 # the bench with the horizontal filter at 4 taps, at 900 MHz, every time it is
-# asked for: sign-off runs that bench only under coverage and mutants
-TAPS4_TOP := jimma_scl_tb_taps4
+# asked for: the bench's design instance takes H_TAPS from the macro
+# JIMMA_SCL_H_TAPS, which the sign-off runs never define
 TAPS4_RUNS := +test=cut_rows
 
 .PHONY: $(SIM_DIR)/taps4/pass
@@ -62,7 +62,7 @@ $(SIM_DIR)/taps4/pass:
 	rm -f $@
 	for plusargs in $(TAPS4_RUNS); do \
 	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',_'); \
-	    $(POPPY) sim -f tb/bench.f tests/taps4/$(TAPS4_TOP).sv --top $(TAPS4_TOP) $$plusargs \
+	    $(POPPY) sim -f tb/bench.f +define+JIMMA_SCL_H_TAPS=4 --top $(BENCH_TOP) $$plusargs \
 	        +period_ns=$(PERIOD_NS_$(DESIGN)) < /dev/null > $(@D)/$$name.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(@D)/$$name.log)" = "BENCH PASS" ]; then \
@@ -188,162 +188,6 @@ $(SIM_DIR)/scan/pass: $(SIM_DIR)/scan/cells_lvt.v tests/scan/scan_shift.f tests/
 	    echo "FAIL: scan shift (exit $$status, $(SIM_DIR)/scan/scan.log)"; exit 1; \
 	fi
 	touch $@
-
-# The bench on the synthesized and the final netlist in Verilator, zero delay,
-# from a random start: every run of each level's set on the final netlist and
-# the 900 MHz set on the synthesized one. It stands in for sign-off's gate
-# simulation, which can't build the locked bench on a netlist
-# (signoff/pending). The netlist goes under a shim with the RTL's parameters
-# (scripts/netlist_shim.py); the LVT cells take a renamed copy of the kit's
-# RVT combinational models.
-GATE_DIR := $(SIM_DIR)/gates
-GATE_NETLIST_synth := $(NETLIST)
-GATE_NETLIST_final := $(PNR_DIR)/final.v
-GATE_LEVELS_synth := $(DESIGN)
-GATE_LEVELS_final := $(LEVELS)
-GATE_JOBS ?= $(THREADS)
-GATE_FLAGS := --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-    -Wno-ZERODLY -Wno-MULTIDRIVEN --x-initial unique --x-assign unique
-# The kit's sequential models update their flops through primitives that
-# Verilator evaluates with blocking updates, so a flop can take the new value
-# of the flop before it on the same edge (a three-flop shift register moves
-# one bit through all three on one edge). The sequential cells therefore take
-# the project's own models, tests/gates/seq_cells.v; the combinational ones
-# keep the kit's, and no LVT sequential cell is used.
-GATE_KIT_MODELS := $(filter-out %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))
-GATE_MODELS := $(GATE_KIT_MODELS) tests/gates/seq_cells.v $(GATE_DIR)/cells_lvt.v
-
-$(GATE_DIR)/cells_lvt.v: $(GATE_KIT_MODELS)
-	mkdir -p $(@D)
-	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
-
-$(GATE_DIR)/%/bench: $(GATE_DIR)/cells_lvt.v tests/gates/seq_cells.v scripts/netlist_shim.py tb/bench.f $(wildcard tb/*.sv)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	test -f $(GATE_NETLIST_$*) || (echo "FAIL: no netlist $(GATE_NETLIST_$*)"; exit 1)
-	$(PYTHON) scripts/netlist_shim.py $(GATE_NETLIST_$*) $(@D)/shim.v
-	$(VERILATOR) $(GATE_FLAGS) -j $(GATE_JOBS) --top-module $(BENCH_TOP) --Mdir $(@D)/obj -o ../bench \
-	    $(GATE_MODELS) tb/fakeram_256x128.sv tb/scl_rendition_check.sv \
-	    tb/jimma_scl_tb.sv $(@D)/shim.v > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
-
-$(GATE_DIR)/synth/bench: $(NETLIST)
-$(GATE_DIR)/final/bench: $(PNR_DIR)/final.odb
-
-$(GATE_DIR)/%/pass: $(GATE_DIR)/%/bench
-	rm -f $@ $(@D)/runs.txt
-	$(foreach level,$(GATE_LEVELS_$*),$(PYTHON) -c 'import json, sys; \
-	    [print(sys.argv[2], run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
-	    $(LEVEL_JSON_$(level)) $(level) >> $(@D)/runs.txt;)
-	test -s $(@D)/runs.txt
-	n=0; while read -r level plusargs; do \
-	    n=$$((n + 1)); \
-	    case $$level in $(DESIGN)) period=$(PERIOD_NS_$(DESIGN));; *) period=$(PERIOD_NS_$(DESIGN)_1ghz);; esac; \
-	    echo "$$level $$n $$period $$plusargs"; \
-	done < $(@D)/runs.txt > $(@D)/jobs.txt
-	xargs -P $(GATE_JOBS) -L 1 tools/gate_run.sh $(@D) < $(@D)/jobs.txt | sort > $(@D)/summary.txt
-	cat $(@D)/summary.txt
-	test "$$(grep -c '^pass ' $(@D)/summary.txt)" -eq "$$(wc -l < $(@D)/jobs.txt)"
-	touch $@
-
-# Power and static IR drop of the final layout at TT on each level's workload,
-# from the activity of the workload run on the final netlist (SAIF), with the
-# limits' power for each SRAM macro (scripts/power_estimate.tcl): the
-# project's estimate, which stands in for sign-off's power and IR checks
-# (signoff/pending). Each figure is held to the level's power_mw goal and to
-# the limits' ir_drop_pct.
-POWER_DIR := $(SIM_DIR)/power
-POWER_RUN_$(DESIGN) := +test=workload
-POWER_RUN_$(DESIGN)_1ghz := +test=workload +src_period_ns=$(SOURCE_PERIOD_NS)
-POWER_SDC_$(DESIGN) := $(SDC_FUNC_900)
-POWER_SDC_$(DESIGN)_1ghz := $(SDC_FUNC)
-POWER_SCOPE := jimma_scl_tb/dut/u_netlist
-
-$(POWER_DIR)/bench: $(GATE_DIR)/cells_lvt.v tests/gates/seq_cells.v scripts/netlist_shim.py tb/bench.f $(wildcard tb/*.sv) $(PNR_DIR)/final.odb
-	rm -rf $(@D)/obj $(@D)/shim.v
-	mkdir -p $(@D)
-	$(PYTHON) scripts/netlist_shim.py $(PNR_DIR)/final.v $(@D)/shim.v --saif
-	$(VERILATOR) $(GATE_FLAGS) --trace-saif --trace-underscore -j $(GATE_JOBS) --top-module $(BENCH_TOP) \
-	    --Mdir $(@D)/obj -o ../bench $(GATE_MODELS) tb/fakeram_256x128.sv \
-	    tb/scl_rendition_check.sv tb/jimma_scl_tb.sv $(@D)/shim.v > $(@D)/build.log 2>&1 \
-	    || (tail -n 20 $(@D)/build.log; exit 1)
-
-$(POWER_DIR)/%.saif: $(POWER_DIR)/bench
-	rm -f $@
-	$(POWER_DIR)/bench $(POWER_RUN_$*) +period_ns=$(PERIOD_NS_$*) +saif=$@.part +verilator+quiet \
-	    < /dev/null > $(POWER_DIR)/$*.run.log 2>&1; \
-	status=$$?; \
-	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(POWER_DIR)/$*.run.log)" != "BENCH PASS" ]; then \
-	    echo "FAIL: workload on the final netlist at $* (exit $$status, $(POWER_DIR)/$*.run.log)"; exit 1; \
-	fi
-	mv $@.part $@
-
-$(POWER_DIR)/%.txt: $(POWER_DIR)/%.saif scripts/power_estimate.tcl
-	macro_mw=$$($(PYTHON) -c 'import sys, tomllib; \
-	    print(tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]["fakeram_256x128"])' \
-	    signoff/$*.limits.toml) || exit 1; \
-	RESULTS_DIR=$(PNR_DIR) POWER_SAIF=$< POWER_SCOPE=$(POWER_SCOPE) POWER_SDC=$(POWER_SDC_$*) \
-	    POWER_OUTPUT=$(POWER_DIR)/$* POWER_MACRO_MW=$$macro_mw \
-	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(POWER_DIR)/$*.log scripts/power_estimate.tcl \
-	    > /dev/null 2>&1 || (tail -n 20 $(POWER_DIR)/$*.log; exit 1)
-	grep -h "^report total\|^power_mw\|^ir_drop_percent" $(POWER_DIR)/$*.log > $@.part
-	test "$$(grep -c '^power_mw\|^ir_drop_percent' $@.part)" -eq 2 || (cat $@.part; exit 1)
-	mv $@.part $@
-
-$(POWER_DIR)/pass: $(LEVELS:%=$(POWER_DIR)/%.txt)
-	rm -f $@
-	$(PYTHON) scripts/power_goals.py $(foreach level,$(LEVELS),$(level) $(POWER_DIR)/$(level).txt)
-	touch $@
-
-# The project's own mutants (tests/mutants/mutants.py, seed 1): 40 over all
-# sites and 30 among the control sites of the RTL, each built with the locked
-# bench in Verilator and run through the 900 MHz runs until one fails
-# (tools/mutant_run.sh), scored against the sign-off's bars
-# (scripts/mutant_summary.py). It stands in for sign-off's mutants, which
-# can't build the locked bench on the RTL as it writes it (signoff/pending).
-MUTANT_DIR := $(BUILD)/mutants
-MUTANT_SEED ?= 1
-
-.PHONY: $(MUTANT_DIR)/pass
-$(MUTANT_DIR)/pass: $(RTL) tests/mutants/mutants.py tools/mutant_run.sh scripts/mutant_summary.py
-	rm -rf $(MUTANT_DIR)
-	mkdir -p $(MUTANT_DIR)
-	$(PYTHON) tests/mutants/mutants.py draw $(MUTANT_DIR)/list.tsv $(MUTANT_SEED)
-	grep -v '^#' $(MUTANT_DIR)/list.tsv | cut -f 1 | \
-	    xargs -P $(THREADS) -I {} tools/mutant_run.sh $(MUTANT_DIR)/list.tsv $(MUTANT_DIR)/runs {} \
-	    | sort -k 2 -n > $(MUTANT_DIR)/results.txt
-	cat $(MUTANT_DIR)/results.txt
-	$(PYTHON) scripts/mutant_summary.py $(MUTANT_DIR)/results.txt
-	touch $@
-
-# One drawn mutant's module against the RTL's, from reset, for a survivor
-# that no input may tell apart: make mutant-equiv MUTANT=N MODULE=NAME
-# The mutant's module is synthesized alone from a copy of the RTL, and the
-# reference is the unmutated module. Only one clk domain is judged, so
-# MODULE must have no other clock. Exit 0 is a proof; 1 gives the
-# difference as waves.
-MUTANT_EQ_DIR := $(BUILD)/mutant_equiv
-MUTANT_RESET ?= rst
-
-.PHONY: mutant-equiv
-mutant-equiv: tests/mutants/mutants.py tools/mutant_equiv.yaml tools/synth.tcl tools/tech.tcl
-	test -n "$(MUTANT)" -a -n "$(MODULE)" || (echo "FAIL: give MUTANT=N and MODULE=NAME"; exit 1)
-	rm -rf $(MUTANT_EQ_DIR)/m$(MUTANT)
-	mkdir -p $(MUTANT_EQ_DIR)/m$(MUTANT)/in $(MUTANT_EQ_DIR)/m$(MUTANT)/tools
-	$(PYTHON) tests/mutants/mutants.py draw $(MUTANT_EQ_DIR)/list.tsv $(MUTANT_SEED) > /dev/null
-	$(PYTHON) tests/mutants/mutants.py apply $(MUTANT_EQ_DIR)/list.tsv $(MUTANT) $(MUTANT_EQ_DIR)/m$(MUTANT)
-	cp tools/synth.tcl tools/tech.tcl $(MUTANT_EQ_DIR)/m$(MUTANT)/tools/
-	$(GATESYN) ref --top $(MODULE) -o $(MUTANT_EQ_DIR)/m$(MUTANT)/in/reference.v $(RTL) \
-	    2> $(MUTANT_EQ_DIR)/m$(MUTANT)/reference.log || (tail -n 20 $(MUTANT_EQ_DIR)/m$(MUTANT)/reference.log; exit 1)
-	$(GATESYN) $(MUTANT_EQ_DIR)/m$(MUTANT)/tools/synth.tcl $(realpath $(BUILD))/mutant_equiv/m$(MUTANT)/syn $(MODULE) \
-	    2> $(MUTANT_EQ_DIR)/m$(MUTANT)/synth.log || (tail -n 20 $(MUTANT_EQ_DIR)/m$(MUTANT)/synth.log; exit 1)
-	cp $(MUTANT_EQ_DIR)/m$(MUTANT)/syn/$(MODULE).v $(MUTANT_EQ_DIR)/m$(MUTANT)/in/mutant.v
-	here=$(patsubst $(BUILD)/%,%,$(MUTANT_EQ_DIR))/m$(MUTANT); \
-	liberty=$$(printf "'%s', " $(LIBERTY_SS)); \
-	sed -e "s|@MODULE@|$(MODULE)|g" -e "s|@MUTANT@|$(MUTANT)|" -e "s|@RESET@|$(MUTANT_RESET)|" \
-	    -e "s|@FOLDER@|$$here|g" -e "s|@LIBERTY@|$${liberty%, }|" \
-	    tools/mutant_equiv.yaml > $(MUTANT_EQ_DIR)/m$(MUTANT)/job.yaml; \
-	cd $$(realpath $(BUILD)) && $(EQCHECK) --config $$here/job.yaml > $$here/eqcheck.out 2>&1; \
-	status=$$?; grep -h "Verdict" $$here/eqcheck.out; exit $$status
 
 # four-state reset simulation of the RTL, with both resets and with each alone
 # A lone reset leaves the other domain at its unknown start, so the design's

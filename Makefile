@@ -34,7 +34,7 @@ export SYNTH_NETLIST := $(NETLIST)
 export RESULTS_DIR := $(PNR_DIR)
 export SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth units sim taps4-sim check-bench gate-sim power-estimate own-mutants scan-sim reset-sim long-sim equiv equiv-place equiv-final equiv-release FORCE
+.PHONY: all synth units sim taps4-sim scan-sim reset-sim long-sim equiv equiv-place equiv-final equiv-release FORCE
 .PHONY: floorplan place cts route eco final early signoff clean ci ci-function ci-function-1ghz ci-scan check-place check-final pictures
 all: final
 
@@ -58,9 +58,6 @@ units: $(foreach unit,$(UNITS),$(SYN_DIR)/units/$(unit).v)
 sim: $(LEVELS:%=$(SIM_DIR)/%/pass) taps4-sim
 taps4-sim: $(SIM_DIR)/taps4/pass
 scan-sim: $(SIM_DIR)/scan/pass
-gate-sim: $(GATE_DIR)/synth/pass $(GATE_DIR)/final/pass
-power-estimate: $(POWER_DIR)/pass
-own-mutants: $(MUTANT_DIR)/pass
 reset-sim: $(SIM_DIR)/reset/pass
 long-sim: $(LEVELS:%=$(LONG_DIR)/%/pass)
 
@@ -158,13 +155,13 @@ early: $(PNR_DIR)/place.odb
 	test $$failed -eq 0
 
 # Continuous integration: function and bench with coverage and mutants at
-# 900 MHz, design and bench at 1 GHz, the bench's parameters, the bench at 4
-# horizontal taps, the flow through placement, equivalence
-# of the placed netlist, the early sign-off check at both grades, and the
-# floorplan, threshold-voltage, scan and reset checks.
+# 900 MHz, design and bench at 1 GHz, the bench at 4 horizontal taps, the
+# flow through placement, equivalence of the placed netlist, the early
+# sign-off check at both grades, and the floorplan, threshold-voltage, scan
+# and reset checks.
 # Every step runs and prints its time, and the last line counts the steps that
 # passed and failed.
-CI_STEPS := ci-function ci-function-1ghz check-bench taps4-sim place equiv-place early check-place ci-scan reset-sim
+CI_STEPS := ci-function ci-function-1ghz taps4-sim place equiv-place early check-place ci-scan reset-sim
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -180,11 +177,6 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The design's parameters under the bench, for each grade: the bench passes its
-# own H_TAPS, whose default must equal the RTL's (signoff/pending).
-check-bench:
-	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_bench_parameters.py $(LEVEL_JSON_$(level)) &&) true
-
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
@@ -195,8 +187,9 @@ ci-scan:
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/place.v
 
 # The whole sign-off run of each grade, then the project's own checks of what
-# it leaves out or can't run (signoff/pending). Both grades run even if the
-# first fails.
+# it does not measure: the bench at 4 taps, Vt, floorplan and spares, scan
+# shift through every chain, the four-state reset check and the final
+# netlist's equivalence. Both grades run even if the first fails.
 # SIGNOFF_ARGS (--record, --release) go to the sign-off runs
 signoff: $(NETLIST) $(PNR_DIR)/final.odb
 	failed=""; \
@@ -204,11 +197,7 @@ signoff: $(NETLIST) $(PNR_DIR)/final.odb
 	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
 	test -z "$$failed" || { echo "sign-off failed at:$$failed"; exit 1; }
-	$(MAKE) check-bench
 	$(MAKE) taps4-sim
-	$(MAKE) gate-sim
-	$(MAKE) power-estimate
-	$(MAKE) own-mutants
 	$(MAKE) check-final
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) reset-sim

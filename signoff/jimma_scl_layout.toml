@@ -1,5 +1,4 @@
-# jimma_scl: what both speed grades share, one layout and its checks, and the
-# bench at 4 horizontal taps
+# jimma_scl: what both speed grades share, one layout and its checks
 
 [files]
 synth = "build/syn/jimma_scl.v"
@@ -9,15 +8,6 @@ gds = "build/pnr/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
-
-# The bench with the horizontal filter at 4 taps, the fewest that the
-# specification allows, on a configuration that is not valid whose rows
-# outlast their input (tests/cases/make_cases.py, case_cut_rows).
-[[extra_bench]]
-top = "jimma_scl_tb_taps4"
-files = ["tb/fakeram_256x128.sv", "tb/scl_rendition_check.sv", "tb/jimma_scl_tb.sv",
-         "tests/taps4/jimma_scl_tb_taps4.sv"]
-plusargs = ["+test=cut_rows"]
 
 # scan is stitched after placement
 [[inserted]]
@@ -131,20 +121,13 @@ says = "on non-routing layer RVTN"
 needs = ["build/pnr/floorplan.def", "build/pnr/final.def"]
 
 # the line-buffer word assertion without its exemption after a crowded row
-# start, which fires on the 4-tap bench's rows that outlast their input
+# start, which fires on rows that outlast their input at 4 taps
+# (make taps4-sim, the bench with JIMMA_SCL_H_TAPS at 4)
 [[fault]]
 name = "word_in_time_unconditional"
 patch = "tests/faults/word_in_time_unconditional.patch"
 command = "make taps4-sim"
 says = "line-buffer word missing when its group reached the filter"
-
-# the own check that stands in for the design check's bench/parameters item
-# (signoff/pending), on a bench whose H_TAPS default differs from the RTL's
-[[fault]]
-name = "bench_parameter_default_differs"
-build = "sed -i 's/parameter int H_TAPS = 8/parameter int H_TAPS = 4/' tb/jimma_scl_tb.sv"
-command = "make check-bench"
-says = "H_TAPS: the bench's default 4 differs from the design's 8"
 
 # the spare check on a layout with a spare output wired into the design, and
 # with one grid cluster taken away

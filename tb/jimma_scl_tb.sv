@@ -1,9 +1,7 @@
 `timescale 1ns / 1ps
 
 // Self-checking top-level testbench of jimma_scl
-module jimma_scl_tb #(
-  parameter int H_TAPS = 8
-);
+module jimma_scl_tb;
 
   localparam int MAX_BEATS = 1 << 23;
   localparam int MAX_EVENTS = 32;
@@ -62,9 +60,15 @@ module jimma_scl_tb #(
   logic [SCAN_CHAINS-1:0] scan_in;
   wire  [SCAN_CHAINS-1:0] scan_out;
 
+  // A build with JIMMA_SCL_H_TAPS defined runs the design at that tap count.
+  // Without it the design keeps its own parameters, as on a netlist.
+`ifdef JIMMA_SCL_H_TAPS
   jimma_scl #(
-    .H_TAPS (H_TAPS)
+    .H_TAPS (`JIMMA_SCL_H_TAPS)
   ) dut (
+`else
+  jimma_scl dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .src_clk      (src_clk),

@@ -184,11 +184,11 @@ ignored.
      - [9:0], [19:10]
      - vertical table, coefficients 2m and 2m + 1
 
-The block of rendition N starts at b = 1 + 57 N. Coefficient number
-n of the horizontal table is tap k = n mod H_TAPS of set q = n div H_TAPS
-(q = 0 .. 7), and coefficient n of the vertical table is tap k = n mod 4 of
-set q = n div 4. A coefficient is a signed 10-bit two's-complement number in
-which 256 is unity gain.
+The block of rendition N starts at b = 1 + (25 + 4 x H_TAPS) N, which is
+1 + 57 N at 8 taps. Coefficient number n of the horizontal table is tap
+k = n mod H_TAPS of set q = n div H_TAPS (q = 0 .. 7), and coefficient n of
+the vertical table is tap k = n mod 4 of set q = n div 4. A coefficient is a
+signed 10-bit two's-complement number in which 256 is unity gain.
 
 Fields are taken as follows before use. These are the only adjustments, and
 the model applies the same ones.
@@ -321,9 +321,9 @@ output pair j gives Cb'[j] and Cr'[j] from the same position. Output j has
    acc   = sum over k = 0 .. TAPS-1 of coef(p, k) * s[clamp(i - TAPS/2 + 1 + k, 0, n_in - 1)]
    out   = clamp((acc + 128) >> 8, 0, 1023)
 
-with TAPS = H_TAPS, an arithmetic shift, and the sum at full width. A luma
-row gives out_width samples, and a chroma row gives out_width / 2 pairs, sent
-as Cb'[0], Cr'[0], Cb'[1], Cr'[1] and so on.
+with TAPS = H_TAPS, TAPS/2 rounded up, an arithmetic shift, and the sum at
+full width. A luma row gives out_width samples, and a chroma row gives
+out_width / 2 pairs, sent as Cb'[0], Cr'[0], Cb'[1], Cr'[1] and so on.
 
 Vertical filter. Luma and chroma rows are filtered as two separate planes.
 Let R[0 .. n_rows - 1] be the horizontally filtered rows of one plane in the

@@ -38,8 +38,8 @@ def quantize(weights):
 
 
 def unity_sets(taps):
-    """Pass-through: phase p < 8 takes the sample at i, its mirror the one at i + 1."""
-    centre = taps // 2 - 1
+    """Pass-through: phase p < 8 takes the sample at i; at even taps its mirror takes the one at i + 1."""
+    centre = (taps + 1) // 2 - 1
     return [[UNITY if k == centre else 0 for k in range(taps)] for _ in range(8)]
 
 

@@ -195,7 +195,8 @@ def horizontal(values, n_out, phase, step, coef):
     i, p = filter_positions(phase, step, n_out)
     acc = np.zeros(n_out, dtype=np.int64)
     for k in range(taps):
-        index = np.clip(i - taps // 2 + 1 + k, 0, n_in - 1)
+        # TAPS/2 rounded up (interface, Filter arithmetic)
+        index = np.clip(i - (taps + 1) // 2 + 1 + k, 0, n_in - 1)
         acc += coef[p, k] * values[index]
     return round_clamp(acc)
 

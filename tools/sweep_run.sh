@@ -3,9 +3,7 @@
 #   tools/sweep_run.sh DIR NAME TAPS KIND
 # It passes when no assertion of the RTL fires, the run reaches its end with a
 # BENCH line and no watchdog, and, where the expectation means something
-# (renditions disabled at 4, 6 and 8 taps), the run ends in BENCH PASS. The
-# model is not bit-true to the RTL at 5 and 7 taps, so there the valid frame
-# at the end is not judged.
+# (renditions disabled), the run ends in BENCH PASS.
 dir=$1; name=$2; taps=$3; kind=$4
 top=jimma_scl_tb
 log=$dir/$name.log
@@ -18,7 +16,7 @@ verdict=ok
 [ "$rtl" -eq 0 ] || verdict=FAIL
 [ -n "$bench" ] || verdict=FAIL
 grep -q "watchdog" "$log" && verdict=FAIL
-if [ "$kind" = disabled ] && [ $((taps % 2)) -eq 0 ] && [ "$bench" != "BENCH PASS" ]; then
+if [ "$kind" = disabled ] && [ "$bench" != "BENCH PASS" ]; then
     verdict=FAIL
 fi
 echo "$verdict $name taps $taps $kind: exit $status, $rtl RTL assertion errors, ${bench:-no BENCH line}"

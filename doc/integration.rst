@@ -10,50 +10,35 @@ makes the same connection four times. These notes say what the top must
 provide and what it can rely on. Each figure names the run or the layout that
 it comes from.
 
-The layout that is handed off is that of release 1.2 (commit 770c154), one
+The layout that is handed off is that of release 1.4 (commit e24f021), one
 layout for two speed grades, each signed off as a level of its own: 900 MHz
-(``jimma_scl``) and 1 GHz (``jimma_scl_1ghz``). It is the layout of commit 62215e2, which
-run 19, the sign-off of a clean checkout of that commit, built from scratch
-and signed off (``runs/r19_release_1_2_signoff.rst``). It is run 17's layout
-C, built with the 1 GHz constraints (``runs/r17_one_gigahertz.rst``), with
-the two fixes that run 18 called for
-(``runs/r18_first_two_grade_signoff.rst``): the ECO stage puts one buffer on
-test_mode's net to repair its slew, and the shift constraints bound the
-crossings from the registers of each clock instead of cutting the test
-controls' paths across the clocks. The outline, the macros, the pins, the
-M7 stripes and the M8 and M9 straps are release 1.1's, so either grade drops
-into the place of a release 1.1 copy. Release 1.1 (commit ea56fed) handed off
-the layout of run 13, variant I (``runs/r13_placement_by_plan.rst``), and
-release 1.0 (commit f416166) that of run 10 (``runs/r10_closure.rst``).
-
-Run 19 gave SIGNOFF PASS at both levels. Each passed 30 checks, and four
-(frozen, antenna, levels and record) did not apply. The project's own checks
-that followed passed too, among them the scan shift through every chain of
-the final netlist and the four-state reset check. Run 21 rebuilt a clean
-checkout of commit 770c154 with ``make signoff`` on another machine, with
-the same views byte for byte and the same recorded figures, and its release
-runs (``--release``) gave SIGNOFF PASS at both levels
-(``runs/r21_release_rebuild.rst``).
-
-Release 1.3 (commit 2c8a4f1) was an ECO on this layout. It changed only the
-range of the rendition samples, and its abstract and pin table were release
-1.2's, byte for byte (see `Release 1.3 (ECO 1)`_). Release 1.4 is a new
-layout of the same block at both grades, with release 1.3's output range
-written into the RTL and spare cells for a later metal-only fix (see
-`Metal-only ECO`_). Its outline, pins, pin order, M7 stripes and power grid
-are release 1.3's, and sign-off requires its abstract and pin table to equal
-the committed ones byte for byte. Run 26 records its layout. The figures in
-these notes that name release 1.2's layout have not been taken again on
-release 1.4's.
-
-The commits after release 1.4 change one assertion of the RTL
-(word_in_time in ``rtl/scl_vfilter.sv``, which no longer fires at 4
+(``jimma_scl``) and 1 GHz (``jimma_scl_1ghz``). Release 1.5 signs it off
+again: run 31 rebuilt it from a clean checkout byte for byte (netlists, DEF,
+parasitics and every view) and gave SIGNOFF PASS at both levels, 31 checks
+each, and the project's own checks passed after it, among them the scan
+shift through every chain of the final netlist and the four-state reset
+check (``runs/r31_signoff.rst``). Release 1.5 changes one assertion of the
+RTL (word_in_time in ``rtl/scl_vfilter.sv``, which no longer fires at 4
 horizontal taps on a configuration that is not valid) and nothing that is
-synthesized: the netlists, the layout and every view are release 1.4's byte
-for byte (runs 28 and 29). A top that simulates the block's RTL takes the
-new assertion with the new RTL. Sign-off of these commits is OPEN on items
-that the sign-off command can't run with the locked bench (see the
-README), so no new release is cut; the views to use are release 1.4's.
+synthesized. A top that simulates the block's RTL takes the new assertion
+with the new RTL; a top that holds release 1.4's views keeps them.
+
+Release 1.4 is a new layout of the block, with release 1.3's output range
+written into the RTL and spare cells for a later metal-only fix (see
+`Metal-only ECO`_). Its outline, macros, pins, pin order, M7 stripes and
+M8 and M9 straps are those of releases 1.1 to 1.3, so it drops into the
+place of any of them, and sign-off requires its abstract and pin table to
+equal the committed ones byte for byte. Run 26 records its layout.
+
+Some figures in these notes were taken on release 1.2's layout (commit
+770c154, run 19, ``runs/r19_release_1_2_signoff.rst``) and name it; they
+have not been taken again on release 1.4's. Release 1.2 was the first
+layout of the two grades, built with the 1 GHz constraints (run 17's layout
+C, ``runs/r17_one_gigahertz.rst``). Release 1.3 (commit 2c8a4f1) was an ECO
+on it that changed only the range of the rendition samples (see
+`Release 1.3 (ECO 1)`_). Release 1.1 (commit ea56fed) handed off the layout
+of run 13, variant I (``runs/r13_placement_by_plan.rst``), and release 1.0
+(commit f416166) that of run 10 (``runs/r10_closure.rst``).
 
 Views
 -----
@@ -458,49 +443,51 @@ section Resets of the interface specification (jimma_scl interface). In short:
 Power and IR drop
 -----------------
 
-Run 19 measured a copy's power on the workload (one 960 x 540 frame with all
-renditions on) at TT, 0.70 V, in the sign-off of each grade's level. The
-supply current is the power over 0.70 V. The twelve SRAM macros count what
-their Liberty states plus what the specification adds for each, 2.0 mW at
-900 MHz and 2.22 mW at 1 GHz, since the macros are accessed 11% more often
-at 1 GHz. The sign-off of the 1 GHz level holds a copy to 88.5 mW. On
-release 1.1's layout a copy took 75.8 mW at 900 MHz (run 15).
+Run 31 measured a copy's power on the workload (one 960 x 540 frame with all
+renditions on) at TT, 0.70 V, in the sign-off of each grade's level, on
+release 1.4's layout. The supply current is the power over 0.70 V. The
+twelve SRAM macros count what their Liberty states plus what the
+specification adds for each, 2.0 mW at 900 MHz and 2.22 mW at 1 GHz, since
+the macros are accessed 11% more often at 1 GHz. The locked limits of the
+1 GHz level hold a copy to 88.5 mW, and the project's goal to 86.4 mW. The
+shares below add up the sign-off's power of each instance: the clock tree is
+the clock buffers and clock gates, and the registers are the flops.
 
-.. list-table:: Power on the workload, run 19, TT 0.70 V
+.. list-table:: Power on the workload, run 31, TT 0.70 V
    :header-rows: 1
 
    * - Figure
      - 900 MHz grade
      - 1 GHz grade
    * - Power of one copy (mW)
-     - 76.7
-     - 84.7
+     - 76.8
+     - 84.9
    * - of it the SRAM macros (mW)
      - 54.8
      - 60.7
    * - of it the registers (mW)
-     - 13.1
-     - 14.5
+     - 13.3
+     - 14.6
    * - of it the clock tree (mW)
-     - 6.6
-     - 7.3
+     - 6.2
+     - 6.9
    * - of it the other logic (mW)
-     - 2.2
-     - 2.2
+     - 2.5
+     - 2.6
    * - Supply current of one copy (mA)
-     - 109.5
-     - 121.0
+     - 109.8
+     - 121.3
    * - Four copies, power (mW)
-     - 306.6
-     - 338.8
+     - 307.3
+     - 339.5
    * - Four copies, supply current (mA)
-     - 438
-     - 484
+     - 439
+     - 485
 
 At both grades the worst VDD drop is at the easternmost macro, and the worst
-VSS drop at a clk tree buffer near the east edge.
+VSS drop at a clk tree buffer in the middle of the block.
 
-.. list-table:: Static IR drop inside the block, run 19, TT 0.70 V, from the M9 pins
+.. list-table:: Static IR drop inside the block, run 31, TT 0.70 V, from the M9 pins
    :header-rows: 1
 
    * - Grade
@@ -515,9 +502,9 @@ VSS drop at a clk tree buffer near the east edge.
      - stage 3's line-buffer macro 2 at (308.9, 114.7) um
    * - 900 MHz
      - VSS
-     - 3.34 mV
-     - 0.48%
-     - a clk tree buffer at (313.7, 54.5) um
+     - 3.46 mV
+     - 0.49%
+     - a clk tree buffer at (150.5, 68.6) um
    * - 1 GHz
      - VDD
      - 5.73 mV
@@ -525,9 +512,9 @@ VSS drop at a clk tree buffer near the east edge.
      - stage 3's line-buffer macro 2 at (308.9, 114.7) um
    * - 1 GHz
      - VSS
-     - 3.70 mV
-     - 0.53%
-     - a clk tree buffer at (313.7, 54.5) um
+     - 3.84 mV
+     - 0.55%
+     - a clk tree buffer at (150.5, 68.6) um
 
 Both the power and the drop are estimates, because the SRAM has a typical-only
 view and its power is what that view states plus the 2.0 or 2.22 mW above. The

@@ -1,11 +1,27 @@
 Releases
 ========
 
-After release 1.4 (not released)
---------------------------------
+Release 1.5
+-----------
 
-The commits after release 1.4 mend one RTL assertion and correct documents;
-no new release is cut, because sign-off of them is OPEN, not PASS.
+Release 1.5 of jimma_scl is signed off at ``jimma_scl`` (900 MHz) and
+``jimma_scl_1ghz`` (1 GHz) on release 1.4's layout, which it builds again
+byte for byte: the synthesized and final netlists, the DEF, the database,
+the parasitics and every view in ``views/`` are release 1.4's, and the GDS
+differs only in its time stamps (KLayout's layout compare finds it equal). It
+changes one assertion of the RTL, which is not synthesized, the reference
+model's reading of one formula at odd tap counts, the interface page, and the
+bench at 4 taps. A top that takes release 1.4's views takes release 1.5's.
+
+Its figures come from run 31, ``make signoff THREADS=4`` in a fresh clone of
+commit 6c98bf8: SIGNOFF PASS at both levels (31 checks each; frozen, antenna
+and levels not applicable), the 20 recorded figures within the record's
+bounds, then the project's own checks passed (the bench at 4 taps, Vt mix,
+floorplan and scan targets, the spare check, scan shift through all 30
+chains, the four-state reset check, equivalence of the final netlist).
+
+What changed
+~~~~~~~~~~~~
 
 - The vertical filter's assertion word_in_time fired at H_TAPS = 4 on a
   configuration that is not valid, where a row that the horizontal filter
@@ -14,22 +30,32 @@ no new release is cut, because sign-off of them is OPEN, not PASS.
   (specification, Stage pipeline). The synthesized netlist is release 1.4's
   byte for byte, and the equivalence checker proves the RTL equal to
   release 1.4's final netlist.
-- test=cut_rows runs the locked bench at 4 taps on two such packets
-  (``make taps4-sim``), and ``make sweep-sim`` runs 130 random ones at 4 to
-  8 taps; no assertion fires.
-- The interface page states which beats a source reset loses, the frame
-  that the throughput bound is for, what holds the source, and the sample
-  range under a configuration that is not valid.
-- The locked testbench now passes its own H_TAPS to the design. The
-  sign-off command counts that as an override and can't build the bench on
-  a netlist, so seven items are open with reasons that start with 'tool:'
-  (``signoff/pending``), and the project's own checks stand in for them:
-  ``make check-bench``, ``make gate-sim``, ``make power-estimate`` and
-  ``make own-mutants``.
+- The locked testbench has no parameter; its design instance takes H_TAPS
+  from the macro ``JIMMA_SCL_H_TAPS`` where that is defined. test=cut_rows
+  runs it at 4 taps on two packets whose rows outlast their input
+  (``make taps4-sim``, in CI and in ``make signoff``), and fails with
+  release 1.4's assertion (fault word_in_time_unconditional).
+  ``make sweep-sim`` runs 130 random configurations that are not valid at
+  4 to 8 taps; no assertion fires, and every valid frame after renditions
+  disabled comes out exactly.
+- The interface page states that the horizontal window takes TAPS/2 rounded
+  up, as the RTL does, where each rendition's block starts at any H_TAPS,
+  which beats a source reset loses, the frame that the throughput bound is
+  for, what holds the source, and the sample range under a configuration
+  that is not valid. The model reads TAPS/2 the same way; at 8 taps, and
+  at any even count, nothing changes.
 
-Run 30 built release 1.4's layout again from these sources, byte for byte,
-and its sign-off ended OPEN at both levels, every failure on the pending
-list. The views to hand off stay release 1.4's.
+Figures
+~~~~~~~
+
+Every figure of run 31 equals run 26's on release 1.4: setup WNS at SS
++195.4 / +84.4 ps (900 MHz / 1 GHz), hold WNS at FF +14.4 ps, power on the
+workload at TT 76.83 / 84.88 mW, static VDD drop 0.74 / 0.82%, routed wire
+453,015 um, 796,066 and 869,473 cycles of the workload (0.9797 and 0.8968
+samples per cycle). The layout has release 1.4's 58,912 placed cells (880
+spares) and 1,515 hold buffers.
+Coverage by the locked bench is 98.9% of lines and 97.8% of branches, and
+the mutants check caught 27 of 30 mutants and 19 of 20 control mutants.
 
 Release 1.4
 -----------

@@ -326,8 +326,10 @@ cycles against 796,066 at 900 MHz, and test=fullwidth 186,964 against
 The bench at 4 horizontal taps
 ------------------------------
 
-``tests/taps4/jimma_scl_tb_taps4.sv`` runs the locked bench with H_TAPS at 4,
-the fewest taps that the specification allows, on one case, test=cut_rows.
+``make taps4-sim`` runs the locked bench with H_TAPS at 4, the fewest taps
+that the specification allows, on one case, test=cut_rows: the build defines
+the macro ``JIMMA_SCL_H_TAPS`` at 4, which the bench passes to the design,
+and without the macro the design keeps its own parameters.
 Its packets have the 4-tap layout (L = 124), which the model takes with
 ``set_h_taps(4)``. Two packets that are not valid, each with every rendition
 disabled, make rows that outlast their input: at src_width 8, stage 1 makes
@@ -340,27 +342,29 @@ come out exactly. With word_in_time as release 1.4 had it (claiming the word
 after a crowded row start too, see the specification's Stage pipeline), the
 run fails with six word_in_time errors, in stages 1 and 3.
 
-Sign-off runs this bench as an extra bench, under coverage and mutants only,
-so its pass or fail comes from ``make taps4-sim``, which runs it in the
-simulator, in ``make sim``, in CI and in ``make signoff``. The fault
-word_in_time_unconditional (below) puts release 1.4's assertion back and
-fails it.
+Sign-off does not run it: its mutants check builds every extra bench on the
+RTL with the RTL's own parameters, where a 4-tap case can't run. The
+simulator runs it in ``make taps4-sim``, in ``make sim``, in CI and in
+``make signoff``. The fault word_in_time_unconditional (below) puts release
+1.4's assertion back and fails it.
 
 ``make sweep-sim``, outside CI, runs the locked bench at every H_TAPS from 4
 to 8 on random configurations that are not valid
 (``tests/taps4/sweep_cases.py``): 13 seeds at each length with every
 rendition disabled under them, and 13 with renditions enabled at random,
 130 runs in about a minute on 4 threads. A run passes when no assertion of
-the RTL fires, it ends without the watchdog, and, with renditions disabled
-at 4, 6 or 8 taps, the valid frame at its end comes out exactly
-(``tools/sweep_run.sh``). All 130 pass. With release 1.4's word_in_time,
+the RTL fires, it ends without the watchdog, and, with renditions disabled,
+the valid frame at its end comes out exactly (``tools/sweep_run.sh``). All
+130 pass. With the model's horizontal window at TAPS/2 rounded down, both
+disabled runs at 5 and 7 taps of a one-seed sweep fail at the valid frame's
+first sample. With release 1.4's word_in_time,
 10 of the 12 runs at 4 and 5 taps of a 3-seed sweep fail on it, and none at
 6 to 8 taps.
 
 Continuous integration
 ----------------------
 
-``make ci``, which ``.ci/run`` calls, runs ten steps and ends with a count
+``make ci``, which ``.ci/run`` calls, runs nine steps and ends with a count
 of those that passed and failed:
 
 .. list-table::
@@ -373,10 +377,6 @@ of those that passed and failed:
      - lock, design, bench, coverage and mutants at ``jimma_scl`` (900 MHz)
    * - ci-function-1ghz
      - lock, design and bench at ``jimma_scl_1ghz``
-   * - check-bench
-     - the design's parameters under the bench at both grades
-       (``scripts/check_bench_parameters.py``), which stands in for the design
-       check's item bench/parameters (``signoff/pending``)
    * - taps4-sim
      - the bench at 4 horizontal taps, test=cut_rows, in the simulator
    * - place
@@ -674,141 +674,17 @@ matcher (5, 8, 13, 98, 101 and 108) were all caught.
      - Not observable. The vertical filter, the next stage and the rendition
        FIFOs use the chroma flag only together with a valid sample.
 
-Survivors of the own mutants
+Kit cell models in Verilator
 ----------------------------
-
-``make own-mutants`` leaves three of its 70 mutants alive, and a fourth (54)
-is killed only by the design's elaboration check. We followed each to the
-ports. None of the three can be told apart from the RTL by anything that the
-interface specifies, so no case stands for them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 30 62
-
-   * - Mutant
-     - Change
-     - Outcome
-   * - 4 (any)
-     - ``scl_hfilter.sv`` line 186: ``skipping`` reset to 1.
-     - Equivalent from reset. ``skipping`` is read only while ``active`` is
-       1, and ``active`` rises only with ``new_row``, in whose cycle
-       ``skipping_next`` is set from ``cap_hit`` or cleared, so the reset
-       value is never read. The equivalence checker proves the mutant's
-       synthesized module equal to the RTL's from one cycle of reset, with
-       every input free (``make mutant-equiv MUTANT=4
-       MODULE=scl_hfilter``).
-   * - 30 (any)
-     - ``scl_ingress.sv`` line 128: the reset of ``read_last`` negated, so it
-       is 0 outside reset.
-     - Reachable, but only in timing that the interface leaves free. The
-       ingress can then read in two cycles in a row. Inside a frame the
-       serializer's ``accept`` already spaces the reads, so only cfg beats
-       and dropped beats go faster, and a sof after them can be read one
-       cycle earlier. In the locked bench, with a probe outside the design
-       that was not kept, the mutant read in the cycle after a read 66 times
-       in test=core_reset, 114 in test=packets and 69 in test=config, and
-       the RTL never did. src_ready was low on 2,027 src_clk edges of
-       core_reset against 2,055. Every stream was the same and every run
-       passed. The interface bounds src_ready only in reset and under a
-       stall, and the one-read-in-two rule is internal, so no test written
-       from the interface can fail on this mutant.
-   * - 48 (control)
-     - ``scl_hfilter.sv`` line 152: the row-start branch of ``count_after``
-       negated.
-     - Equivalent at the ports, by the argument below, which no tool has
-       proven. The module alone is not equivalent: with free inputs the
-       checker finds a difference at ``hf_data[0]`` from a row longer than
-       ``in_width``. But no such row reaches a horizontal filter. The
-       serializer cuts or pads every line to exactly src_width samples
-       (test=malformed sends longer lines, and the mutant passes it), and a
-       stage sends at most out_width samples in a row, which is the next
-       stage's ``in_width``. Every row ends with eol and is followed by at
-       least 16 idle cycles, which is more than the 12 shifts (luma) or 15
-       (chroma) before a row's first output at 8 taps, so every row that a stage
-       sends has at least two samples. With rows of 2 to ``in_width``
-       samples and ``in_width`` at least 4, the mutant's ``cap_hit`` never
-       fires, and the RTL's fires only on a row's last sample, which has
-       eol. With ``in_width`` at 0 both fire on every sample. So
-       ``input_end`` and ``skipping_next`` agree, and ``sample_count`` is
-       read nowhere else. Under a configuration that is not valid, the
-       16 idle cycles rest on the vertical filter holding a row's last
-       sample until the next row starts. A probe counted the rows at each
-       stage's input in the twelve bench runs and in 60 cases of the sweep
-       generator at 8 taps: no row had one sample or more than
-       ``in_width``. The mutant passes those 60 cases.
-   * - 54 (control)
-     - ``scl_rate.sv`` line 74: the depth check negated.
-     - Killed by the elaboration check. The mutant's build log has
-       "%Warning-USERERROR: ... scl_rate.sv:75:5: rendition FIFO depth does
-       not exceed its in-flight bound", and the build of the RTL has no
-       such line.
-
-Checks that stand in for pending sign-off items
------------------------------------------------
-
-The locked bench passes its own H_TAPS to the design. The sign-off design
-check counts that as an override, and every sign-off check that builds the
-bench on a netlist stops in Verilator with PINNOTFOUND, since a netlist's
-module has no parameter: mutants (on the RTL as the check writes it), gate
-simulation, power and IR, and with them the power goal and the recorded
-power. These items are open in ``signoff/pending`` with reasons that start
-with 'tool:', and ``make signoff`` runs the project's own checks in their
-place. They are not sign-off, and they measure in their own ways.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Check
-     - What it runs
-   * - ``make check-bench``
-     - ``scripts/check_bench_parameters.py`` on each level's design
-       description: every parameter given at the design's instance must be
-       the bench's parameter of the same name, with the RTL's default. Fault
-       bench_parameter_default_differs sets the bench's default to 4 and
-       fails it.
-   * - ``make gate-sim``
-     - the locked bench in Verilator on the synthesized netlist (the 900 MHz
-       runs) and on the final netlist (both levels' runs), 36 runs, each from
-       a random start (every register and memory filled at random, seed =
-       the run's number), zero delay. The netlist stands under a shim
-       (``scripts/netlist_shim.py``) with the RTL's parameters, which stops
-       the run if the bench gives another value.
-   * - ``make power-estimate``
-     - the workload of each level on the final netlist under the same shim,
-       with its activity written as SAIF; then the router's shell reads the
-       final layout, its TT parasitics, the level's constraints and the SAIF,
-       reports power at TT with the limits' macro power (2.0 mW at 900 MHz,
-       2.22 mW at 1 GHz) added to each SRAM macro's own, and solves the
-       static IR drop on VDD with the same macro power
-       (``scripts/power_estimate.tcl``), taking the lowest voltage at any
-       instance's VDD pin.
-       ``scripts/power_goals.py`` holds each figure to the level's power
-       goal and to the 2.5% IR limit.
-   * - ``make own-mutants``
-     - 70 mutants drawn with a fixed seed from the RTL's text
-       (``tests/mutants/mutants.py``): 40 over all 577 sites and 30 among the
-       250 control sites (if conditions and the ==, !=, && and || inside
-       them), assertions and their support wires left out. Each is built
-       with the locked bench in Verilator and run through the 900 MHz runs
-       until one fails; the bars are the sign-off's, 85% and 70% of the
-       mutants that build. Verilator reports the design's elaboration-time
-       check (the depth check in ``scl_rate.sv``) as a USERERROR warning and
-       builds on, so such a build counts as killed, while a build that fails
-       for another reason is unbuilt.
 
 The kit's Verilog models of flops update through sequential primitives,
 which Verilator evaluates with blocking updates: in a three-flop shift
 register of DFFHQNx1 (or SDFHx1) one bit moved through all three flops on
-one edge, and on the synthesized netlist every bench run failed at its first
-output sample. The gate simulation and the power run therefore take the
-project's own zero-delay models of the sequential cells
-(``tests/gates/seq_cells.v``: DFFHQN, SDFH, DFFASRHQN and the clock gates,
-each capturing by nonblocking assignment), and the kit's models of the
-combinational cells. The RTL bench in Verilator (``make long-sim``, own
-mutants) still takes the kit's models for the few kit cells that the RTL
-instantiates (reset synchronizers, clock gates). The simulator of
+one edge. ``make long-sim`` builds the RTL bench in Verilator with the kit's
+models for the few kit cells that the RTL instantiates (reset
+synchronizers, clock gates), so there a synchronizer may pass a reset in
+fewer edges than its flops count; this was not looked into further. The
+simulator of
 ``make sim``, ``make scan-sim`` and ``make reset-sim`` is not subject to
 this: its scan check measures each chain's length as the delay at which
 scan_out repeats scan_in, and the lengths add up to every scan flop of the
@@ -1097,9 +973,12 @@ What is not checked
   disabled and checks the barrier, the assertions and the valid frame after
   each; no run enables a rendition under such a packet, so the range of its
   samples is not checked at the ports.
-- Only 8 taps (every run) and 4 taps (test=cut_rows) are simulated. In a
-  probe at 5 and 7 taps, the valid frame after a packet that is not valid
-  differed from the model at its first sample; this was not looked into.
+- Sign-off and CI simulate only 8 taps (every run) and 4 taps
+  (test=cut_rows). ``make sweep-sim`` runs 4 to 8 taps outside them, on
+  configurations that are not valid and the valid frame after them. The
+  case generator's windowed-sinc tables (``model/filters.py``) are centred
+  half a sample off at 5 and 7 taps, which changes no check, since the
+  model takes the tables as they are.
 - The block does not depend on the source holding valid until a transfer,
   and the bench source always holds it.
 - src_ready after a core reset is not checked beyond the normal flow, since
@@ -1117,13 +996,13 @@ What is not checked
 Project faults
 --------------
 
-Fourteen faults of the design's own are planted by the sign-off faults check
+Thirteen faults of the design's own are planted by the sign-off faults check
 at each level, each in a copy of the project, and each must fail a check or a
 test that passes on the clean copy. The patches and scripts are in
 ``tests/faults/``. The four bench faults stand at the end of each level's
 configuration (``signoff/jimma_scl.toml`` and
 ``signoff/jimma_scl_1ghz.toml``), each naming that level's run, and the
-other ten in ``signoff/jimma_scl_layout.toml``, which both include. The
+other nine in ``signoff/jimma_scl_layout.toml``, which both include. The
 spare faults are described after the table.
 
 .. list-table::
@@ -1195,11 +1074,6 @@ spare faults are described after the table.
        (``rtl/scl_vfilter.sv``).
      - ``make taps4-sim``, test=cut_rows at 4 taps: "line-buffer word missing
        when its group reached the filter", in stages 1 and 3.
-   * - bench_parameter_default_differs
-     - The bench's H_TAPS default set to 4 in the copy's
-       ``tb/jimma_scl_tb.sv``.
-     - ``make check-bench``: "H_TAPS: the bench's default 4 differs from the
-       design's 8".
 
 The crossing search reads only the netlist, so the reset fault needs no
 layout. Its build synthesizes the faulty RTL (about 20 s) and writes the

@@ -313,3 +313,14 @@ first column.
      - 0
      - 0
      - 9,682
+   * - r31_signoff
+     - 6c98bf8
+     - fresh clone with the corrected locked bench: ``make signoff``,
+       layout byte for byte release 1.4's, SIGNOFF PASS at both levels
+       (31 checks each), own checks pass (WNS at 1 GHz; +195.4 at 900 MHz)
+     - +84.4
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 9,682

@@ -9,32 +9,29 @@ filters, 16 phases in 8 mirror pairs). Every output sample lies within
 monitor outputs' serial interface. The block is hardened flat on ASAP7 with
 LVT and RVT cells only, with twelve fakeram_256x128 macros as line buffers.
 One layout is signed off at two speed grades, `jimma_scl` (900 MHz) and
-`jimma_scl_1ghz` (1 GHz). Release 1.4 is a new base layout with the output
-clamp in the RTL and 40 clusters of spare cells, so that a fix after
-tape-out can be made in metal alone. The commits after it restate one RTL
-assertion of the vertical filter, add a bench run at 4 horizontal taps and
-correct the interface page; the synthesized netlist and the layout are
-release 1.4's byte for byte.
+`jimma_scl_1ghz` (1 GHz). Release 1.4 made a new base layout with the
+output clamp in the RTL and 40 clusters of spare cells, so that a fix after
+tape-out can be made in metal alone. Release 1.5 is signed off on that
+layout, rebuilt byte for byte: it restates one RTL assertion of the
+vertical filter, runs the bench at 4 horizontal taps and corrects the
+interface page.
 
 ## State
 
-- Closed in this work: the vertical filter's assertion word_in_time fired at
-  H_TAPS = 4 on configurations that are not valid; it now states when the
-  line-buffer word is promised (specification, Stage pipeline), a bench run
-  at 4 taps (test=cut_rows) failed before and passes after, and a sweep of
-  130 such runs at 4 to 8 taps fires no assertion. Four statements of the
-  interface page are corrected.
-- Open: sign-off is OPEN, not PASS. The locked testbench now passes its own
-  H_TAPS to the design, and the sign-off command can't serve that bench:
-  its design check counts the pass-through as an override, and every check
-  that builds the bench on a netlist (mutants, gate simulation, power, IR)
-  stops in Verilator. These seven items are listed in `signoff/pending` with
-  reasons that start with 'tool:', and the project's own checks stand in
-  for them (below). Run 30 tried them again, with the same errors. No
-  release is cut while they are open.
-- Figures below come from run 30, a fresh clone of 653edcf on a new
-  machine; the commits after it change only the own mutants' scripts and
-  documents, none of sign-off's inputs.
+- Signed off: both levels give SIGNOFF PASS from a clean checkout with
+  `make signoff` (run 31, a fresh clone of 6c98bf8), every locked limit
+  and goal met, nothing pending, and the project's own checks pass after
+  it.
+- Closed: sign-off runs every check with the corrected locked bench, which
+  takes H_TAPS only from the macro `JIMMA_SCL_H_TAPS`, so nothing is
+  pending; the vertical filter's assertion word_in_time holds at H_TAPS = 4
+  on configurations that are not valid (test=cut_rows at 4 taps); the
+  interface page states that the horizontal window takes TAPS/2 rounded up
+  and where each rendition's block starts at any H_TAPS.
+- Open: the weak points listed under "Open or not checked" below; none is
+  a failed check.
+- Figures below come from run 31
+  ([runs/r31_signoff.rst](runs/r31_signoff.rst)).
 
 ![routed block](runs/jimma_scl_routed.png)
 
@@ -46,24 +43,19 @@ and [releases](doc/release.rst). Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Every figure below comes from run 30
-([runs/r30_signoff.rst](runs/r30_signoff.rst)). A fresh clone of commit
-653edcf built the layout from synthesis to GDS at 4 threads; its netlists,
-DEF and parasitics equal byte for byte those of release 1.4 built from
-e24f021 on the same machine, and the equivalence checker proved the RTL
-equal to that final netlist. Both levels' sign-off then ended SIGNOFF OPEN
-with 24 passed, every failure on the pending list (design, mutants, gatesim,
-power, ir, goals, record), and the project's own checks passed, those that
-stand in for the pending items included. Power and IR
-drop are the project's estimates (`make power-estimate`); on this same
-layout the sign-off command measured 76.83 / 84.88 mW and 0.74 / 0.82% in
-run 26. Timing is at SS 0.63 V 100 C with 5% OCV and the uncertainty, hold
+Every figure below comes from run 31
+([runs/r31_signoff.rst](runs/r31_signoff.rst)): `make signoff THREADS=4` in
+a fresh clone of commit 6c98bf8, with the build folder empty. Synthesis and
+layout rebuilt release 1.4's netlists, DEF, database and parasitics byte for
+byte, and both levels gave SIGNOFF PASS with 31 checks passed (frozen,
+antenna and levels not applicable); the project's own checks passed after
+them. Timing is at SS 0.63 V 100 C with 5% OCV and the uncertainty, hold
 also at FF, on extracted parasitics, in both modes. TNS is 0 in every mode
 and corner.
 
 | Target | Required | 900 MHz (`jimma_scl`) | 1 GHz (`jimma_scl_1ghz`) |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, every locked limit | OPEN: 24 passed, 7 open on the pending 'tool:' rows | OPEN: the same |
+| Sign-off | SIGNOFF PASS, every locked limit | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed |
 | Setup at SS, func / shift | met; at 1 GHz at least +50 ps | +195.4 ps / +377.7 ps | +84.4 ps / +377.7 ps |
 | Setup at FF, func / shift | met | +376.8 ps / +683.8 ps | +265.8 ps / +683.8 ps |
 | Hold at FF / SS | at least +10 ps at FF | +14.4 ps / +48.0 ps | the same layout |
@@ -71,8 +63,8 @@ and corner.
 | Output sample range | 4 .. 1019 | every case, test=edges included | the same |
 | Stall to last ingress read | within 4 core cycles | RTL assertion, never fired; a fifth register makes it fire | the same |
 | Throughput, all renditions on | 810 M samples/s over a 3840 x 2160 frame scaled to 2560 x 1440, 1920 x 1080 and 1280 x 720 (0.9 / 0.81 per cycle); the workload's cycles equal to release 1.3's | that frame: 0.9949 per cycle, 895 M samples/s (`make long-sim`); the workload's 960 x 540 frame scaled to 640 x 360, 480 x 270 and 320 x 180: 0.9797 (796,066 cycles) | that frame: 0.8993, 899 M samples/s; the workload: 0.8968 (869,473 cycles) |
-| Power on the workload at TT | at most 78.2 / 86.4 mW (release 1.3 + 2%) | 77.10 mW, own estimate | 85.14 mW, own estimate |
-| Static IR drop | at most 2.5% | 0.88%, own estimate | 0.98%, own estimate |
+| Power on the workload at TT | at most 78.2 / 86.4 mW (release 1.3 + 2%) | 76.83 mW | 84.88 mW |
+| Static IR drop | at most 2.5% | VDD 0.74%, VSS 0.49% | VDD 0.82%, VSS 0.55% |
 | Routed wire | at most 460,468 um (release 1.3 + 2%) | 453,015 um | the same layout |
 | Hold buffers | at most 2,000 | 1,515 | the same layout |
 | Size | about 50,000 cells, 12 macros | 58,912 placed cells, 880 of them spares; 51,928 after synthesis | the same layout |
@@ -80,52 +72,27 @@ and corner.
 | Die, abstract, pin table | 51,040 um2 at most; byte for byte release 1.3's | 51,036 um2; LEF and pin table equal to release 1.3's | the same layout |
 | Spares | clusters on a 40 x 24 um grid, every design cell within 32 um | 27 band, 2 ingress, 1 cover and 10 LVT clusters; farthest cell 28.6 um | the same layout |
 | Scan | chains of at most 500 flops | 30 chains, longest 499, 14,885 flops shifted end to end | the same layout |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.4% and 98.3% with the 4-tap bench (98.9% and 97.8% by the locked bench alone, run 28); sign-off's mutants can't run (pending), own mutants 38 of 40 and 29 of 30 | the same |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.9% and 97.8%; 27 of 30 mutants (90%) and 19 of 20 control mutants (95%) caught | the same |
 | DRC, LVS, equivalence | clean, equal | 0 DRC and router violations; LVS passes; final netlist equal to the RTL, and the RTL equal to release 1.4's final netlist | the same layout |
-| Gate simulation | every run on the synthesized and the final netlist | sign-off's can't run (pending); own: 12 of 12 runs on the synthesized netlist and 12 of 12 on the final netlist, each from a random start | the final netlist, 12 of 12 |
-| Assertions under configurations that are not valid | none fires, H_TAPS 4 to 8 | test=cut_rows at 4 taps; 130 of 130 sweep runs (`make sweep-sim`) | the same RTL |
+| Gate simulation | every run on the synthesized and the final netlist | 12 of 12 runs on each netlist, each from four starts | the same, at 1 GHz |
+| Assertions under configurations that are not valid | none fires, H_TAPS 4 to 8 | test=cut_rows at 4 taps; 130 of 130 sweep runs at 4 to 8 taps (`make sweep-sim`, outside sign-off, at 6c98bf8) | the same RTL |
 | M7 kept for the top | a third of the tracks | 1,664 of 4,992 tracks, open in the abstract | the same layout |
 
-Power and IR drop are estimates, since the SRAM model is typical only.
-Release 1.3's figures beside these are in run 26's record.
+Power and IR drop are sign-off's, and the sign-off command calls them
+estimates, since the SRAM model is typical only. Release 1.3's figures
+beside these are in run 26's record.
 
 ## Open or not checked
 
-- Seven sign-off items are open, each with a reason that starts with 'tool:'
-  in `signoff/pending`: the design check's bench/parameters, mutants, gate
-  simulation, power, IR, the power goal and the recorded power. The locked
-  bench passes H_TAPS to the design, which the design check counts as an
-  override and which no netlist can take, so Verilator stops (PINNOTFOUND)
-  wherever the check builds the bench on a netlist. Standing in:
-  `make check-bench` (the bench's default equals the RTL's), `make own-mutants`,
-  `make gate-sim` (a shim gives the netlist the RTL's parameters) and
-  `make power-estimate`. These are the project's own checks, not sign-off:
-  the own mutants are another draw than sign-off's, and the power and IR
-  figures come from another method (the router's power report on the
-  workload's SAIF, and the lowest VDD pin voltage) than run 26's.
-- The own mutants leave three survivors, none of which an input that the
-  interface specifies can tell apart from the RTL (verification page,
-  Survivors of the own mutants): the reset value of the horizontal filter's
-  skipping flag is proven equivalent from reset, its row-start branch of the
-  sample count is equivalent at the ports by an argument that no tool has
-  proven, and the reset of the ingress read_last flag lets cfg and dropped
-  beats be read in consecutive cycles, which changes only src_ready's
-  timing. A fourth mutant, of the rendition FIFO depth check, is killed only
-  by that elaboration-time check. Each mutant builds with two Verilator
-  jobs, so `make own-mutants` runs up to twice THREADS compile jobs.
 - The kit's Verilog flop models race in Verilator (a flop can take the new
-  value of the flop before it on the same edge), so the gate simulation uses
-  the project's own sequential models; the RTL bench in Verilator
-  (`make long-sim`, own mutants) still takes the kit's models for the few
-  kit cells in the RTL (reset synchronizers, clock gates).
+  value of the flop before it on the same edge). `make long-sim` takes them
+  for the few kit cells in the RTL (reset synchronizers, clock gates); what
+  that does to its reset synchronizers was not looked into.
 - Sign-off and CI simulate only 8 taps (every run) and 4 taps
-  (test=cut_rows); `make sweep-sim` runs 4 to 8 taps outside them, and
-  judges no output at 5 and 7. At those odd counts the RTL and the model
-  differ on every valid frame: the horizontal filter's window starts one
-  sample to the left of the interface's formula (Horizontal filter, tap k
-  at i - TAPS/2 + 1 + k) read with TAPS/2 rounded down, as the model reads
-  it, and the interface does not say how TAPS/2 is rounded. The hardened
-  block has 8 taps, and neither side was changed (run 30's record).
+  (test=cut_rows). `make sweep-sim` runs 4 to 8 taps outside them and
+  judges, at every count, the valid frame after packets with renditions
+  disabled. The case generator's windowed-sinc tables are centred half a
+  sample off at 5 and 7 taps; the hardened block has 8.
 - A metal-only fix at 1 GHz reaches the ready network and the horizontal
   sums only through their LVT clusters; what such a fix costs there is the
   design review's estimate, not a measurement.
@@ -135,14 +102,15 @@ Release 1.3's figures beside these are in run 26's record.
 - The SRAM macro has a typical view only: paths through it carry a 10%
   derate, and power and IR drop are estimates.
 - The sign-off RTL check rests 168 of 46,333 compare points on 20,000
-  random cycles (run 30); the equivalence checker proves the netlists equal
+  random cycles (run 31); the equivalence checker proves the netlists equal
   to the RTL.
 - No bench run reaches the worst case that a rendition FIFO's threshold
   guards, so a threshold one entry too high is not caught.
 - The encoders' random ready in the locked testbench does not follow +seed,
   so the two stall runs differ only in the source clock's phase.
-- Four survivors of sign-off's mutants on release 1.0's RTL (23, 28, 29
-  and 97) are argued as unobservable at the ports, not killed.
+- Four survivors of sign-off's mutants (23, 28, 29 and 97, again in run
+  31), all in release 1.0's RTL, are argued as unobservable at the ports
+  (verification page, Mutant survivors), not killed.
 - The abstract obstructs M6 and M8 over the block; OpenROAD's global router
   then gives the open M7 stripes no capacity over it (integration notes).
 - Hold inside the transcoder was not timed flat, and the timing models of
@@ -164,12 +132,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with NumPy, and Tcl.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants at 900 MHz, lock, design and bench at 1 GHz, the bench's parameters, the bench at 4 taps, the flow through placement with the spares, equivalence of the placed netlist, the early sign-off check at both grades, the Vt, floorplan, scan and spare checks, scan shift and the reset check |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants at 900 MHz, lock, design and bench at 1 GHz, the bench at 4 taps, the flow through placement with the spares, equivalence of the placed netlist, the early sign-off check at both grades, the Vt, floorplan, scan and spare checks, scan shift and the reset check |
 | `make synth`; `make place` ... `make final` | synthesis; the layout stages, each saving a database in `build/pnr/` |
-| `make signoff` | from a clean checkout, the whole build and both levels' sign-off, then the own checks: the bench's parameters, the bench at 4 taps, gate simulation, power and IR, own mutants, Vt, floorplan and scan, spares, scan shift, reset, equivalence of the final netlist |
+| `make signoff` | from a clean checkout, the whole build and both levels' sign-off, then the own checks: the bench at 4 taps, Vt, floorplan and scan, spares, scan shift, reset, equivalence of the final netlist |
 | `make sim`, `make scan-sim`, `make reset-sim` | bench runs at both grades and at 4 taps, scan shift through every chain, four-state reset check |
-| `make check-bench`, `make taps4-sim`, `make gate-sim`, `make power-estimate`, `make own-mutants` | the checks that stand in for the pending sign-off items, and the 4-tap run |
-| `make sweep-sim`, `make long-sim`, `make equiv-release RELEASE_NETLIST=FILE`, `make mutant-equiv MUTANT=N MODULE=NAME` | outside CI: the sweep of configurations that are not valid at 4 to 8 taps, one 3840 x 2160 frame, the RTL against another final netlist, one own mutant's module against the RTL's from reset |
+| `make taps4-sim` | test=cut_rows with the bench built at 4 horizontal taps (`+define+JIMMA_SCL_H_TAPS=4`) |
+| `make sweep-sim`, `make long-sim`, `make equiv-release RELEASE_NETLIST=FILE` | outside CI: the sweep of configurations that are not valid at 4 to 8 taps, one 3840 x 2160 frame, the RTL against another final netlist |
 | `make views`, `make handoff`, `make model-check` | the views that `views/` keeps (abstract, Liberty, pin table, spare table), the whole hand-off set in `build/handoff/`, the models against the flat layout |
 | `make pictures`, `make spare-status` | the layout pictures in `runs/`; the spare cells' dont_touch status in each stage |
 

@@ -4,7 +4,7 @@ Releases
 Release 1.5
 -----------
 
-Release 1.5 of jimma_scl is signed off at ``jimma_scl`` (900 MHz) and
+Release 1.5 of jimma_scl is commit c92b08c. It is signed off at ``jimma_scl`` (900 MHz) and
 ``jimma_scl_1ghz`` (1 GHz) on release 1.4's layout, which it builds again
 byte for byte: the synthesized and final netlists, the DEF, the database,
 the parasitics and every view in ``views/`` are release 1.4's, and the GDS
@@ -18,7 +18,10 @@ commit 6c98bf8: SIGNOFF PASS at both levels (31 checks each; frozen, antenna
 and levels not applicable), the 20 recorded figures within the record's
 bounds, then the project's own checks passed (the bench at 4 taps, Vt mix,
 floorplan and scan targets, the spare check, scan shift through all 30
-chains, the four-state reset check, equivalence of the final netlist).
+chains, the four-state reset check, equivalence of the final netlist). In
+run 32 the same checkout, brought to c92b08c, gave SIGNOFF PASS with
+``--release`` at both levels: 31 checks passed at each, release true, and
+the 20 recorded figures equal to run 31's.
 
 What changed
 ~~~~~~~~~~~~

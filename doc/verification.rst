@@ -329,9 +329,9 @@ The bench at 4 horizontal taps
 ``make taps4-sim`` runs the locked bench with H_TAPS at 4, the fewest taps
 that the specification allows, on one case, test=cut_rows: the build defines
 the macro ``JIMMA_SCL_H_TAPS`` at 4, which the bench passes to the design,
-and without the macro the design keeps its own parameters.
-Its packets have the 4-tap layout (L = 124), which the model takes with
-``set_h_taps(4)``. Two packets that are not valid, each with every rendition
+and without the macro the design keeps its own parameters. Its packets have
+the 4-tap layout (L = 124), which the model takes with ``set_h_taps(4)``.
+Two packets that are not valid, each with every rendition
 disabled, make rows that outlast their input: at src_width 8, stage 1 makes
 rows of 2560 samples from 8, and at src_width 64, stage 3 makes rows of 416
 from 64. The horizontal filter ends each such row at the next row's first
@@ -342,8 +342,9 @@ come out exactly. With word_in_time as release 1.4 had it (claiming the word
 after a crowded row start too, see the specification's Stage pipeline), the
 run fails with six word_in_time errors, in stages 1 and 3.
 
-Sign-off does not run it: its mutants check builds every extra bench on the
-RTL with the RTL's own parameters, where a 4-tap case can't run. The
+It is no extra bench of sign-off, whose mutants check builds every extra
+bench on the RTL with the RTL's own parameters, where a 4-tap case can't
+run. The
 simulator runs it in ``make taps4-sim``, in ``make sim``, in CI and in
 ``make signoff``. The fault word_in_time_unconditional (below) puts release
 1.4's assertion back and fails it.
@@ -357,9 +358,8 @@ the RTL fires, it ends without the watchdog, and, with renditions disabled,
 the valid frame at its end comes out exactly (``tools/sweep_run.sh``). All
 130 pass. With the model's horizontal window at TAPS/2 rounded down, both
 disabled runs at 5 and 7 taps of a one-seed sweep fail at the valid frame's
-first sample. With release 1.4's word_in_time,
-10 of the 12 runs at 4 and 5 taps of a 3-seed sweep fail on it, and none at
-6 to 8 taps.
+first sample. With release 1.4's word_in_time, 10 of the 12 runs at 4 and
+5 taps of a 3-seed sweep fail on it, and none at 6 to 8 taps.
 
 Continuous integration
 ----------------------
@@ -410,7 +410,12 @@ ci-function-1ghz 29 s, place 47 s, equiv-place 18 s, early 149 s,
 check-place 7 s, ci-scan 2 s and reset-sim 1 s. Alone on the machine, in
 a fresh clone of bd71cfb (run 27's record), it took 7 minutes 12 seconds:
 ci-function 256 s, ci-function-1ghz 23 s, place 28 s, equiv-place 15 s,
-early 103 s, check-place 6 s, ci-scan 1 s and reset-sim 1 s.
+early 103 s, check-place 6 s, ci-scan 1 s and reset-sim 1 s. Release 1.5
+adds taps4-sim, the bench built at 4 taps; in a fresh clone of c92b08c,
+alone on the machine, CI gave "9 passed, 0 failed" in 11 minutes 10
+seconds: ci-function 349 s, ci-function-1ghz 39 s,
+taps4-sim 2 s, place 56 s, equiv-place 25 s, early 187 s, check-place 10 s,
+ci-scan 1 s and reset-sim 1 s.
 
 The table below gives the times of earlier releases. Up to commit c8cf4d7
 the first step ran coverage and mutants too. In release 1.3 the first two
@@ -684,9 +689,8 @@ one edge. ``make long-sim`` builds the RTL bench in Verilator with the kit's
 models for the few kit cells that the RTL instantiates (reset
 synchronizers, clock gates), so there a synchronizer may pass a reset in
 fewer edges than its flops count; this was not looked into further. The
-simulator of
-``make sim``, ``make scan-sim`` and ``make reset-sim`` is not subject to
-this: its scan check measures each chain's length as the delay at which
+simulator of ``make sim``, ``make scan-sim`` and ``make reset-sim`` is not
+subject to this: its scan check measures each chain's length as the delay at which
 scan_out repeats scan_in, and the lengths add up to every scan flop of the
 netlist, which a flop taking its neighbour's new value would cut short.
 

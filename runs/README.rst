@@ -324,3 +324,14 @@ first column.
      - 0
      - 0
      - 9,682
+   * - r32_release_1_5
+     - c92b08c
+     - release runs (--release) of release 1.5 at both levels in run 31's
+       checkout: PASS, release true, record unchanged; CI 9 passed (WNS at
+       1 GHz; +195.4 at 900 MHz)
+     - +84.4
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 9,682

@@ -18,10 +18,11 @@ interface page.
 
 ## State
 
-- Signed off: both levels give SIGNOFF PASS from a clean checkout with
-  `make signoff` (run 31, a fresh clone of 6c98bf8), every locked limit
-  and goal met, nothing pending, and the project's own checks pass after
-  it.
+- Signed off: release 1.5 is commit c92b08c. Both levels give SIGNOFF
+  PASS from a clean checkout with `make signoff` (run 31, a fresh clone of
+  6c98bf8, whose sign-off inputs c92b08c keeps), every locked limit and
+  goal met, nothing pending, and the project's own checks pass after it;
+  the release runs (`--release`, run 32) pass at both levels.
 - Closed: sign-off runs every check with the corrected locked bench, which
   takes H_TAPS only from the macro `JIMMA_SCL_H_TAPS`, so nothing is
   pending; the vertical filter's assertion word_in_time holds at H_TAPS = 4
@@ -141,8 +142,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with NumPy, and Tcl.
 | `make views`, `make handoff`, `make model-check` | the views that `views/` keeps (abstract, Liberty, pin table, spare table), the whole hand-off set in `build/handoff/`, the models against the flat layout |
 | `make pictures`, `make spare-status` | the layout pictures in `runs/`; the spare cells' dont_touch status in each stage |
 
-`make ci` passed in a fresh clone of 7b59068 with an empty HOME, beside only
-a probe's short simulations, "10 passed, 0 failed", in 6 minutes 6 seconds (run 30's
+`make ci` passed in a fresh clone of c92b08c with an empty HOME, alone on
+the machine, "9 passed, 0 failed", in 11 minutes 10 seconds (run 32's
 record). `.ci/run` installs from Debian what CI runs and the machine lacks,
 and calls `make ci`. `build/` may be a link to a cache folder.
 
@@ -150,6 +151,7 @@ and calls `make ci`. `build/` may be a link to a cache folder.
 
 | Release | Commit | What it is | Record |
 | --- | --- | --- | --- |
+| 1.5 | c92b08c | release 1.4's layout signed off with the corrected locked bench; word_in_time mended; interface page | runs 31 and 32 |
 | 1.4 | e24f021 | new base layout: ECO 1 in the RTL, spare cells | runs 26 and 27 |
 | 1.3 | 2c8a4f1 | ECO 1 on release 1.2's database | runs 22 to 25 |
 | 1.2 | 770c154 | the 1 GHz grade | runs 19 to 21 |
